@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the
+requirements and the plan alone. Each row below is a fault that they showed with a concrete case, the
+change made to the plan, and the test or run that covers it. Rows R-1 to R-12 come from the first
+review of the plan, rows S-1 to S-6 from a second review of the plan and the requirements, in which
+nothing was run. The status column says whether the covering test or run exists and passes in the
+current state of the project (see the run table in ``runs/``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - H strobes on cycles 0, 4, 8 and V strobes on cycles 1, 5, 9. Pairs were formed only from
+       strobes in the same cycle, so no symbol reached the correlators and the block never locked.
+     - high
+     - The input holds the earlier symbol of a pair for up to three cycles in either order and drops a
+       pair only when one polarization delivers twice before the other delivers once.
+     - bench run ``sync`` (skew 0 to 3 cycles in both orders, a slipped strobe)
+   * - R-2
+     - Memory test on a two-port egress macro: port B ran on ``B_BIST_CLK`` (``clk_core``) while its
+       read data was captured on ``clk_egr``. Good macros failed, and static timing did not see it
+       because the Liberty arc to ``B_DOUT`` starts only at ``B_CLK``.
+     - high
+     - A glitch-free clock switch in ``xpf_sram_tp_256x32`` puts ``clk_core`` on ``B_CLK`` and on the
+       port B read register while the memory test owns the macro. The egress reader stops and ends
+       its frame with ``egr_err`` first. The ``bist`` mode holds the switch by case analysis.
+     - bench run ``mbist`` with ``clk_egr`` running, from a register and from the test port;
+       ``bist``-mode slack
+   * - R-3
+     - An egress beat taken while ``egr_ready`` was high was learnt one cycle late through a port
+       register, so the beat was sent twice or lost. AXI ``bready`` and ``rready`` had the same fault.
+     - medium
+     - The ready inputs drive the load enables of their channel's output registers directly. Egress
+       keeps a two-entry output buffer.
+     - bench runs ``backpressure`` and ``axi``, checked beat by beat
+   * - R-4
+     - A demodulator locked at +90 degrees gave a unique-word score near 32, so lock was found only
+       when both polarizations happened to sit at 0 degrees.
+     - medium
+     - The correlators search four rotations. Lock stores the rotation of each polarization and the
+       input removes it.
+     - bench run ``sync`` with each polarization at 90, 180 and 270 degrees
+   * - R-5
+     - Symbols entered on cycles 0, 4 and 10. The update of the first took tap signs from a delay line
+       that had moved once, not twice, so the taps left the reference model.
+     - low
+     - Each symbol carries its delay-line position to the update.
+     - canceller unit bench against the reference model at spacings of 4, 5 and 6 cycles
+   * - R-6
+     - Both polarizations rolled back the same frame, so the expected sequence belonged to neither
+       side and no rule advanced it. Egress stayed silent until reset.
+     - high
+     - A half is lost once its polarization accepts a later header. When both halves are lost the
+       expected sequence moves to the oldest sequence held or being received.
+     - message model of the reassembly; bench run ``bonding`` (lost pair, loss of lock)
+   * - R-7
+     - At 1024-QAM one V header failed. H could give up its half only when V held a sequence seven
+       later, for which H had no room, so about 14 frames were lost for one bad header.
+     - high
+     - Replaced by the rule of R-6, which frees H's half as soon as V accepts the next header.
+     - both reassembly models; bench run ``bonding`` at 190 us with one header error on the lagging
+       side
+   * - R-8
+     - ``rst_egr_n`` alone mid-frame cleared the egress read pointers while the core kept its write
+       pointer, so about 200 stale words were sent again.
+     - medium
+     - Either reset clears the pointers and synchronizers of both FIFO sides, each side released in
+       its own domain. The merge drops and counts the pair it was writing.
+     - bench runs ``reset_egr`` and ``reset_core``
+   * - R-9
+     - After a memory test started from its register, ``rst_core_n`` alone cleared the core's copy of
+       the command toggle, and the next core cycle started the memory test over live traffic.
+     - medium
+     - A toggle and its copy are cleared together by either reset. An access in flight when the core
+       reset asserts ends with SLVERR.
+     - bench runs ``reset_core`` and ``reset_axi`` with an access in the first cycle after each
+   * - R-10
+     - The plan put 88% of the cells in the south band at 72% density while the north band was at
+       21%, so the canceller could not get a region of limited density.
+     - high
+     - The register file and memory test sit in the north-east strip, and each region has a density
+       limit derived from the synthesized area.
+     - placement run: density per region and congestion map
+   * - R-11
+     - ``A_DIN`` hold at the slow corner is about 1.05 ns against 0.40 ns clock to output of a scan
+       flop, so with the macros clocked 0.6 ns early every data pin of every macro missed hold.
+     - medium
+     - The macro clock pins are clocked about 0.9 ns early at the slow corner, and delay cells for
+       the rest are placed in the channels.
+     - first full pass: hold at the macro pins at both corners and the count of delay cells
+   * - R-12
+     - A tap was costed at 2,400 cells, but the ninth tap needs a third MAC per polarization, so 9 taps
+       come to about 33,800 cells and 60% utilization.
+     - medium
+     - The count is modelled as a base plus 420 cells a tap plus 4,400 cells a MAC step. Synthesis
+       runs at 8 and 9 taps before ``N_TAPS`` is chosen.
+     - trial syntheses in the run table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - In lock, V slips by 90 degrees while H stays good. H alone keeps the lock, nothing reloads V's
+       rotation, every V header fails and no frame leaves.
+     - high
+     - In lock, a polarization whose unique word passes at the predicted symbol with another rotation
+       in two successive frames takes that rotation.
+     - bench run ``sync`` (phase slip in lock)
+   * - S-2
+     - V's headers fail for 3,000 frames while H keeps the lock. Sequence numbers wrap, and old H
+       halves are later merged with new V halves.
+     - high
+     - When either side accepts no header for 64 frames, and after reset or loss of lock, all held
+       halves are discarded and the expected sequence restarts from the older of the next headers
+       accepted on the two sides.
+     - bench run ``bonding`` (64-frame flush); message model
+   * - S-3
+     - Core reset ends between an H and a V symbol at a skew of three. Pairs form one symbol apart for
+       good, the unique words always pass one pair apart and the block never locks.
+     - high
+     - When the two unique words pass exactly one pair apart in two successive frames, one symbol of
+       the later polarization is dropped and acquisition restarts.
+     - bench runs ``sync`` and ``reset_core`` (release between H and V)
+   * - S-4
+     - A foreign reset cleared a command toggle and its copy asynchronously a nanosecond apart, so a
+       running domain could take a command that nobody sent. FIFO flags could change inside a cycle of
+       the running domain.
+     - medium
+     - Each foreign reset enters a running domain as a synchronized flag that first blocks the
+       strobes and flags from the other domain and then clears the local copies synchronously.
+     - bench runs ``reset_axi``, ``reset_core`` and ``reset_egr``; ``crossings``
+   * - S-5
+     - A corrupted V header that passes CRC-8 by chance carries a far sequence number and stops
+       payload for tens of milliseconds.
+     - medium
+     - A sequence is accepted only when it continues that polarization's history. Any other is
+       accepted only when the next header continues it.
+     - bench run ``bonding`` (false header); message model
+   * - S-6
+     - A plain I/Q swap sees a mirrored constellation, not a rotation, so +90 and -90 degrees score 32
+       and cannot lock.
+     - high
+     - The swapped comparison also inverts I, so +90 and -90 degrees score 64 and 0.
+     - bench run ``sync``; frame sync reference model
