@@ -1,0 +1,547 @@
+module xpf_reassembly (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic         locked,
+
+  input  logic         df_h_valid,
+  output logic         df_h_ready,
+  input  logic [1:0]   df_h_kind,
+  input  logic [11:0]  df_h_seq,
+  input  logic [8:0]   df_h_len,
+  input  logic [63:0]  df_h_data,
+  input  logic         df_h_hist_lost,
+  input  logic         df_v_valid,
+  output logic         df_v_ready,
+  input  logic [1:0]   df_v_kind,
+  input  logic [11:0]  df_v_seq,
+  input  logic [8:0]   df_v_len,
+  input  logic [63:0]  df_v_data,
+  input  logic         df_v_hist_lost,
+
+  output logic         wr_valid,
+  output logic [63:0]  wr_data,
+  input  logic         wr_ready,
+  output logic         len_push,
+  output logic [9:0]   len_words,
+  input  logic         egr_in_reset,
+
+  output logic [11:0]  expected_seq,
+  output logic         expected_valid,
+  output logic         discard_h,
+  output logic         discard_v,
+  output logic         seq_skip,
+  output logic         frames_out,
+  output logic         egr_drop,
+
+  input  logic [7:0]   bist_en,
+  input  logic [7:0]   bist_men,
+  input  logic [7:0]   bist_wen,
+  input  logic [7:0]   bist_ren,
+  input  logic [63:0]  bist_addr,
+  input  logic [511:0] bist_din,
+  output logic [511:0] bist_rdata
+);
+
+  // flush on loss of history or lock
+  logic locked_before;
+  logic flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_before <= 1'b0;
+    end else if (clear) begin
+      locked_before <= 1'b0;
+    end else begin
+      locked_before <= locked;
+    end
+  end
+
+  assign flush = df_h_hist_lost || df_v_hist_lost || (locked_before && !locked);
+
+  // one writer and descriptor queue per polarization
+  logic        write_valid [2];
+  logic [9:0]  write_addr [2];
+  logic [63:0] write_data [2];
+  logic        head_present [2];
+  logic        head_committed [2];
+  logic        head_flushed [2];
+  logic [11:0] head_seq [2];
+  logic [9:0]  head_start [2];
+  logic [8:0]  head_len [2];
+  logic        head_free [2];
+
+  xpf_reasm_side u_side_h (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear),
+    .flush          (flush),
+    .df_valid       (df_h_valid),
+    .df_ready       (df_h_ready),
+    .df_kind        (df_h_kind),
+    .df_seq         (df_h_seq),
+    .df_data        (df_h_data),
+    .write_valid    (write_valid[0]),
+    .write_addr     (write_addr[0]),
+    .write_data     (write_data[0]),
+    .head_present   (head_present[0]),
+    .head_committed (head_committed[0]),
+    .head_flushed   (head_flushed[0]),
+    .head_seq       (head_seq[0]),
+    .head_start     (head_start[0]),
+    .head_len       (head_len[0]),
+    .head_free      (head_free[0])
+  );
+
+  xpf_reasm_side u_side_v (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear),
+    .flush          (flush),
+    .df_valid       (df_v_valid),
+    .df_ready       (df_v_ready),
+    .df_kind        (df_v_kind),
+    .df_seq         (df_v_seq),
+    .df_data        (df_v_data),
+    .write_valid    (write_valid[1]),
+    .write_addr     (write_addr[1]),
+    .write_data     (write_data[1]),
+    .head_present   (head_present[1]),
+    .head_committed (head_committed[1]),
+    .head_flushed   (head_flushed[1]),
+    .head_seq       (head_seq[1]),
+    .head_start     (head_start[1]),
+    .head_len       (head_len[1]),
+    .head_free      (head_free[1])
+  );
+
+  // heads against the expected sequence
+  // A sequence is later than s when (seq - s) mod 4096 lies in 1..2048 and older when it lies in
+  // 2049..4095. Counting 2048 as later keeps every head comparable, so the merge never stalls on it.
+  logic [11:0] expected;
+  logic        expected_known;
+  logic [11:0] distance [2];
+  logic        head_equal [2];
+  logic        head_later [2];
+  logic        head_older [2];
+  logic [11:0] head_gap;
+  logic [11:0] oldest_head;
+
+  for (genvar side = 0; side < 2; side++) begin : g_compare
+    assign distance[side]   = head_seq[side] - expected;
+    assign head_equal[side] = head_present[side] && (distance[side] == 12'd0);
+    assign head_later[side] = head_present[side] && (distance[side] != 12'd0) && !distance[side][11];
+    assign head_older[side] = head_present[side] && distance[side][11] && (distance[side] != 12'd2048);
+  end
+
+  assign head_gap    = head_seq[1] - head_seq[0];
+  assign oldest_head = (head_gap != 12'd0 && head_gap <= 12'd2048) ? head_seq[0] : head_seq[1];
+
+  // merge engine
+  typedef enum logic [1:0] {
+    MERGE_IDLE,
+    MERGE_READ_H,
+    MERGE_READ_V,
+    MERGE_DONE
+  } merge_state_t;
+
+  merge_state_t state;
+  logic [9:0]   read_addr;
+  logic [8:0]   read_left;
+  logic         read_side;
+  logic         read_issue;
+  logic         read_blocked;
+  logic         start_merge;
+  logic         drop_pair;
+  logic         pair_ready;
+  logic [1:0]   read_bank;
+
+  assign read_bank    = read_addr[9:8];
+  assign read_blocked = write_valid[read_side] && (write_addr[read_side][9:8] == read_bank);
+  assign read_issue   = (state == MERGE_READ_H || state == MERGE_READ_V) && (read_left != 9'd0) &&
+                        wr_ready && !read_blocked && !egr_in_reset;
+  assign pair_ready   = head_equal[0] && head_equal[1] && head_committed[0] && head_committed[1];
+  assign drop_pair    = (state != MERGE_IDLE) && egr_in_reset;
+
+  // actions in the idle state, one per cycle, in order of priority
+  logic action_flushed_h;
+  logic action_flushed_v;
+  logic action_first;
+  logic action_older_h;
+  logic action_older_v;
+  logic action_skip;
+
+  always_comb begin
+    action_flushed_h = 1'b0;
+    action_flushed_v = 1'b0;
+    action_first     = 1'b0;
+    action_older_h   = 1'b0;
+    action_older_v   = 1'b0;
+    start_merge      = 1'b0;
+    action_skip      = 1'b0;
+    if (state == MERGE_IDLE && !flush) begin
+      if (head_present[0] && head_flushed[0] && head_committed[0]) begin
+        action_flushed_h = 1'b1;
+      end else if (head_present[1] && head_flushed[1] && head_committed[1]) begin
+        action_flushed_v = 1'b1;
+      end else if (head_present[0] && head_flushed[0] || head_present[1] && head_flushed[1]) begin
+        // a flushed half still being received waits for its end or abort
+      end else if (!expected_known) begin
+        action_first = head_present[0] && head_present[1];
+      end else if (head_older[0] && head_committed[0]) begin
+        action_older_h = 1'b1;
+      end else if (head_older[1] && head_committed[1]) begin
+        action_older_v = 1'b1;
+      end else if (pair_ready) begin
+        start_merge = !egr_in_reset;
+      end else if ((head_later[0] || head_equal[0]) && (head_later[1] || head_equal[1]) &&
+                   (head_later[0] || head_later[1])) begin
+        action_skip = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= MERGE_IDLE;
+      expected       <= '0;
+      expected_known <= 1'b0;
+      read_addr      <= '0;
+      read_left      <= '0;
+      read_side      <= 1'b0;
+    end else if (clear) begin
+      state          <= MERGE_IDLE;
+      expected       <= '0;
+      expected_known <= 1'b0;
+      read_addr      <= '0;
+      read_left      <= '0;
+      read_side      <= 1'b0;
+    end else begin
+      if (flush) begin
+        expected_known <= 1'b0;
+      end
+
+      case (state)
+        MERGE_IDLE: begin
+          if (action_first) begin
+            expected       <= oldest_head;
+            expected_known <= 1'b1;
+          end
+          if (action_skip) begin
+            expected <= expected + 12'd1;
+          end
+          if (start_merge) begin
+            state     <= MERGE_READ_H;
+            read_side <= 1'b0;
+            read_addr <= head_start[0];
+            read_left <= head_len[0];
+          end
+        end
+        MERGE_READ_H: begin
+          if (drop_pair) begin
+            state <= MERGE_DONE;
+          end else if (read_left == 9'd0) begin
+            state     <= MERGE_READ_V;
+            read_side <= 1'b1;
+            read_addr <= head_start[1];
+            read_left <= head_len[1];
+          end else if (read_issue) begin
+            read_addr <= read_addr + 10'd1;
+            read_left <= read_left - 9'd1;
+          end
+        end
+        MERGE_READ_V: begin
+          if (drop_pair || read_left == 9'd0) begin
+            state <= MERGE_DONE;
+          end else if (read_issue) begin
+            read_addr <= read_addr + 10'd1;
+            read_left <= read_left - 9'd1;
+          end
+        end
+        MERGE_DONE: begin
+          state <= MERGE_IDLE;
+          if (!flush) begin
+            expected <= expected + 12'd1;
+          end
+        end
+        default: begin
+          state <= MERGE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // A pair cut short by an egress reset is freed like a sent one but counted as dropped.
+  logic pair_dropped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_dropped <= 1'b0;
+    end else if (clear || state == MERGE_IDLE) begin
+      pair_dropped <= 1'b0;
+    end else if (drop_pair) begin
+      pair_dropped <= 1'b1;
+    end
+  end
+
+  assign head_free[0] = action_flushed_h || action_older_h || (state == MERGE_DONE);
+  assign head_free[1] = action_flushed_v || action_older_v || (state == MERGE_DONE);
+
+  // counter strobes and length
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_h  <= 1'b0;
+      discard_v  <= 1'b0;
+      seq_skip   <= 1'b0;
+      frames_out <= 1'b0;
+      egr_drop   <= 1'b0;
+      len_push   <= 1'b0;
+      len_words  <= '0;
+    end else begin
+      discard_h  <= action_flushed_h || action_older_h;
+      discard_v  <= action_flushed_v || action_older_v;
+      seq_skip   <= action_skip;
+      frames_out <= (state == MERGE_DONE) && !pair_dropped;
+      egr_drop   <= (state == MERGE_DONE) && pair_dropped;
+      len_push   <= start_merge;
+      len_words  <= {1'b0, head_len[0]} + {1'b0, head_len[1]};
+    end
+  end
+
+  assign expected_seq   = expected;
+  assign expected_valid = expected_known;
+
+  // banks
+  // Each bank takes its command from a register. A write and a read of one bank in the same cycle
+  // never meet, because the read waits for the write.
+  logic [63:0] side_write_data [2];
+  logic [7:0]  bank_men;
+  logic [7:0]  bank_wen;
+  logic [7:0]  bank_ren;
+  logic [7:0]  bank_addr [8];
+  logic [63:0] bank_rdata [8];
+
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      if (write_valid[side]) begin
+        side_write_data[side] <= write_data[side];
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    localparam int SIDE = bank / 4;
+    logic write_hit;
+    logic read_hit;
+
+    assign write_hit = write_valid[SIDE] && (write_addr[SIDE][9:8] == 2'(bank % 4));
+    assign read_hit  = read_issue && (read_side == 1'(SIDE)) && (read_bank == 2'(bank % 4));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_men[bank] <= 1'b0;
+        bank_wen[bank] <= 1'b0;
+        bank_ren[bank] <= 1'b0;
+      end else begin
+        bank_men[bank] <= write_hit || read_hit;
+        bank_wen[bank] <= write_hit;
+        bank_ren[bank] <= read_hit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_hit || read_hit) begin
+        bank_addr[bank] <= write_hit ? write_addr[SIDE][7:0] : read_addr[7:0];
+      end
+    end
+
+    assign bist_rdata[64*bank +: 64] = bank_rdata[bank];
+  end
+
+  xpf_sram_sp_256x64 u_bank_h0 (
+    .clk       (clk),
+    .men       (bank_men[0]),
+    .wen       (bank_wen[0]),
+    .ren       (bank_ren[0]),
+    .addr      (bank_addr[0]),
+    .din       (side_write_data[0]),
+    .rdata     (bank_rdata[0]),
+    .bist_en   (bist_en[0]),
+    .bist_men  (bist_men[0]),
+    .bist_wen  (bist_wen[0]),
+    .bist_ren  (bist_ren[0]),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  (bist_din[63:0])
+  );
+
+  xpf_sram_sp_256x64 u_bank_h1 (
+    .clk       (clk),
+    .men       (bank_men[1]),
+    .wen       (bank_wen[1]),
+    .ren       (bank_ren[1]),
+    .addr      (bank_addr[1]),
+    .din       (side_write_data[0]),
+    .rdata     (bank_rdata[1]),
+    .bist_en   (bist_en[1]),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
+    .bist_addr (bist_addr[15:8]),
+    .bist_din  (bist_din[127:64])
+  );
+
+  xpf_sram_sp_256x64 u_bank_h2 (
+    .clk       (clk),
+    .men       (bank_men[2]),
+    .wen       (bank_wen[2]),
+    .ren       (bank_ren[2]),
+    .addr      (bank_addr[2]),
+    .din       (side_write_data[0]),
+    .rdata     (bank_rdata[2]),
+    .bist_en   (bist_en[2]),
+    .bist_men  (bist_men[2]),
+    .bist_wen  (bist_wen[2]),
+    .bist_ren  (bist_ren[2]),
+    .bist_addr (bist_addr[23:16]),
+    .bist_din  (bist_din[191:128])
+  );
+
+  xpf_sram_sp_256x64 u_bank_h3 (
+    .clk       (clk),
+    .men       (bank_men[3]),
+    .wen       (bank_wen[3]),
+    .ren       (bank_ren[3]),
+    .addr      (bank_addr[3]),
+    .din       (side_write_data[0]),
+    .rdata     (bank_rdata[3]),
+    .bist_en   (bist_en[3]),
+    .bist_men  (bist_men[3]),
+    .bist_wen  (bist_wen[3]),
+    .bist_ren  (bist_ren[3]),
+    .bist_addr (bist_addr[31:24]),
+    .bist_din  (bist_din[255:192])
+  );
+
+  xpf_sram_sp_256x64 u_bank_v0 (
+    .clk       (clk),
+    .men       (bank_men[4]),
+    .wen       (bank_wen[4]),
+    .ren       (bank_ren[4]),
+    .addr      (bank_addr[4]),
+    .din       (side_write_data[1]),
+    .rdata     (bank_rdata[4]),
+    .bist_en   (bist_en[4]),
+    .bist_men  (bist_men[4]),
+    .bist_wen  (bist_wen[4]),
+    .bist_ren  (bist_ren[4]),
+    .bist_addr (bist_addr[39:32]),
+    .bist_din  (bist_din[319:256])
+  );
+
+  xpf_sram_sp_256x64 u_bank_v1 (
+    .clk       (clk),
+    .men       (bank_men[5]),
+    .wen       (bank_wen[5]),
+    .ren       (bank_ren[5]),
+    .addr      (bank_addr[5]),
+    .din       (side_write_data[1]),
+    .rdata     (bank_rdata[5]),
+    .bist_en   (bist_en[5]),
+    .bist_men  (bist_men[5]),
+    .bist_wen  (bist_wen[5]),
+    .bist_ren  (bist_ren[5]),
+    .bist_addr (bist_addr[47:40]),
+    .bist_din  (bist_din[383:320])
+  );
+
+  xpf_sram_sp_256x64 u_bank_v2 (
+    .clk       (clk),
+    .men       (bank_men[6]),
+    .wen       (bank_wen[6]),
+    .ren       (bank_ren[6]),
+    .addr      (bank_addr[6]),
+    .din       (side_write_data[1]),
+    .rdata     (bank_rdata[6]),
+    .bist_en   (bist_en[6]),
+    .bist_men  (bist_men[6]),
+    .bist_wen  (bist_wen[6]),
+    .bist_ren  (bist_ren[6]),
+    .bist_addr (bist_addr[55:48]),
+    .bist_din  (bist_din[447:384])
+  );
+
+  xpf_sram_sp_256x64 u_bank_v3 (
+    .clk       (clk),
+    .men       (bank_men[7]),
+    .wen       (bank_wen[7]),
+    .ren       (bank_ren[7]),
+    .addr      (bank_addr[7]),
+    .din       (side_write_data[1]),
+    .rdata     (bank_rdata[7]),
+    .bist_en   (bist_en[7]),
+    .bist_men  (bist_men[7]),
+    .bist_wen  (bist_wen[7]),
+    .bist_ren  (bist_ren[7]),
+    .bist_addr (bist_addr[63:56]),
+    .bist_din  (bist_din[511:448])
+  );
+
+  // read path: wrapper register, side select, egress word
+  logic       read_valid [4];
+  logic [1:0] read_bank_stage [4];
+  logic       read_side_stage [4];
+  logic [63:0] side_word [2];
+  logic        side_word_valid;
+  logic        side_word_side;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 4; stage++) begin
+        read_valid[stage] <= 1'b0;
+      end
+    end else if (clear) begin
+      for (int stage = 0; stage < 4; stage++) begin
+        read_valid[stage] <= 1'b0;
+      end
+    end else begin
+      read_valid[0] <= read_issue;
+      for (int stage = 1; stage < 4; stage++) begin
+        read_valid[stage] <= read_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_stage[0] <= read_bank;
+    read_side_stage[0] <= read_side;
+    for (int stage = 1; stage < 4; stage++) begin
+      read_bank_stage[stage] <= read_bank_stage[stage-1];
+      read_side_stage[stage] <= read_side_stage[stage-1];
+    end
+  end
+
+  // A read issued in cycle c reaches the wrappers' registers in cycle c+3, the side words in c+4 and
+  // the egress word in c+5.
+  always_ff @(posedge clk) begin
+    side_word[0] <= bank_rdata[{1'b0, read_bank_stage[2]}];
+    side_word[1] <= bank_rdata[{1'b1, read_bank_stage[2]}];
+  end
+
+  assign side_word_valid = read_valid[3];
+  assign side_word_side  = read_side_stage[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+    end else if (clear) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= side_word_valid && !egr_in_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_data <= side_word[side_word_side];
+  end
+
+endmodule
