@@ -1,5 +1,5 @@
 module octans_xpf #(
-  parameter int N_TAPS = 8
+  parameter int N_TAPS = 6
 ) (
   input  logic        clk_core,
   input  logic        clk_axi,

@@ -3,6 +3,7 @@ module xpf_reasm_side (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        flush,
+  input  logic [5:0]  epoch,
 
   input  logic        df_valid,
   output logic        df_ready,
@@ -17,10 +18,13 @@ module xpf_reasm_side (
   output logic        head_present,
   output logic        head_committed,
   output logic        head_flushed,
+  output logic        head_aged,
   output logic [11:0] head_seq,
   output logic [9:0]  head_start,
   output logic [8:0]  head_len,
-  input  logic        head_free
+  output logic        head_event,
+  input  logic        head_free,
+  input  logic [8:0]  free_len
 );
 
   localparam logic [1:0] KIND_WORD  = 2'd0;
@@ -32,6 +36,7 @@ module xpf_reasm_side (
   logic [11:0] desc_seq [8];
   logic [9:0]  desc_start [8];
   logic [8:0]  desc_len [8];
+  logic [5:0]  desc_epoch [8];
   logic [7:0]  desc_committed;
   logic [7:0]  desc_flushed;
   logic [2:0]  head_index;
@@ -57,16 +62,43 @@ module xpf_reasm_side (
   logic [10:0] freed_words;
   logic [10:0] added_words;
   logic [10:0] removed_words;
+  logic [5:0]  head_age;
 
-  assign transfer   = df_valid && df_ready;
-  assign take_start = transfer && (df_kind == KIND_START);
-  assign take_word  = transfer && (df_kind == KIND_WORD) && receiving;
-  assign take_end   = transfer && (df_kind == KIND_END) && receiving;
-  assign take_abort = transfer && (df_kind == KIND_ABORT) && receiving;
+  // input register
+  logic        event_valid;
+  logic [1:0]  event_kind;
+  logic [11:0] event_seq;
+  logic [63:0] event_data;
+
+  assign transfer = df_valid && df_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else if (clear) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      event_kind <= df_kind;
+      event_seq  <= df_seq;
+      event_data <= df_data;
+    end
+  end
+
+  assign take_start = event_valid && (event_kind == KIND_START);
+  assign take_word  = event_valid && (event_kind == KIND_WORD) && receiving;
+  assign take_end   = event_valid && (event_kind == KIND_END) && receiving;
+  assign take_abort = event_valid && (event_kind == KIND_ABORT) && receiving;
   assign last_index = tail_index - 3'd1;
+  assign head_event = take_start || take_end || take_abort;
 
   // room for the event on offer
-  // Without a valid event the kind is unknown, so both kinds of room are asked for.
+  // without a valid event the kind is unknown, so both kinds of room are asked for
   assign word_room       = used_words < 11'd1024;
   assign descriptor_room = count < 4'd8;
 
@@ -82,24 +114,26 @@ module xpf_reasm_side (
     end
   end
 
-  // at most one event every two cycles, so a bank read waits at most one cycle behind a write
+  // one event every three cycles at most, because room is known only once the event before is done
+  // this also keeps a bank read from waiting more than one cycle behind a write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       df_ready <= 1'b0;
     end else if (clear) begin
       df_ready <= 1'b0;
     end else begin
-      df_ready <= !transfer && room;
+      df_ready <= !transfer && !event_valid && room;
     end
   end
 
   // bank write
   assign write_valid = take_word;
   assign write_addr  = write_pointer;
-  assign write_data  = df_data;
+  // event_data holds until the bank write lands, because nothing else is taken for two cycles
+  assign write_data  = event_data;
 
   // occupancy
-  assign freed_words   = head_free ? {2'b00, desc_len[head_index]} : 11'd0;
+  assign freed_words   = head_free ? {2'b00, free_len} : 11'd0;
   assign added_words   = take_word ? 11'd1 : 11'd0;
   assign removed_words = take_abort ? {2'b00, frame_words} : 11'd0;
 
@@ -163,18 +197,22 @@ module xpf_reasm_side (
     end
   end
 
+  // written entry by entry so synthesis keeps flops, since as a memory the head register would move
+  // in front of the read mux and put the mux back into the merge path
   always_ff @(posedge clk) begin
-    if (take_start) begin
-      desc_seq[tail_index]   <= df_seq;
-      desc_start[tail_index] <= write_pointer;
-    end
-    if (take_end) begin
-      desc_len[last_index] <= frame_words;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (take_start && tail_index == 3'(entry)) begin
+        desc_seq[entry]   <= event_seq;
+        desc_start[entry] <= write_pointer;
+        desc_epoch[entry] <= epoch;
+      end
+      if (take_end && last_index == 3'(entry)) begin
+        desc_len[entry] <= frame_words;
+      end
     end
   end
 
-  // An event taken in the cycle of a flush counts as before it, so a start in that cycle is
-  // flushed too.
+  // an event taken in the cycle of a flush counts as before it, so a start in that cycle is flushed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_committed <= '0;
@@ -198,11 +236,40 @@ module xpf_reasm_side (
   end
 
   // oldest half
+  // wide head fields are registered from the next head index, bypassed when that entry is written at
+  // the same edge, so the merge compares flops and not an 8-way mux
+  logic [2:0]  next_head_index;
+  logic [11:0] head_seq_q;
+  logic [9:0]  head_start_q;
+  logic [8:0]  head_len_q;
+  logic [5:0]  head_epoch_q;
+
+  assign next_head_index = head_free ? head_index + 3'd1 : head_index;
+
+  always_ff @(posedge clk) begin
+    if (take_start && tail_index == next_head_index) begin
+      head_seq_q   <= event_seq;
+      head_start_q <= write_pointer;
+      head_epoch_q <= epoch;
+    end else begin
+      head_seq_q   <= desc_seq[next_head_index];
+      head_start_q <= desc_start[next_head_index];
+      head_epoch_q <= desc_epoch[next_head_index];
+    end
+    if (take_end && last_index == next_head_index) begin
+      head_len_q <= frame_words;
+    end else begin
+      head_len_q <= desc_len[next_head_index];
+    end
+  end
+
   assign head_present   = count != 4'd0;
   assign head_committed = desc_committed[head_index];
   assign head_flushed   = desc_flushed[head_index];
-  assign head_seq       = desc_seq[head_index];
-  assign head_start     = desc_start[head_index];
-  assign head_len       = desc_len[head_index];
+  assign head_seq       = head_seq_q;
+  assign head_start     = head_start_q;
+  assign head_len       = head_len_q;
+  assign head_age       = epoch - head_epoch_q;
+  assign head_aged      = head_age[5];
 
 endmodule

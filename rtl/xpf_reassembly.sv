@@ -47,17 +47,40 @@ module xpf_reassembly (
   logic locked_before;
   logic flush;
 
+  // registered, because locked and the history strobes come from the far side of the die
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked_before <= 1'b0;
+      flush         <= 1'b0;
     end else if (clear) begin
       locked_before <= 1'b0;
+      flush         <= 1'b0;
     end else begin
       locked_before <= locked;
+      flush         <= df_h_hist_lost || df_v_hist_lost || (locked_before && !locked);
     end
   end
 
-  assign flush = df_h_hist_lost || df_v_hist_lost || (locked_before && !locked);
+  // age of held halves
+  // a half held 2^18 cycles (about 61 frames) is given up, because a half that outlives the
+  // sequence window during a long egress stall would meet a new half with its number
+  logic [12:0] epoch_prescale;
+  logic [5:0]  epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_prescale <= '0;
+      epoch          <= '0;
+    end else if (clear) begin
+      epoch_prescale <= '0;
+      epoch          <= '0;
+    end else begin
+      epoch_prescale <= epoch_prescale + 13'd1;
+      if (epoch_prescale == '1) begin
+        epoch <= epoch + 6'd1;
+      end
+    end
+  end
 
   // one writer and descriptor queue per polarization
   logic        write_valid [2];
@@ -66,16 +89,20 @@ module xpf_reassembly (
   logic        head_present [2];
   logic        head_committed [2];
   logic        head_flushed [2];
+  logic        head_aged [2];
   logic [11:0] head_seq [2];
   logic [9:0]  head_start [2];
   logic [8:0]  head_len [2];
   logic        head_free [2];
+  logic        head_event [2];
+  logic [8:0]  head_len_q [2];
 
   xpf_reasm_side u_side_h (
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (clear),
     .flush          (flush),
+    .epoch          (epoch),
     .df_valid       (df_h_valid),
     .df_ready       (df_h_ready),
     .df_kind        (df_h_kind),
@@ -87,10 +114,13 @@ module xpf_reassembly (
     .head_present   (head_present[0]),
     .head_committed (head_committed[0]),
     .head_flushed   (head_flushed[0]),
+    .head_aged      (head_aged[0]),
     .head_seq       (head_seq[0]),
     .head_start     (head_start[0]),
     .head_len       (head_len[0]),
-    .head_free      (head_free[0])
+    .head_event     (head_event[0]),
+    .head_free      (head_free[0]),
+    .free_len       (head_len_q[0])
   );
 
   xpf_reasm_side u_side_v (
@@ -98,6 +128,7 @@ module xpf_reassembly (
     .rst_n          (rst_n),
     .clear          (clear),
     .flush          (flush),
+    .epoch          (epoch),
     .df_valid       (df_v_valid),
     .df_ready       (df_v_ready),
     .df_kind        (df_v_kind),
@@ -109,33 +140,54 @@ module xpf_reassembly (
     .head_present   (head_present[1]),
     .head_committed (head_committed[1]),
     .head_flushed   (head_flushed[1]),
+    .head_aged      (head_aged[1]),
     .head_seq       (head_seq[1]),
     .head_start     (head_start[1]),
     .head_len       (head_len[1]),
-    .head_free      (head_free[1])
+    .head_event     (head_event[1]),
+    .head_free      (head_free[1]),
+    .free_len       (head_len_q[1])
   );
 
   // heads against the expected sequence
-  // A sequence is later than s when (seq - s) mod 4096 lies in 1..2048 and older when it lies in
-  // 2049..4095. Counting 2048 as later keeps every head comparable, so the merge never stalls on it.
+  // later means (seq - s) mod 4096 in 1..2048, so a head exactly 2048 away still compares
+  // the result is registered, and idle actions wait for a cycle in which nothing changed it
   logic [11:0] expected;
   logic        expected_known;
   logic [11:0] distance [2];
+  logic [11:0] head_gap;
+  logic        changed;
+  logic        fresh;
   logic        head_equal [2];
   logic        head_later [2];
   logic        head_older [2];
-  logic [11:0] head_gap;
+  logic        head_present_q [2];
+  logic        head_committed_q [2];
+  logic        head_flushed_q [2];
+  logic        head_aged_q [2];
+  logic [9:0]  head_start_q [2];
   logic [11:0] oldest_head;
 
   for (genvar side = 0; side < 2; side++) begin : g_compare
-    assign distance[side]   = head_seq[side] - expected;
-    assign head_equal[side] = head_present[side] && (distance[side] == 12'd0);
-    assign head_later[side] = head_present[side] && (distance[side] != 12'd0) && !distance[side][11];
-    assign head_older[side] = head_present[side] && distance[side][11] && (distance[side] != 12'd2048);
+    assign distance[side] = head_seq[side] - expected;
   end
 
-  assign head_gap    = head_seq[1] - head_seq[0];
-  assign oldest_head = (head_gap != 12'd0 && head_gap <= 12'd2048) ? head_seq[0] : head_seq[1];
+  assign head_gap = head_seq[1] - head_seq[0];
+
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      head_equal[side]       <= head_present[side] && (distance[side] == 12'd0);
+      head_later[side]       <= head_present[side] && (distance[side] != 12'd0) && !distance[side][11];
+      head_older[side]       <= head_present[side] && distance[side][11] && (distance[side] != 12'd2048);
+      head_present_q[side]   <= head_present[side];
+      head_committed_q[side] <= head_committed[side];
+      head_flushed_q[side]   <= head_flushed[side];
+      head_aged_q[side]      <= head_aged[side];
+      head_start_q[side]     <= head_start[side];
+      head_len_q[side]       <= head_len[side];
+    end
+    oldest_head <= (head_gap != 12'd0 && head_gap <= 12'd2048) ? head_seq[0] : head_seq[1];
+  end
 
   // merge engine
   typedef enum logic [1:0] {
@@ -160,16 +212,27 @@ module xpf_reassembly (
   assign read_blocked = write_valid[read_side] && (write_addr[read_side][9:8] == read_bank);
   assign read_issue   = (state == MERGE_READ_H || state == MERGE_READ_V) && (read_left != 9'd0) &&
                         wr_ready && !read_blocked && !egr_in_reset;
-  assign pair_ready   = head_equal[0] && head_equal[1] && head_committed[0] && head_committed[1];
-  assign drop_pair    = (state != MERGE_IDLE) && egr_in_reset;
+  assign pair_ready   = head_equal[0] && head_equal[1] && head_committed_q[0] && head_committed_q[1];
+  assign drop_pair    = (state == MERGE_READ_H || state == MERGE_READ_V) && egr_in_reset;
+  // A pair whose reads have started always completes, also past the age limit. Its halves are already
+  // matched, so only a held half can go stale, and the egress never sees a pair cut short by the merge.
 
   // actions in the idle state, one per cycle, in order of priority
   logic action_flushed_h;
   logic action_flushed_v;
+  logic both_older;
   logic action_first;
   logic action_older_h;
   logic action_older_v;
   logic action_skip;
+
+  assign changed = flush || head_free[0] || head_free[1] || head_event[0] || head_event[1] ||
+                   action_first || action_skip || (state != MERGE_IDLE);
+
+  // both heads older than expected means expected is wrong (a false first header or a restarted
+  // far end), so it restarts from the heads rather than discarding both sides for up to 2048 frames
+  assign both_older = expected_known && head_older[0] && head_older[1] &&
+                      !head_flushed_q[0] && !head_flushed_q[1];
 
   always_comb begin
     action_flushed_h = 1'b0;
@@ -179,18 +242,18 @@ module xpf_reassembly (
     action_older_v   = 1'b0;
     start_merge      = 1'b0;
     action_skip      = 1'b0;
-    if (state == MERGE_IDLE && !flush) begin
-      if (head_present[0] && head_flushed[0] && head_committed[0]) begin
+    if (state == MERGE_IDLE && !flush && fresh) begin
+      if (head_present_q[0] && head_committed_q[0] && (head_flushed_q[0] || head_aged_q[0])) begin
         action_flushed_h = 1'b1;
-      end else if (head_present[1] && head_flushed[1] && head_committed[1]) begin
+      end else if (head_present_q[1] && head_committed_q[1] && (head_flushed_q[1] || head_aged_q[1])) begin
         action_flushed_v = 1'b1;
-      end else if (head_present[0] && head_flushed[0] || head_present[1] && head_flushed[1]) begin
+      end else if (head_present_q[0] && head_flushed_q[0] || head_present_q[1] && head_flushed_q[1]) begin
         // a flushed half still being received waits for its end or abort
-      end else if (!expected_known) begin
-        action_first = head_present[0] && head_present[1];
-      end else if (head_older[0] && head_committed[0]) begin
+      end else if (!expected_known || both_older) begin
+        action_first = head_present_q[0] && head_present_q[1];
+      end else if (head_older[0] && head_committed_q[0]) begin
         action_older_h = 1'b1;
-      end else if (head_older[1] && head_committed[1]) begin
+      end else if (head_older[1] && head_committed_q[1]) begin
         action_older_v = 1'b1;
       end else if (pair_ready) begin
         start_merge = !egr_in_reset;
@@ -198,6 +261,16 @@ module xpf_reassembly (
                    (head_later[0] || head_later[1])) begin
         action_skip = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else if (clear) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= !changed;
     end
   end
 
@@ -233,8 +306,8 @@ module xpf_reassembly (
           if (start_merge) begin
             state     <= MERGE_READ_H;
             read_side <= 1'b0;
-            read_addr <= head_start[0];
-            read_left <= head_len[0];
+            read_addr <= head_start_q[0];
+            read_left <= head_len_q[0];
           end
         end
         MERGE_READ_H: begin
@@ -243,8 +316,8 @@ module xpf_reassembly (
           end else if (read_left == 9'd0) begin
             state     <= MERGE_READ_V;
             read_side <= 1'b1;
-            read_addr <= head_start[1];
-            read_left <= head_len[1];
+            read_addr <= head_start_q[1];
+            read_left <= head_len_q[1];
           end else if (read_issue) begin
             read_addr <= read_addr + 10'd1;
             read_left <= read_left - 9'd1;
@@ -271,7 +344,7 @@ module xpf_reassembly (
     end
   end
 
-  // A pair cut short by an egress reset is freed like a sent one but counted as dropped.
+  // a pair cut by an egress reset is freed like a sent one and counted as dropped
   logic pair_dropped;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,7 +377,7 @@ module xpf_reassembly (
       frames_out <= (state == MERGE_DONE) && !pair_dropped;
       egr_drop   <= (state == MERGE_DONE) && pair_dropped;
       len_push   <= start_merge;
-      len_words  <= {1'b0, head_len[0]} + {1'b0, head_len[1]};
+      len_words  <= {1'b0, head_len_q[0]} + {1'b0, head_len_q[1]};
     end
   end
 
@@ -312,22 +385,12 @@ module xpf_reassembly (
   assign expected_valid = expected_known;
 
   // banks
-  // Each bank takes its command from a register. A write and a read of one bank in the same cycle
-  // never meet, because the read waits for the write.
-  logic [63:0] side_write_data [2];
+  // write first, a read of the bank being written waits one cycle
   logic [7:0]  bank_men;
   logic [7:0]  bank_wen;
   logic [7:0]  bank_ren;
   logic [7:0]  bank_addr [8];
   logic [63:0] bank_rdata [8];
-
-  always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      if (write_valid[side]) begin
-        side_write_data[side] <= write_data[side];
-      end
-    end
-  end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     localparam int SIDE = bank / 4;
@@ -364,7 +427,7 @@ module xpf_reassembly (
     .wen       (bank_wen[0]),
     .ren       (bank_ren[0]),
     .addr      (bank_addr[0]),
-    .din       (side_write_data[0]),
+    .din       (write_data[0]),
     .rdata     (bank_rdata[0]),
     .bist_en   (bist_en[0]),
     .bist_men  (bist_men[0]),
@@ -380,7 +443,7 @@ module xpf_reassembly (
     .wen       (bank_wen[1]),
     .ren       (bank_ren[1]),
     .addr      (bank_addr[1]),
-    .din       (side_write_data[0]),
+    .din       (write_data[0]),
     .rdata     (bank_rdata[1]),
     .bist_en   (bist_en[1]),
     .bist_men  (bist_men[1]),
@@ -396,7 +459,7 @@ module xpf_reassembly (
     .wen       (bank_wen[2]),
     .ren       (bank_ren[2]),
     .addr      (bank_addr[2]),
-    .din       (side_write_data[0]),
+    .din       (write_data[0]),
     .rdata     (bank_rdata[2]),
     .bist_en   (bist_en[2]),
     .bist_men  (bist_men[2]),
@@ -412,7 +475,7 @@ module xpf_reassembly (
     .wen       (bank_wen[3]),
     .ren       (bank_ren[3]),
     .addr      (bank_addr[3]),
-    .din       (side_write_data[0]),
+    .din       (write_data[0]),
     .rdata     (bank_rdata[3]),
     .bist_en   (bist_en[3]),
     .bist_men  (bist_men[3]),
@@ -428,7 +491,7 @@ module xpf_reassembly (
     .wen       (bank_wen[4]),
     .ren       (bank_ren[4]),
     .addr      (bank_addr[4]),
-    .din       (side_write_data[1]),
+    .din       (write_data[1]),
     .rdata     (bank_rdata[4]),
     .bist_en   (bist_en[4]),
     .bist_men  (bist_men[4]),
@@ -444,7 +507,7 @@ module xpf_reassembly (
     .wen       (bank_wen[5]),
     .ren       (bank_ren[5]),
     .addr      (bank_addr[5]),
-    .din       (side_write_data[1]),
+    .din       (write_data[1]),
     .rdata     (bank_rdata[5]),
     .bist_en   (bist_en[5]),
     .bist_men  (bist_men[5]),
@@ -460,7 +523,7 @@ module xpf_reassembly (
     .wen       (bank_wen[6]),
     .ren       (bank_ren[6]),
     .addr      (bank_addr[6]),
-    .din       (side_write_data[1]),
+    .din       (write_data[1]),
     .rdata     (bank_rdata[6]),
     .bist_en   (bist_en[6]),
     .bist_men  (bist_men[6]),
@@ -476,7 +539,7 @@ module xpf_reassembly (
     .wen       (bank_wen[7]),
     .ren       (bank_ren[7]),
     .addr      (bank_addr[7]),
-    .din       (side_write_data[1]),
+    .din       (write_data[1]),
     .rdata     (bank_rdata[7]),
     .bist_en   (bist_en[7]),
     .bist_men  (bist_men[7]),
@@ -499,7 +562,7 @@ module xpf_reassembly (
       for (int stage = 0; stage < 4; stage++) begin
         read_valid[stage] <= 1'b0;
       end
-    end else if (clear) begin
+    end else if (clear || egr_in_reset) begin
       for (int stage = 0; stage < 4; stage++) begin
         read_valid[stage] <= 1'b0;
       end
@@ -520,8 +583,7 @@ module xpf_reassembly (
     end
   end
 
-  // A read issued in cycle c reaches the wrappers' registers in cycle c+3, the side words in c+4 and
-  // the egress word in c+5.
+  // a read issued in cycle c is in the wrapper register in c+3, the side word in c+4, wr_data in c+5
   always_ff @(posedge clk) begin
     side_word[0] <= bank_rdata[{1'b0, read_bank_stage[2]}];
     side_word[1] <= bank_rdata[{1'b1, read_bank_stage[2]}];
