@@ -89,21 +89,45 @@ module xpf_canceller #(
 
   always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_i <= '{default: '0};
-      sample_q <= '{default: '0};
+      for (int index = 0; index < $size(sample_i); index++) begin
+        sample_i[index] <= '0;
+      end
+      for (int index = 0; index < $size(sample_q); index++) begin
+        sample_q[index] <= '0;
+      end
       spare_sign <= '0;
-      own_line_i <= '{default: '0};
-      own_line_q <= '{default: '0};
-      own_line_class <= '{default: '0};
-      own_line_pos <= '{default: '0};
+      for (int index = 0; index < $size(own_line_i); index++) begin
+        own_line_i[index] <= '0;
+      end
+      for (int index = 0; index < $size(own_line_q); index++) begin
+        own_line_q[index] <= '0;
+      end
+      for (int index = 0; index < $size(own_line_class); index++) begin
+        own_line_class[index] <= '0;
+      end
+      for (int index = 0; index < $size(own_line_pos); index++) begin
+        own_line_pos[index] <= '0;
+      end
     end else if (clear) begin
-      sample_i <= '{default: '0};
-      sample_q <= '{default: '0};
+      for (int index = 0; index < $size(sample_i); index++) begin
+        sample_i[index] <= '0;
+      end
+      for (int index = 0; index < $size(sample_q); index++) begin
+        sample_q[index] <= '0;
+      end
       spare_sign <= '0;
-      own_line_i <= '{default: '0};
-      own_line_q <= '{default: '0};
-      own_line_class <= '{default: '0};
-      own_line_pos <= '{default: '0};
+      for (int index = 0; index < $size(own_line_i); index++) begin
+        own_line_i[index] <= '0;
+      end
+      for (int index = 0; index < $size(own_line_q); index++) begin
+        own_line_q[index] <= '0;
+      end
+      for (int index = 0; index < $size(own_line_class); index++) begin
+        own_line_class[index] <= '0;
+      end
+      for (int index = 0; index < $size(own_line_pos); index++) begin
+        own_line_pos[index] <= '0;
+      end
     end else begin
       sample_i[0] <= oth_i;
       sample_q[0] <= oth_q;
@@ -146,11 +170,19 @@ module xpf_canceller #(
 
   always_ff @(posedge coef_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_re <= '{default: '0};
-      tap_im <= '{default: '0};
+      for (int index = 0; index < $size(tap_re); index++) begin
+        tap_re[index] <= '0;
+      end
+      for (int index = 0; index < $size(tap_im); index++) begin
+        tap_im[index] <= '0;
+      end
     end else if (coef_zero) begin
-      tap_re <= '{default: '0};
-      tap_im <= '{default: '0};
+      for (int index = 0; index < $size(tap_re); index++) begin
+        tap_re[index] <= '0;
+      end
+      for (int index = 0; index < $size(tap_im); index++) begin
+        tap_im[index] <= '0;
+      end
     end else begin
       tap_re <= tap_next_re;
       tap_im <= tap_next_im;

@@ -81,17 +81,26 @@ module xpf_cmac (
     logic [5:0][27:0] level2;
     logic [3:0][27:0] level3;
     logic [2:0][27:0] level4;
+    logic [1:0][27:0] sum;
     for (int k = 0; k < 4; k++) begin
-      level1[2 * k +: 2] = add3(rows[3 * k], rows[3 * k + 1], rows[3 * k + 2]);
+      sum = add3(rows[3 * k], rows[3 * k + 1], rows[3 * k + 2]);
+      level1[2 * k] = sum[0];
+      level1[2 * k + 1] = sum[1];
     end
     level1[8] = rows[12];
     for (int k = 0; k < 3; k++) begin
-      level2[2 * k +: 2] = add3(level1[3 * k], level1[3 * k + 1], level1[3 * k + 2]);
+      sum = add3(level1[3 * k], level1[3 * k + 1], level1[3 * k + 2]);
+      level2[2 * k] = sum[0];
+      level2[2 * k + 1] = sum[1];
     end
     for (int k = 0; k < 2; k++) begin
-      level3[2 * k +: 2] = add3(level2[3 * k], level2[3 * k + 1], level2[3 * k + 2]);
+      sum = add3(level2[3 * k], level2[3 * k + 1], level2[3 * k + 2]);
+      level3[2 * k] = sum[0];
+      level3[2 * k + 1] = sum[1];
     end
-    level4[1:0] = add3(level3[0], level3[1], level3[2]);
+    sum = add3(level3[0], level3[1], level3[2]);
+    level4[0] = sum[0];
+    level4[1] = sum[1];
     level4[2] = level3[3];
     return add3(level4[0], level4[1], level4[2]);
   endfunction
@@ -111,8 +120,12 @@ module xpf_cmac (
     if (!rst_n) begin
       op_coef_re <= '0;
       op_coef_im <= '0;
-      op_digit_i <= '{default: '0};
-      op_digit_q <= '{default: '0};
+      for (int index = 0; index < $size(op_digit_i); index++) begin
+        op_digit_i[index] <= '0;
+      end
+      for (int index = 0; index < $size(op_digit_q); index++) begin
+        op_digit_q[index] <= '0;
+      end
     end else begin
       op_coef_re <= coef_re[phase];
       op_coef_im <= coef_im[phase];

@@ -55,14 +55,12 @@ type
   -- one stage of the read path
   stage_t: record
     valid: boolean;
-    abort: boolean;
     side: side_t;
     content: content_t;
   end;
 
   read_command_t: record
     valid: boolean;
-    abort: boolean;
     side: side_t;
     address: word_t;
   end;
@@ -203,7 +201,6 @@ end;
 procedure clear_stage(var s: stage_t);
 begin
   s.valid := false;
-  s.abort := false;
   undefine s.side;
   undefine s.content;
 end;
@@ -361,7 +358,6 @@ startstate "reset"
   undefine read_pointer;
   undefine remaining;
   read_command.valid := false;
-  read_command.abort := false;
   undefine read_command.side;
   undefine read_command.address;
   clear_stage(capture);
@@ -428,10 +424,6 @@ ruleset offer_h: offer_t; offer_v: offer_t; event: event_t; egress_pop: boolean 
     endfor;
 
     -- read path to the egress FIFO
-    if egress_write.abort then
-      assert pair_count > 0 "frame_abort outside a pair";
-      next_pair();
-    endif;
     if egress_write.valid then
       assert egress_count < EGRESS_N "egress FIFO overrun";
       assert pair_count > 0 "word outside a pair";
@@ -451,10 +443,7 @@ ruleset offer_h: offer_t; offer_v: offer_t; event: event_t; egress_pop: boolean 
     endif;
     egress_write := select;
     select := capture;
-    if read_command.abort then
-      clear_stage(capture);
-      capture.abort := true;
-    elsif read_command.valid then
+    if read_command.valid then
       w := read_command.address;
       assert !isundefined(side[read_command.side].buffer[w].content.tag) "read of a word not written";
       capture.valid := true;
@@ -464,8 +453,7 @@ ruleset offer_h: offer_t; offer_v: offer_t; event: event_t; egress_pop: boolean 
       clear_stage(capture);
     endif;
     read_command.valid := false;
-    read_command.abort := false;
-    undefine read_command.side;
+      undefine read_command.side;
     undefine read_command.address;
 
     -- a free word keeps its data until the next edge, then counts as garbage
@@ -564,15 +552,6 @@ ruleset offer_h: offer_t; offer_v: offer_t; event: event_t; egress_pop: boolean 
       undefine read_pointer;
       undefine remaining;
       read_blocked := false;
-    elsif in_flight & (event = E_AGE_H | event = E_AGE_V)
-        & !(merge_state = M_READ_V & remaining = 0) then
-      -- a pair whose reads are all issued is let through, since its abort would land after it
-      -- frame_abort follows the words already read, so the egress closes the right frame
-      read_command.abort := true;
-      merge_state := M_DONE;
-      undefine read_pointer;
-      undefine remaining;
-      read_blocked := false;
     elsif in_flight & remaining = 0 then
       if merge_state = M_READ_H then
         merge_state := M_READ_V;
@@ -643,8 +622,7 @@ ruleset offer_h: offer_t; offer_v: offer_t; event: event_t; egress_pop: boolean 
     endif;
     if event = E_EGRESS_RESET then
       read_command.valid := false;
-      read_command.abort := false;
-      undefine read_command.side;
+          undefine read_command.side;
       undefine read_command.address;
       clear_stage(capture);
       clear_stage(select);
