@@ -67,7 +67,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=profiles",
+      "+test=convergence",
+      "+test=sync",
+      "+test=bonding",
+      "+test=outage",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=mbist",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_egr"
     ]
   },
   "spec": "doc/plan.rst",
