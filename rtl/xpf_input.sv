@@ -107,20 +107,25 @@ module xpf_input (
   logic [9:0] held_v_i;
   logic [9:0] held_v_q;
   logic       pair_ready;
+  logic       both;
   logic       drop;
   logic [9:0] next_h_i;
   logic [9:0] next_h_q;
   logic [9:0] next_v_i;
   logic [9:0] next_v_q;
 
-  assign pair_ready = (arrive_h & (arrive_v | held_v_valid)) | (arrive_v & held_h_valid);
-  assign drop = (arrive_h & held_h_valid & ~arrive_v) | (arrive_v & held_v_valid & ~arrive_h);
+  assign both = arrive_h & arrive_v;
+  assign pair_ready = both | (arrive_h & held_v_valid) | (arrive_v & held_h_valid);
 
-  // a held symbol always pairs before a newer one of its own polarization
-  assign next_h_i = held_h_valid ? held_h_i : port_h_i;
-  assign next_h_q = held_h_valid ? held_h_q : port_h_q;
-  assign next_v_i = held_v_valid ? held_v_i : port_v_i;
-  assign next_v_q = held_v_valid ? held_v_q : port_v_q;
+  // Symbols that arrive together always pair, because the skew is at most three cycles, so a symbol
+  // held since the previous strobe has lost its partner and is dropped.
+  assign drop = (arrive_h & held_h_valid & ~arrive_v) | (arrive_v & held_v_valid & ~arrive_h) |
+                (both & (held_h_valid | held_v_valid));
+
+  assign next_h_i = (held_h_valid & ~both) ? held_h_i : port_h_i;
+  assign next_h_q = (held_h_valid & ~both) ? held_h_q : port_h_q;
+  assign next_v_i = (held_v_valid & ~both) ? held_v_i : port_v_i;
+  assign next_v_q = (held_v_valid & ~both) ? held_v_q : port_v_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,8 +135,8 @@ module xpf_input (
       held_h_valid <= 1'b0;
       held_v_valid <= 1'b0;
     end else begin
-      held_h_valid <= arrive_h ? (held_h_valid | ~(arrive_v | held_v_valid)) : (held_h_valid & ~arrive_v);
-      held_v_valid <= arrive_v ? (held_v_valid | ~(arrive_h | held_h_valid)) : (held_v_valid & ~arrive_h);
+      held_h_valid <= arrive_h ? ~(arrive_v | held_v_valid) : (held_h_valid & ~arrive_v);
+      held_v_valid <= arrive_v ? ~(arrive_h | held_h_valid) : (held_v_valid & ~arrive_h);
     end
   end
 

@@ -177,7 +177,8 @@ module xpf_reassembly (
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
       head_equal[side]       <= head_present[side] && (distance[side] == 12'd0);
-      head_later[side]       <= head_present[side] && (distance[side] != 12'd0) && !distance[side][11];
+      head_later[side]       <= head_present[side] && (distance[side] != 12'd0) &&
+                                (!distance[side][11] || distance[side] == 12'd2048);
       head_older[side]       <= head_present[side] && distance[side][11] && (distance[side] != 12'd2048);
       head_present_q[side]   <= head_present[side];
       head_committed_q[side] <= head_committed[side];
