@@ -11,6 +11,11 @@ SEQ_MODULUS = 4096
 SEQ_WINDOW = 2048
 HISTORY_FRAMES = 64
 
+FRAME_CYCLES = 4 * FRAME_LENGTH
+AGE_EPOCH_CYCLES = 1 << 13
+AGE_LIMIT_EPOCHS = 32
+DESCRIPTORS = 8
+
 CLASS_NONE = 0
 CLASS_UW = 1
 CLASS_HEADER = 2
@@ -34,11 +39,11 @@ def class_of_position(position):
 
 
 def sequence_later(a, b):
-    return 1 <= (a - b) % SEQ_MODULUS < SEQ_WINDOW
+    return 1 <= (a - b) % SEQ_MODULUS <= SEQ_WINDOW
 
 
-def sequence_older_first(sequences, reference):
-    return sorted(sequences, key=lambda s: (s - reference) % SEQ_MODULUS)
+def sequence_older(a, b):
+    return (a - b) % SEQ_MODULUS > SEQ_WINDOW
 
 
 # rotation
@@ -486,15 +491,18 @@ class InputPairing:
                 self.slip_pending[pol] = False
                 del arrivals[pol]
 
-        if self.held is not None and self.held[0] in arrivals:
-            self.drops.append(self.held)
-            self.held = None
-
         if len(arrivals) == 2:
+            # with a skew of at most three cycles a held symbol cannot belong to this pair
+            if self.held is not None:
+                self.drops.append(self.held)
+                self.held = None
             self.pairs.append((arrivals[0], arrivals[1], cycle))
         elif len(arrivals) == 1:
             pol, index = next(iter(arrivals.items()))
             if self.held is None:
+                self.held = (pol, index)
+            elif self.held[0] == pol:
+                self.drops.append(self.held)
                 self.held = (pol, index)
             else:
                 held_index = self.held[1]
@@ -562,7 +570,9 @@ class Deframer:
 
     step() takes each decided symbol (class, position, bits) with the lock state and returns the
     events it caused: start, end, abort, hdr_err, seq_reject, hist_lost. A frame whose header passed
-    but was not accepted keeps frame_ok, since its decisions are good for adaptation.
+    but was not accepted keeps frame_ok, since its decisions are good for adaptation. The history is
+    lost once, at the 64th frame start without an accepted header or at a loss of lock. Halves that
+    the other side gathers after that are bounded by the age limit of the reassembly.
     """
 
     def __init__(self):
@@ -596,6 +606,8 @@ class Deframer:
         events = []
         if not locked or tag_class == CLASS_NONE:
             if self.expected_position is not None:
+                if self.history:
+                    events.append(("hist_lost",))
                 self._abort(events)
                 self.history = False
                 self.frames_since = 0
@@ -611,13 +623,12 @@ class Deframer:
 
         if position == 0:
             self._abort(events)
-            self.frames_since += 1
-            if self.frames_since % HISTORY_FRAMES == 0:
-                # repeats every 64 frames, so halves held on the other side never wait for the
-                # sequence counter to wrap
-                self.history = False
-                self.candidate = None
-                events.append(("hist_lost",))
+            if self.history:
+                self.frames_since += 1
+                if self.frames_since == HISTORY_FRAMES:
+                    self.history = False
+                    self.candidate = None
+                    events.append(("hist_lost",))
         elif class_of_position(position) == CLASS_HEADER:
             if position == UW_LENGTH:
                 self.header = []
@@ -664,122 +675,160 @@ class Deframer:
 
 class Reassembly:
     """Frame-level merge order: which halves leave the egress, in which order, and which are
-    discarded. Sides are 0 (H) and 1 (V). Held halves are (sequence, payload) so that a check can
-    tell which sent frame each merged half came from."""
+    discarded. Sides are 0 (H) and 1 (V). A half carries (sequence, payload) so that a check can
+    tell which sent frame each merged half came from.
+
+    Time is counted in clk_core cycles from reset and is given with every batch of events. The age
+    of a half is kept in epochs of 2^13 cycles from the cycle its start was taken, as in the block,
+    and a committed head 32 epochs old is given up. A merge takes no time here unless the egress is
+    stopped. A pair started then stays at the heads until the egress is ready again, and it
+    completes whatever its age.
+    """
 
     def __init__(self):
         self.merged = []
         self.discarded = [[], []]
         self.skipped = []
-        self.receiving = [None, None]
-        self.flush()
+        self.descriptors = [[], []]
+        self.expected = None
+        self.in_flight = None
+        self.egress_ready = True
+        self.cycle = 0
 
     def flush(self):
-        """Reset, dp_clear, loss of lock, or 64 frames without a header on either side.
+        """History lost on either side, or loss of lock.
 
-        A frame still being received when the flush happens is discarded when it ends, because its
-        header came before the restart.
+        Every descriptor present is marked, including a frame still being received, which is
+        written to its end or rolled back before it is discarded at the head.
         """
-        self.held = [[], []]
+        for queue in self.descriptors:
+            for descriptor in queue:
+                descriptor["flushed"] = True
         self.expected = None
-        self.first_accepted = [None, None]
-        self.last_accepted = [None, None]
-        self.stale = [r is not None for r in self.receiving]
 
-    def discard_all(self):
-        for side in range(2):
-            self.discarded[side] += self.held[side]
+    def lock_lost(self, cycle=None):
+        self._at(cycle)
         self.flush()
+        self._advance()
 
-    def lock_lost(self):
-        self.receiving = [None, None]
-        self.discard_all()
+    def set_egress_ready(self, ready, cycle=None):
+        self._at(cycle)
+        self.egress_ready = ready
+        self._advance()
 
-    def event(self, side, event):
-        self.events([(side, event)])
+    def event(self, side, event, cycle=None):
+        self.events([(side, event)], cycle)
 
-    def events(self, batch):
-        """Applies events of one cycle, (side, event) each, before the merge looks again."""
+    def events(self, batch, cycle=None):
+        """Applies the events of one cycle, (side, event) each, before the merge looks again."""
+        self._at(cycle)
         for side, event in batch:
             self._apply(side, event)
         self._advance()
 
+    def held(self, side):
+        return len(self.descriptors[side])
+
+    def _at(self, cycle):
+        # halves that aged since the last call go before anything that happens now
+        if cycle is not None:
+            if cycle < self.cycle:
+                raise ValueError(f"cycle {cycle} before {self.cycle}")
+            self.cycle = cycle
+        self._advance()
+
     def _apply(self, side, event):
         kind = event[0]
+        queue = self.descriptors[side]
+        receiving = queue[-1] if queue and not queue[-1]["committed"] else None
+
         if kind == "start":
-            sequence = event[1]
-            self.receiving[side] = sequence
-            self.stale[side] = False
-            self.last_accepted[side] = sequence
-            if self.first_accepted[side] is None:
-                self.first_accepted[side] = sequence
-            if self.expected is None and None not in self.first_accepted:
-                first_h, first_v = self.first_accepted
-                self.expected = first_v if sequence_later(first_h, first_v) else first_h
-        elif kind == "end":
-            half = (event[1], event[2] if len(event) > 2 else None)
-            if self.stale[side] or (self.expected is not None
-                                    and sequence_later(self.expected, half[0])):
-                self.discarded[side].append(half)
+            if receiving is not None:
+                raise ValueError(f"side {side}: start {event[1]} while {receiving['seq']} is open")
+            if len(queue) == DESCRIPTORS:
+                raise ValueError(f"side {side}: start {event[1]} with every descriptor in use")
+            queue.append({
+                "seq": event[1],
+                "payload": None,
+                "committed": False,
+                "flushed": False,
+                "epoch": self.cycle // AGE_EPOCH_CYCLES,
+            })
+        elif kind in ("end", "abort"):
+            if receiving is None or receiving["seq"] != event[1]:
+                raise ValueError(f"side {side}: {kind} {event[1]} matches no open frame")
+            if kind == "end":
+                receiving["committed"] = True
+                receiving["payload"] = event[2] if len(event) > 2 else None
             else:
-                self.held[side].append(half)
-            self.receiving[side] = None
-            self.stale[side] = False
-        elif kind == "abort":
-            self.receiving[side] = None
-            self.stale[side] = False
+                queue.pop()
         elif kind == "hist_lost":
-            self.discard_all()
+            self.flush()
 
-    def _holds(self, side, sequence):
-        return any(h[0] == sequence for h in self.held[side])
+    def _aged(self, descriptor):
+        return self.cycle // AGE_EPOCH_CYCLES - descriptor["epoch"] >= AGE_LIMIT_EPOCHS
 
-    def _take(self, side, sequence):
-        for half in self.held[side]:
-            if half[0] == sequence:
-                self.held[side].remove(half)
-                return half
-        return None
+    def _relation(self, descriptor):
+        if descriptor is None:
+            return None
+        if descriptor["seq"] == self.expected:
+            return "equal"
+        if sequence_later(descriptor["seq"], self.expected):
+            return "later"
+        return "older"
 
-    def _lost(self, side, sequence):
-        if self._holds(side, sequence) or self.receiving[side] == sequence:
-            return False
-        last = self.last_accepted[side]
-        return last is not None and sequence_later(last, sequence)
+    def _discard(self, side):
+        descriptor = self.descriptors[side].pop(0)
+        self.discarded[side].append((descriptor["seq"], descriptor["payload"]))
 
     def _advance(self):
-        while self.expected is not None:
-            s = self.expected
-            for side in range(2):
-                for half in [h for h in self.held[side] if sequence_later(s, h[0])]:
-                    self.held[side].remove(half)
-                    self.discarded[side].append(half)
+        while self._action():
+            pass
 
-            if self._holds(0, s) and self._holds(1, s):
-                half_h = self._take(0, s)
-                half_v = self._take(1, s)
-                self.merged.append((s, half_h[1], half_v[1]))
-                self.expected = (s + 1) % SEQ_MODULUS
-                continue
+    def _action(self):
+        """Takes the first action that applies, in the block's order of priority."""
+        if self.in_flight is not None:
+            if not self.egress_ready:
+                return False
+            for queue in self.descriptors:
+                queue.pop(0)
+            self.merged.append(self.in_flight)
+            self.in_flight = None
+            if self.expected is not None:
+                self.expected = (self.expected + 1) % SEQ_MODULUS
+            return True
 
-            lost = [self._lost(0, s), self._lost(1, s)]
-            if lost[0] and lost[1]:
-                pending = [h[0] for h in self.held[0] + self.held[1]]
-                pending += [r for r, stale in zip(self.receiving, self.stale)
-                            if r is not None and not stale]
-                if not pending:
-                    return
-                oldest = sequence_older_first(pending, s)[0]
-                while self.expected != oldest:
-                    self.skipped.append(self.expected)
-                    self.expected = (self.expected + 1) % SEQ_MODULUS
-                continue
-            if lost[0] or lost[1]:
-                keeper = 1 if lost[0] else 0
-                half = self._take(keeper, s)
-                if half is not None:
-                    self.discarded[keeper].append(half)
-                self.skipped.append(s)
-                self.expected = (s + 1) % SEQ_MODULUS
-                continue
-            return
+        heads = [queue[0] if queue else None for queue in self.descriptors]
+
+        # flushed or aged
+        for side, head in enumerate(heads):
+            if head is not None and head["committed"] and (head["flushed"] or self._aged(head)):
+                self._discard(side)
+                return True
+        if any(head is not None and head["flushed"] for head in heads):
+            return False
+
+        # restart from the older head
+        relation = [self._relation(head) for head in heads] if self.expected is not None else None
+        if self.expected is None or relation == ["older", "older"]:
+            if heads[0] is None or heads[1] is None:
+                return False
+            first_h = heads[0]["seq"]
+            first_v = heads[1]["seq"]
+            self.expected = first_h if sequence_later(first_v, first_h) else first_v
+            return True
+
+        for side, head in enumerate(heads):
+            if relation[side] == "older" and head["committed"]:
+                self._discard(side)
+                return True
+
+        if relation == ["equal", "equal"] and heads[0]["committed"] and heads[1]["committed"]:
+            self.in_flight = (self.expected, heads[0]["payload"], heads[1]["payload"])
+            return True
+
+        if None not in relation and "older" not in relation and "later" in relation:
+            self.skipped.append(self.expected)
+            self.expected = (self.expected + 1) % SEQ_MODULUS
+            return True
+        return False

@@ -130,10 +130,31 @@ def check_pairing():
     expect(drops == [(0, 0)], f"drops {drops}")
     expect([p[:2] for p in pairs] == [(1, 0), (2, 1)], f"pairs {pairs}")
 
+    # symbols that arrive together pair, and the one held since the previous strobe is dropped
+    pairs, drops = xm.pair_streams([0, 4, 8], [4, 8])
+    expect(drops == [(0, 0)], f"same cycle with H held: drops {drops}")
+    expect(pairs == [(1, 0, 4), (2, 1, 8)], f"same cycle with H held: pairs {pairs}")
+    pairs, drops = xm.pair_streams([5, 9], [1, 5, 9])
+    expect(drops == [(1, 0)], f"same cycle with V held: drops {drops}")
+    expect(pairs == [(0, 1, 5), (1, 2, 9)], f"same cycle with V held: pairs {pairs}")
+
     # list index k of H is its symbol k + 1, so a slip of V realigns the two without a count
     pairs, drops = xm.pair_streams([4, 8, 12, 16, 20], [3, 7, 11, 15, 19], slips=[(9, 1)])
     expect(not drops and pairs == [(0, 0, 4), (1, 1, 8), (2, 3, 15), (3, 4, 19)],
            f"pairs {pairs}, drops {drops}")
+
+
+def feed_frame(deframer, sequence, bad_crc=False):
+    bits = xm.header_bits(2, sequence)
+    if bad_crc:
+        bits[24] ^= 1
+    events = deframer.step(xm.CLASS_UW, 0, 0, True)
+    for k in range(16):
+        symbol_bits = bits[2 * k] | (bits[2 * k + 1] << 1)
+        events += deframer.step(xm.CLASS_HEADER, 32 + k, symbol_bits, True)
+    for position in range(48, xm.FRAME_LENGTH):
+        events += deframer.step(xm.CLASS_PAYLOAD, position, 0, True)
+    return events
 
 
 def check_sequence_acceptance():
@@ -141,14 +162,7 @@ def check_sequence_acceptance():
     accepted = []
 
     def header(sequence):
-        bits = xm.header_bits(2, sequence)
-        deframer.step(xm.CLASS_UW, 0, 0, True)
-        events = []
-        for k in range(16):
-            symbol_bits = bits[2 * k] | (bits[2 * k + 1] << 1)
-            events += deframer.step(xm.CLASS_HEADER, 32 + k, symbol_bits, True)
-        for position in range(48, xm.FRAME_LENGTH):
-            events += deframer.step(xm.CLASS_PAYLOAD, position, 0, True)
+        events = feed_frame(deframer, sequence)
         accepted.append([e[1] for e in events if e[0] == "start"])
 
     # a false header between two good ones costs only its own frame
@@ -163,20 +177,25 @@ def check_sequence_acceptance():
     expect(accepted == [[], [901], [902]], f"jump accepted {accepted}")
 
 
-def frame_events(lag, count, skip_header_v=(), abort_both=(), skip_header_both=(), first=0):
-    """Frame-level events with V lagging H by lag frames. Payload identifies the sent frame."""
+def frame_events(lag, count, skip_header_v=(), abort_both=(), skip_header_both=(), first=0,
+                 sequences=None):
+    """Frame-level events in clk_core cycles with V lagging H by lag frames. The start marker comes
+    after the header and the end marker with the last symbol. Payload identifies the sent frame."""
     timeline = []
     for k in range(count):
-        sequence = (first + k) % xm.SEQ_MODULUS
+        if sequences is None:
+            sequence = (first + k) % xm.SEQ_MODULUS
+        else:
+            sequence = sequences[k]
         for side, delay in ((0, 0), (1, lag)):
-            start = (k + delay) * 10
+            start = (k + delay) * xm.FRAME_CYCLES
             if (side == 1 and k in skip_header_v) or k in skip_header_both:
                 continue
-            timeline.append((start + 1, side, ("start", sequence)))
+            timeline.append((start + 4 * xm.HEADER_END, side, ("start", sequence)))
             if k in abort_both:
-                timeline.append((start + 9, side, ("abort", sequence)))
+                timeline.append((start + 2000, side, ("abort", sequence)))
             else:
-                timeline.append((start + 9, side, ("end", sequence, k)))
+                timeline.append((start + xm.FRAME_CYCLES - 1, side, ("end", sequence, k)))
     timeline.sort(key=lambda e: e[0])
     return timeline
 
@@ -187,79 +206,150 @@ def run_reassembly(timeline):
     for cycle, side, event in timeline:
         cycles.setdefault(cycle, []).append((side, event))
     for cycle in sorted(cycles):
-        merge.events(cycles[cycle])
+        merge.events(cycles[cycle], cycle)
     return merge
+
+
+def merged_sequences(merge):
+    return [m[0] for m in merge.merged]
 
 
 def check_reassembly_order():
     merge = run_reassembly(frame_events(lag=6, count=40))
-    expect([m[0] for m in merge.merged] == list(range(40)), f"merged {merge.merged[:5]}")
+    expect(merged_sequences(merge) == list(range(40)), f"merged {merge.merged[:5]}")
     expect(all(m[1] == m[2] for m in merge.merged), "halves of different frames merged")
 
     # one header error on the lagging side costs that frame alone (DR-7)
     merge = run_reassembly(frame_events(lag=6, count=40, skip_header_v={12}))
-    expect([m[0] for m in merge.merged] == [s for s in range(40) if s != 12],
-           f"merged {[m[0] for m in merge.merged]}")
+    expect(merged_sequences(merge) == [s for s in range(40) if s != 12],
+           f"merged {merged_sequences(merge)}")
     expect(merge.discarded == [[(12, 12)], []], f"discarded {merge.discarded}")
 
     # both halves rolled back at different times
     merge = run_reassembly(frame_events(lag=3, count=20, abort_both={7}))
-    expect([m[0] for m in merge.merged] == [s for s in range(20) if s != 7],
-           f"merged {[m[0] for m in merge.merged]}")
+    expect(merged_sequences(merge) == [s for s in range(20) if s != 7],
+           f"merged {merged_sequences(merge)}")
 
     # both sides roll back 7, fail the header of 8 and accept 9 in one cycle, so both halves of 7
     # are lost at once (DR-6)
     merge = run_reassembly(frame_events(lag=0, count=20, abort_both={7}, skip_header_both={8}))
-    expect([m[0] for m in merge.merged] == [s for s in range(20) if s not in (7, 8)],
-           f"merged {[m[0] for m in merge.merged]}")
+    expect(merged_sequences(merge) == [s for s in range(20) if s not in (7, 8)],
+           f"merged {merged_sequences(merge)}")
 
     # sequences wrap at 4096
     merge = run_reassembly(frame_events(lag=2, count=30, first=4080))
-    expect([m[0] for m in merge.merged] == [(4080 + k) % 4096 for k in range(30)], "wrap")
+    expect(merged_sequences(merge) == [(4080 + k) % 4096 for k in range(30)], "wrap")
+
+    # a distance of exactly 2048 compares as later both ways, so a head there still gives a rule
+    expect(xm.sequence_later(2148, 100) and xm.sequence_later(100, 2148),
+           "2148 and 100 are not later than each other")
+    expect(xm.sequence_older(2149, 100) and not xm.sequence_later(2149, 100), "window at 2049")
+    merge = xm.Reassembly()
+    merge.events([(0, ("start", 100)), (1, ("start", 2148))], 0)
+    merge.events([(0, ("end", 100, "h")), (1, ("end", 2148, "v"))], 1)
+    expect(merge.expected == 101 and merge.skipped == [100] and merge.discarded[0] == [(100, "h")],
+           f"window edge: expected {merge.expected}, skipped {merge.skipped}")
+
+    # the far end restarts its counter, so both heads are older than expected
+    restart = [500, 501, 100, 101, 102, 103]
+    merge = run_reassembly(frame_events(lag=0, count=6, sequences=restart))
+    expect(merged_sequences(merge) == restart, f"restart merged {merged_sequences(merge)}")
+    expect(merge.discarded == [[], []] and not merge.skipped,
+           f"restart discarded {merge.discarded}, skipped {merge.skipped}")
+
+    # with V two frames behind, H's 100 and 101 find no V head and go as older than 502
+    merge = run_reassembly(frame_events(lag=2, count=8, sequences=restart + [104, 105]))
+    expect(merged_sequences(merge) == [500, 501, 102, 103, 104, 105],
+           f"lagging restart merged {merged_sequences(merge)}")
 
 
 def check_history_loss():
-    # every 64 frames without an accepted header the history is dropped again
+    # the history is lost once, at the 64th frame start without an accepted header
     deframer = xm.Deframer()
-    bits = xm.header_bits(1, 300)
-    bits[24] ^= 1
     lost = []
     for frame in range(200):
-        events = deframer.step(xm.CLASS_UW, 0, 0, True)
-        for k in range(16):
-            symbol_bits = bits[2 * k] | (bits[2 * k + 1] << 1)
-            events += deframer.step(xm.CLASS_HEADER, 32 + k, symbol_bits, True)
-        for position in range(48, xm.FRAME_LENGTH):
-            events += deframer.step(xm.CLASS_PAYLOAD, position, 0, True)
+        events = feed_frame(deframer, 300 + frame, bad_crc=frame > 0)
         if ("hist_lost",) in events:
             lost.append(frame)
-    expect(lost == [63, 127, 191], f"history lost in frames {lost}")
+    expect(lost == [xm.HISTORY_FRAMES], f"history lost in frames {lost}")
+
+    # a loss of lock ends a history too, and sends nothing without one
+    feed_frame(deframer, 700)
+    events = deframer.step(xm.CLASS_NONE, 0, 0, False)
+    expect(events.count(("hist_lost",)) == 1, f"loss of lock with history: {events}")
+    events = deframer.step(xm.CLASS_UW, 0, 0, True) + deframer.step(xm.CLASS_NONE, 0, 0, False)
+    expect(("hist_lost",) not in events, f"loss of lock without history: {events}")
+
+
+def run_aligned(count, sequence_h, sequence_v, hist_lost_v=(), egress_stop=None):
+    """Both sides on one frame grid. A side whose eight descriptors are in use drops the frame,
+    as its deframer does when the reassembly holds ready low. sequence_h and sequence_v give the
+    accepted sequence of frame k, or None."""
+    merge = xm.Reassembly()
+    sequences = (sequence_h, sequence_v)
+    for k in range(count):
+        start = k * xm.FRAME_CYCLES
+        if egress_stop is not None and k == egress_stop[1]:
+            merge.set_egress_ready(True, start)
+        if k in hist_lost_v:
+            merge.event(1, ("hist_lost",), start)
+
+        taken = []
+        for side in range(2):
+            sequence = sequences[side](k)
+            if sequence is not None and merge.held(side) < xm.DESCRIPTORS:
+                taken.append((side, sequence))
+        merge.events([(side, ("start", sequence)) for side, sequence in taken],
+                     start + 4 * xm.HEADER_END)
+
+        if egress_stop is not None and k == egress_stop[0]:
+            merge.set_egress_ready(False, start + 1000)
+        merge.events([(side, ("end", sequence, k)) for side, sequence in taken],
+                     start + xm.FRAME_CYCLES - 1)
+    return merge
+
+
+def first_merged_after(merge, frame):
+    return next((m[1] for m in merge.merged if m[1] >= frame), None)
 
 
 def check_outage_flush():
-    # V accepts no header for 3000 frames while H runs on; no merged pair may join two frames
-    merge = xm.Reassembly()
-    hist_every = xm.HISTORY_FRAMES
-    for k in range(3200):
-        sequence = (100 + k) % xm.SEQ_MODULUS
-        outage = 5 <= k < 3005
-        merge.event(0, ("start", sequence))
-        if not outage:
-            merge.event(1, ("start", sequence))
-        elif (k - 4) % hist_every == 0:
-            merge.event(1, ("hist_lost",))
+    # V accepts no header for 3000 frames while H runs on, and loses its history once
+    last_v = 4
+    back_v = 3005
+    merge = run_aligned(
+        4300,
+        lambda k: (100 + k) % xm.SEQ_MODULUS,
+        lambda k: None if last_v < k < back_v else (100 + k) % xm.SEQ_MODULUS,
+        hist_lost_v={last_v + xm.HISTORY_FRAMES})
+    expect(all(m[1] == m[2] for m in merge.merged), "outage: halves of different frames merged")
+    resumed = first_merged_after(merge, back_v)
+    expect(resumed is not None and resumed < back_v + xm.HISTORY_FRAMES,
+           f"outage: payload resumed at frame {resumed}")
+    expect(merged_sequences(merge)[-1] == (100 + 4299) % xm.SEQ_MODULUS,
+           f"outage: last merged {merge.merged[-1]}")
 
-        # eight descriptors per side
-        if len(merge.held[0]) < 8:
-            merge.event(0, ("end", sequence, k))
-        else:
-            merge.event(0, ("abort", sequence))
-        if not outage:
-            merge.event(1, ("end", sequence, k))
-    expect(all(m[1] == m[2] for m in merge.merged), "halves of different frames merged")
-    resumed = [m[0] for m in merge.merged if m[1] >= 3005]
-    expect(resumed and resumed[0] == (100 + 3005) % xm.SEQ_MODULUS,
-           f"payload resumed at {resumed[:1]}")
+    # V's first accepted header is false (2148), its real 101 is rejected and 102 confirms the
+    # jump, while H holds 100 onward
+    merge = run_aligned(
+        2300,
+        lambda k: 100 + k,
+        lambda k: 2148 if k == 0 else (None if k == 1 else 100 + k))
+    expect(all(m[1] == m[2] for m in merge.merged),
+           "false header: halves of different frames merged")
+    resumed = first_merged_after(merge, 0)
+    expect(resumed is not None and resumed < xm.HISTORY_FRAMES,
+           f"false header: payload resumed at frame {resumed}")
+    expect(merge.discarded[1][0] == (2148, 0), f"false header: V discarded {merge.discarded[1][:3]}")
+
+    # egress stopped for 70 frames after pair 400 started; 400 completes and the halves held
+    # behind it are given up at the age limit
+    merge = run_aligned(120, lambda k: 400 + k, lambda k: 400 + k, egress_stop=(0, 70))
+    expect(all(m[1] == m[2] for m in merge.merged), "stall: halves of different frames merged")
+    expect(merge.merged[0] == (400, 0, 0), f"stall: first pair {merge.merged[:1]}")
+    expect(merge.merged[1][1] >= 70, f"stall: pair of frame {merge.merged[1][1]} after the stall")
+    held = [(400 + k, k) for k in range(1, xm.DESCRIPTORS)]
+    expect(merge.discarded == [held, held], f"stall: discarded {merge.discarded}")
 
 
 def check_canceller_converges():
