@@ -62,7 +62,6 @@ module xpf_reasm_side (
   logic [10:0] freed_words;
   logic [10:0] added_words;
   logic [10:0] removed_words;
-  logic [5:0]  head_age;
 
   // input register
   logic        event_valid;
@@ -212,15 +211,34 @@ module xpf_reasm_side (
     end
   end
 
+  // age of every held half
+  // Each entry is marked once it is 32 epochs old and stays marked, because an entry can wait behind
+  // a stalled pair for longer than the 64 epochs that its 6-bit stamp can count.
+  logic [7:0] desc_aged;
+  logic [7:0] desc_old;
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_age
+    logic [5:0] age;
+
+    assign age = epoch - desc_epoch[entry];
+    assign desc_old[entry] = age[5];
+  end
+
   // an event taken in the cycle of a flush counts as before it, so a start in that cycle is flushed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_committed <= '0;
       desc_flushed   <= '0;
+      desc_aged      <= '0;
     end else if (clear) begin
       desc_committed <= '0;
       desc_flushed   <= '0;
+      desc_aged      <= '0;
     end else begin
+      desc_aged <= desc_aged | desc_old;
+      if (take_start) begin
+        desc_aged[tail_index] <= 1'b0;
+      end
       if (flush) begin
         desc_flushed <= '1;
       end else if (take_start) begin
@@ -242,7 +260,6 @@ module xpf_reasm_side (
   logic [11:0] head_seq_q;
   logic [9:0]  head_start_q;
   logic [8:0]  head_len_q;
-  logic [5:0]  head_epoch_q;
 
   assign next_head_index = head_free ? head_index + 3'd1 : head_index;
 
@@ -250,11 +267,9 @@ module xpf_reasm_side (
     if (take_start && tail_index == next_head_index) begin
       head_seq_q   <= event_seq;
       head_start_q <= write_pointer;
-      head_epoch_q <= epoch;
     end else begin
       head_seq_q   <= desc_seq[next_head_index];
       head_start_q <= desc_start[next_head_index];
-      head_epoch_q <= desc_epoch[next_head_index];
     end
     if (take_end && last_index == next_head_index) begin
       head_len_q <= frame_words;
@@ -269,7 +284,6 @@ module xpf_reasm_side (
   assign head_seq       = head_seq_q;
   assign head_start     = head_start_q;
   assign head_len       = head_len_q;
-  assign head_age       = epoch - head_epoch_q;
-  assign head_aged      = head_age[5];
+  assign head_aged      = desc_aged[head_index];
 
 endmodule
