@@ -61,9 +61,7 @@
     "files": [
       "tb/octans_xpf_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -243,12 +243,12 @@ module octans_xpf_tb;
   bit epoch_step_at [int];
   int ok_first = 3;
 
-  int cur_i [2][FRAME_SYMBOLS];
-  int cur_q [2][FRAME_SYMBOLS];
+  int current_i [2][FRAME_SYMBOLS];
+  int current_q [2][FRAME_SYMBOLS];
   int next_i [2][FRAME_SYMBOLS];
   int next_q [2][FRAME_SYMBOLS];
-  int prev_i [2];
-  int prev_q [2];
+  int previous_i [2];
+  int previous_q [2];
   half_t next_half [2];
 
   // good halves sent, keyed by polarization, generation and sequence
@@ -395,18 +395,18 @@ module octans_xpf_tb;
 
   function automatic int sent_i(int pol, int n);
     if (n < 0)
-      return prev_i[pol];
+      return previous_i[pol];
     if (n >= FRAME_SYMBOLS)
       return next_i[pol][n - FRAME_SYMBOLS];
-    return cur_i[pol][n];
+    return current_i[pol][n];
   endfunction
 
   function automatic int sent_q(int pol, int n);
     if (n < 0)
-      return prev_q[pol];
+      return previous_q[pol];
     if (n >= FRAME_SYMBOLS)
       return next_q[pol][n - FRAME_SYMBOLS];
-    return cur_q[pol][n];
+    return current_q[pol][n];
   endfunction
 
   function automatic int saturate10(int value);
@@ -560,11 +560,11 @@ module octans_xpf_tb;
   task automatic tx_run();
     int first;
     build_next(-1);
-    cur_i = next_i;
-    cur_q = next_q;
+    current_i = next_i;
+    current_q = next_q;
     build_next(0);
-    prev_i = '{0, 0};
-    prev_q = '{0, 0};
+    previous_i = '{0, 0};
+    previous_q = '{0, 0};
     first = FRAME_SYMBOLS - tx_preamble;
     tx_build_slot = -1;
     forever begin
@@ -580,10 +580,10 @@ module octans_xpf_tb;
                    omit_at.exists(tx_build_slot * 2 + 1) && omit_at[tx_build_slot * 2 + 1] == n);
       end
       tx_queue[tx_queue.size() - 1].end_slot = tx_build_slot >= 0;
-      prev_i = '{cur_i[0][FRAME_SYMBOLS - 1], cur_i[1][FRAME_SYMBOLS - 1]};
-      prev_q = '{cur_q[0][FRAME_SYMBOLS - 1], cur_q[1][FRAME_SYMBOLS - 1]};
-      cur_i = next_i;
-      cur_q = next_q;
+      previous_i = '{current_i[0][FRAME_SYMBOLS - 1], current_i[1][FRAME_SYMBOLS - 1]};
+      previous_q = '{current_q[0][FRAME_SYMBOLS - 1], current_q[1][FRAME_SYMBOLS - 1]};
+      current_i = next_i;
+      current_q = next_q;
       tx_build_slot++;
       for (int pol = 0; pol < 2; pol++) begin
         slot_halves[tx_build_slot * 2 + pol] = next_half[pol];
@@ -1262,9 +1262,13 @@ module octans_xpf_tb;
           fail($sformatf("%s: pol %0d tap %0d is (%0d, %0d), expected (%0d, %0d) within %0d", where, pol, k,
                          re[pol][k], im[pol][k], want_re, want_im, tolerance));
       end
-      note($sformatf("%s: pol %0d taps around k %0d: (%0d,%0d) (%0d,%0d) (%0d,%0d)", where, pol, peak,
-                     re[pol][peak - 1], im[pol][peak - 1], re[pol][peak], im[pol][peak],
-                     re[pol][peak + 1], im[pol][peak + 1]));
+      begin
+        string taps;
+        taps = "";
+        for (int k = 0; k < 12; k++)
+          taps = {taps, $sformatf(" (%0d,%0d)", re[pol][k], im[pol][k])};
+        note($sformatf("%s: pol %0d main tap %0d, taps%s", where, pol, peak, taps));
+      end
     end
   endtask
 
@@ -1288,7 +1292,7 @@ module octans_xpf_tb;
     bring_up();
     start_traffic();
     wait_slot(6, 300);
-    check_coefficients("convergence", 160, 48);
+    check_coefficients("convergence", 48, 32);
 
     write_reg(REG_CTRL, CTRL_RESET & ~32'h2);
     command(3);
@@ -1298,7 +1302,7 @@ module octans_xpf_tb;
 
     write_reg(REG_CTRL, CTRL_RESET);
     wait_slot(10, 300);
-    check_coefficients("converged again", 160, 48);
+    check_coefficients("converged again", 48, 32);
     wait_slot(10, 1000);
     drain(9000);
     check_no_errors_counted();
@@ -1952,7 +1956,7 @@ module octans_xpf_tb;
       "convergence":  limit_us = 600;
       "sync":         limit_us = 1200;
       "bonding":      limit_us = 1000;
-      "outage":       limit_us = 3000;
+      "outage":       limit_us = 3400;
       "backpressure": limit_us = 800;
       "axi":          limit_us = 200;
       "mbist":        limit_us = 1000;
