@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan alone. Each row below is a fault that they showed with a concrete case, the
 change made to the plan, and the test or run that covers it. Rows R-1 to R-12 come from the first
 review of the plan, rows S-1 to S-6 from a second review of the plan and the requirements, in which
-nothing was run. The status column says whether the covering test or run exists and passes in the
-current state of the project (see the run table in ``runs/``).
+nothing was run. Rows D-1 to D-7 are faults found later, by the reassembly models, by simulation of
+the RTL and by reading it. Whether each covering run exists and passes is stated in the run table.
 
 First review
 ------------
@@ -162,3 +162,64 @@ Second review
      - high
      - The swapped comparison also inverts I, so +90 and -90 degrees score 64 and 0.
      - bench run ``sync``; frame sync reference model
+
+Found during design
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - After reset H delivers 100, 101, 102 and V's first accepted header says 2148. With later
+       defined as a difference of 1 to 2047, a head exactly 2048 away is neither later nor older and
+       the merge stops for good.
+     - high
+     - Later is a difference of 1 to 2048, older 2049 to 4095.
+     - message model of the reassembly; reference model check ``reassembly_order``
+   * - D-2
+     - Loss of lock empties the descriptor tables while H's frame 100 is being received. Its queued
+       abort then matches nothing.
+     - medium
+     - A flush marks every descriptor, also the one being received, and a flushed half is discarded
+       when it reaches the head.
+     - message model; bench run ``bonding``
+   * - D-3
+     - During a long egress stall, or after a false first header, a held half waits more than 2048
+       frames and is then merged with a new half of the same number.
+     - high
+     - A half held for 2^18 cycles (about 61 frames) is discarded and counted. A merge that has
+       started always completes.
+     - message model; reference model check ``outage_flush``
+   * - D-4
+     - The far end restarts its sequence counter. Both heads are older than the expected sequence, so
+       both sides discard every frame for up to 2048 frames.
+     - medium
+     - When both heads are older, the expected sequence restarts from the older head.
+     - message model; reference model check ``reassembly_order``
+   * - D-5
+     - The age of a held half was a 6-bit stamp read only at the head. A half that waited behind a
+       stalled pair for more than 64 epochs looked young again.
+     - medium
+     - Every descriptor is marked once it is 32 epochs old, and stays marked.
+     - reasoning on the RTL; no bench run stalls that long
+   * - D-6
+     - At zero skew one V strobe is missing. The held H paired with the next V while the next H was
+       held, so every later pair was one symbol off and nothing was counted.
+     - high
+     - Symbols that arrive in the same cycle always pair, and a symbol held from an earlier strobe is
+       then dropped and counted.
+     - reference model check ``pairing``; bench run ``profiles`` (strobe slips)
+   * - D-7
+     - In lock, one polarization slips by 90 degrees. Until the rotation is reloaded two frames later,
+       the canceller trains on unique words decided at the wrong rotation, which breaks the frames
+       after the slip at 64-QAM and above.
+     - medium
+     - Not fixed. A fix would freeze adaptation on a unique word that passed at another rotation. The
+       bench run ``sync`` exercises slips at 16-QAM with a small step size.
+     - bench run ``sync`` (passes only at 16-QAM)
