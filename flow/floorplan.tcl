@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+}
+read_verilog [file join $build 1_synth.v]
+link_design octans_xpf
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site_width 0.48
+set row_height 3.78
+
+# synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match sg13g2_dfrbpq* [$master getName]]} {
+            incr flops
+        }
+    }
+}
+
+# outline
+# Utilization counts cells over the core less the macros. The cells are taken at their size after
+# scan (a scan flop is 14.5 um2 larger), the clock tree and repair (about 17% more).
+set scan_growth 14.515
+set repair_growth 1.17
+set utilization 0.56
+set aspect 1.6
+set final_cell_area [expr {($cell_area + $flops * $scan_growth) * $repair_growth}]
+set core_area [expr {$macro_area + $final_cell_area / $utilization}]
+if {[info exists ::env(FLOW_CORE_SIZE)] && $::env(FLOW_CORE_SIZE) ne ""} {
+    lassign $::env(FLOW_CORE_SIZE) core_width core_height
+} else {
+    set core_width [expr {sqrt($core_area * $aspect)}]
+    set core_height [expr {$core_area / $core_width}]
+}
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+puts [format "outline: cells %.0f um2 (%d flops), %.0f um2 projected, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $flops $final_cell_area $macro_area $core_width $core_height]
+
+# tracks
+# The kit's cells sit on 0.48 um columns and 0.42 um rows, so every routing layer gets that grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# macro arrangement
+set bank_channel 60.0
+set column_gap 40.0
+set band_gap 40.0
+set south_channel 60.0
+
+proc snap {value pitch origin} {
+    return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+proc put_macro {name x y orientation} {
+    global site_width row_height core_x0 core_y0
+    set x [snap $x $site_width $core_x0]
+    set y [snap $y $row_height $core_y0]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    return [list $x $y]
+}
+
+proc macro_size {name} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# north band: H banks west and V banks east, pairs facing across a channel, pairs back to back
+lassign [macro_size u_reasm.u_bank_h0.u_macro] bank_width bank_height
+set row_top $core_y1
+set row_y {}
+foreach orientation {R0 MX R0 MX} {
+    set y [snap [expr {$row_top - $bank_height}] $row_height $core_y0]
+    lappend row_y $y
+    set row_top [expr {$orientation eq "R0" ? $y - $bank_channel : $y}]
+}
+set north_bottom [lindex $row_y end]
+set column_x [list $core_x0 [expr {$core_x0 + $bank_width + $column_gap}]]
+foreach polarization {h v} x $column_x {
+    foreach bank {0 1 2 3} orientation {R0 MX R0 MX} y $row_y {
+        put_macro u_reasm.u_bank_$polarization$bank.u_macro $x $y $orientation
+    }
+}
+
+# south band: egress pair at the east edge, deframe pair west of it, both facing across a channel
+lassign [macro_size u_egress.u_fifo_lo.u_macro] fifo_width fifo_height
+set south_top [expr {$north_bottom - $band_gap}]
+set fifo_x [expr {$core_x1 - $fifo_width}]
+set fifo_hi [put_macro u_egress.u_fifo_hi.u_macro $fifo_x [expr {$south_top - $fifo_height}] R0]
+set fifo_lo [put_macro u_egress.u_fifo_lo.u_macro $fifo_x \
+    [expr {[lindex $fifo_hi 1] - $south_channel - $fifo_height}] MX]
+
+lassign [macro_size u_deframe_h.u_buffer.u_macro] buffer_width buffer_height
+set buffer_x [expr {[lindex $fifo_lo 0] - $column_gap - $buffer_width}]
+set buffer_h [put_macro u_deframe_h.u_buffer.u_macro $buffer_x [expr {$south_top - $buffer_height}] R0]
+put_macro u_deframe_v.u_buffer.u_macro $buffer_x [expr {[lindex $buffer_h 1] - $south_channel - $buffer_height}] MX
+
+# keep-out
+# Rows are cut one row and ten sites around every macro, which keeps cells off the macro pins.
+# Row pieces under 100 um wide, in the gaps between macro columns, are dropped because no pair of
+# TopMetal1 straps need cross them.
+cut_rows -halo_width_x 4.8 -halo_width_y $row_height -row_min_width 100
+
+source [file join [file dirname [info script]] pins.tcl]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2.0
+
+# constants
+repair_tie_fanout -separation 10 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
+
+# scan flops
+source [file join [file dirname [info script]] scan_replace.tcl]
+
+write_db [file join $build 2_floorplan.odb]
