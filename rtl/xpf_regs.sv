@@ -264,9 +264,9 @@ module xpf_regs (
   end
 
   // configuration registers
-  // The gate also opens while rst_axi_n is asserted and for one cycle after it. A simulation that
-  // starts with the reset already low sees no reset edge, and would otherwise never load the reset
-  // values into these flops.
+  // The reset values are loaded on clock edges while rst_axi_n is asserted and for one cycle after,
+  // never asynchronously, because the core samples these registers on every cycle and an AXI reset
+  // alone must not change them in the middle of a core cycle. The gate is open for those edges.
   logic config_settle;
 
   always_ff @(posedge clk_axi or negedge rst_axi_n) begin
@@ -286,8 +286,8 @@ module xpf_regs (
     .gclk    (config_clock)
   );
 
-  always_ff @(posedge config_clock or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  always_ff @(posedge config_clock) begin
+    if (config_settle) begin
       cfg_enable <= 1'b1;
       cfg_adapt <= 1'b1;
       cfg_mu_shift <= 4'd4;
