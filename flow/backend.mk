@@ -1,0 +1,66 @@
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_HANDOFF ?= build/handoff
+BACKEND_SDC = $(wildcard constraints/*.sdc)
+BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HANDOFF=$(FLOW_HANDOFF) TMPDIR=/tmp
+BACKEND_OPENROAD = $(BACKEND_ENV) openroad -no_init -exit -threads $(FLOW_THREADS)
+
+.PHONY: cts route finish views eco FORCE
+.DELETE_ON_ERROR:
+
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/6_route.odb
+finish: $(FLOW_BUILD)/7_final.odb
+views: $(FLOW_HANDOFF)/octans_xpf_fast.lib
+eco: $(FLOW_BUILD)/6_eco.odb
+
+# content stamps
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage
+# runs again for new content and never for a new date alone.
+define backend_stamp
+	@mkdir -p $(@D) $(FLOW_BUILD)/logs
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_BUILD)/5_cts.md5: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/5_cts.odb flow/route.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/6_route.odb flow/finish.tcl flow/stream.py flow/picture.py \
+		flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/backend_setup.tcl $(BACKEND_SDC) \
+		$(FLOW_ECO_EDITS) FORCE
+	$(backend_stamp)
+
+# stages
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.md5
+	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl > /dev/null
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.md5
+	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_route.log flow/route.tcl > /dev/null
+
+$(FLOW_BUILD)/7_final.odb: $(FLOW_BUILD)/7_final.md5
+	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/7_final.log flow/finish.tcl > /dev/null
+
+# hand-off views, one mode or one corner a session, the fast corner last
+$(FLOW_HANDOFF)/octans_xpf_fast.lib: $(FLOW_BUILD)/8_views.md5
+	for mode in func bist shift; do \
+		FLOW_MODE=$$mode $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/8_views_$$mode.log flow/views.tcl > /dev/null \
+			|| exit 1; \
+	done
+	for corner in slow fast; do \
+		FLOW_CORNER=$$corner $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/8_views_$$corner.log flow/views.tcl \
+			> /dev/null || exit 1; \
+	done
+
+# FLOW_ECO_EDITS names the change, a Tcl file run on the routed database
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
+	FLOW_ECO_EDITS=$(FLOW_ECO_EDITS) $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null

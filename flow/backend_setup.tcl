@@ -1,0 +1,139 @@
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set reports [file join $build reports]
+file mkdir $reports
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# corners
+# Repair sees the slow and the fast corner together. The hand-off views load one corner a session.
+if {![info exists corners]} {
+    set corners {slow fast}
+}
+set cell_lib_files [dict create \
+    slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set macro_lib_suffix [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner [dict get $cell_lib_files $corner]
+    foreach macro $macros {
+        read_liberty -corner $corner $sram/lib/${macro}_[dict get $macro_lib_suffix $corner].lib
+    }
+}
+
+proc load_stage {file {sdc constraints/func.sdc}} {
+    global build platform
+    read_db [file join $build $file]
+    read_sdc $sdc
+    source $platform/setRC.tcl
+    set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+    set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+}
+
+# slack summary at each corner
+proc report_corners {title} {
+    global corners
+    puts "== $title"
+    foreach corner $corners {
+        foreach {side label} {max setup min hold} {
+            puts [format "%s %s: worst %.3f ns, total %.3f ns" $corner $label \
+                [expr {[sta::worst_slack_scene $corner $side] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $corner $side] * 1e9}]]
+        }
+    }
+}
+
+# The scan enable is left free during repair, so that the shift paths from Q to SCD get their hold
+# repaired too. It is not timed as data, because every mode holds it constant. Setup on the shift
+# paths is left out, because they shift at 40 ns and hold does not depend on the period.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports test_scan_en]
+    set_false_path -from [get_ports test_scan_en]
+    set_false_path -setup -to [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *] \
+        -filter "name == SCD"]
+}
+
+# markers in a detailed-route DRC report, none when the router wrote no report
+proc drc_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+
+# The legalizer keeps every cell that is not a member of a region's group out of that region, and
+# cells added after placement (tree, repair and hold buffers) belong to no group. So each such cell
+# that was put down inside a region joins its group before legalization, to stay by its loads.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            foreach box [$region getBoundaries] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+            }
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "regions: $joined new cells joined their region's group"
+}
+
+# Setup repair can string dozens of rebuffer cells along a side path, which legalization then
+# spreads out. Runs of three or more such cells are removed and the path is repaired again without
+# buffering. An empty list would strip every buffer, the clock tree too, so it is never passed.
+proc run_root {parents name} {
+    while {[dict get $parents $name] ne $name} {
+        set name [dict get $parents $name]
+    }
+    return $name
+}
+
+proc remove_rebuffer_runs {} {
+    set block [ord::get_db_block]
+    set parents [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match rebuffer* [$inst getName]]} {
+            dict set parents [$inst getName] [$inst getName]
+        }
+    }
+    foreach name [dict keys $parents] {
+        set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $parents [[$driver getInst] getName]]} {
+            dict set parents [run_root $parents $name] [run_root $parents [[$driver getInst] getName]]
+        }
+    }
+    set runs [dict create]
+    foreach name [dict keys $parents] {
+        dict lappend runs [run_root $parents $name] $name
+    }
+    set names {}
+    dict for {root members} $runs {
+        if {[llength $members] >= 3} {
+            lappend names {*}$members
+        }
+    }
+    puts "repair: [llength $names] rebuffer cells in runs of three or more removed"
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+}

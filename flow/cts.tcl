@@ -1,0 +1,228 @@
+source [file join [file dirname [info script]] backend_setup.tcl]
+load_stage 4_place.odb
+set block [ord::get_db_block]
+
+# macro clock pins
+# The macros take clk_core about 0.9 ns ahead of the registers, which covers most of the 1.05 ns of
+# hold at their data pins. Their clock pins are taken off the net here, so that the tree is built
+# for the registers alone, and hung on a branch of their own at the root afterwards.
+set core_net [[$block findBTerm clk_core] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach name {A_CLK A_BIST_CLK B_BIST_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[$iterm getNet] ne $core_net} {
+            error "[$inst getName]/$name is not on clk_core"
+        }
+        $iterm disconnect
+        lappend macro_clock_pins $iterm
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins left out of the tree"
+
+# register trees
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+
+# macro branch
+# A buffer beside each macro drives its clock pins, buffers at the middle of each group of up to
+# eight macros drive those, and a root buffer at the port drives the groups.
+set dbu [$block getDefUnits]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMin] + 8 * $dbu}]
+
+proc clock_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set macro_root [clock_buffer clk_core_macro sg13g2_buf_8 $core_net $root_x $root_y]
+set leaves {}
+set macro_pins [dict create]
+foreach iterm $macro_clock_pins {
+    dict lappend macro_pins [$iterm getInst] $iterm
+}
+set index 0
+dict for {macro pins} $macro_pins {
+    set macro_box [$macro getBBox]
+    set pin_box [[lindex $pins 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - 8 * $dbu}]
+    } else {
+        set y [expr {[$macro_box yMax] + 4 * $dbu}]
+    }
+    set leaf [clock_buffer clk_core_macro_leaf_$index sg13g2_buf_4 [[$macro_root findITerm X] getNet] $x $y]
+    foreach iterm $pins {
+        $iterm connect [[$leaf findITerm X] getNet]
+    }
+    lappend leaves [list $x $y $leaf]
+    incr index
+}
+set leaves [lsort -integer -index 0 $leaves]
+set group_count [expr {([llength $leaves] + 7) / 8}]
+for {set group 0} {$group < $group_count} {incr group} {
+    set first [expr {$group * [llength $leaves] / $group_count}]
+    set last [expr {($group + 1) * [llength $leaves] / $group_count - 1}]
+    set members [lrange $leaves $first $last]
+    set center_x [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 0}]] / [llength $members]}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 1}]] / [llength $members]}]
+    # the group buffer stands at the leaf nearest the middle, which is outside every macro
+    set nearest [lindex [lsort -real -index 0 [lmap leaf $members {
+        list [expr {hypot([lindex $leaf 0] - $center_x, [lindex $leaf 1] - $center_y)}] {*}$leaf
+    }]] 0]
+    set buffer [clock_buffer clk_core_macro_group_$group sg13g2_buf_8 [[$macro_root findITerm X] getNet] \
+        [lindex $nearest 1] [lindex $nearest 2]]
+    foreach leaf $members {
+        set input [[lindex $leaf 2] findITerm A]
+        $input disconnect
+        $input connect [[$buffer findITerm X] getNet]
+    }
+}
+repair_clock_nets
+join_regions
+detailed_placement
+
+# clock arrivals
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Path ends live only until the next search, so each latency is read at once.
+proc macro_latency {corner} {
+    set times {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set data_pin [get_pins [$inst getName]/A_ADDR\[0\]]
+        set sum 0.0
+        foreach side {min max} {
+            set end [lindex [find_timing_paths -to $data_pin -path_delay $side -scenes $corner] 0]
+            if {$end eq ""} {
+                error "cts: no timing path ends at [$inst getName]/A_ADDR\[0\]"
+            }
+            set sum [expr {$sum + [$end target_clk_delay] * 1e9}]
+        }
+        lappend times [expr {$sum / 2}]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc root_loads {clock skip} {
+    set pins {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $skip} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+# Delay goes in as a chain between a clock net and some of its loads, one cell at a time, with delay
+# cells while much is missing and buffers for the rest, until the measured arrival is within 50 ps.
+proc delay_branch {name loads measure needed} {
+    global root_x root_y dbu
+    set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+    set start [{*}$measure]
+    set added 0
+    while {[set missing [expr {$needed - ([{*}$measure] - $start)}]] > 0.05} {
+        if {$added == 24} {
+            error "cts: $name still misses $missing ns after $added cells"
+        }
+        set cell [expr {$missing > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+        set net [expr {[llength $loads] > 1 ? [list -net [get_nets -of_objects [lindex $loads 0]]] : {}}]
+        insert_buffer -buffer_cell $cell {*}$net -load_pins $loads -location $location \
+            -buffer_name ${name}_$added -net_name ${name}_net
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+        set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s, %d cells for %.3f ns" $name $added [expr {[{*}$measure] - $start}]]
+}
+
+# macro offset
+# The offset is set at the root, by delay on the register side when the macros are not early
+# enough, or on the macro side when they are too early.
+set macro_offset 0.9
+set missing [expr {$macro_offset - ([mean_clock_arrival clk_core slow] - [macro_latency slow])}]
+if {$missing > 0.05} {
+    delay_branch clk_core_register_delay [root_loads clk_core [list $macro_root]] \
+        {mean_clock_arrival clk_core slow} $missing
+} elseif {$missing < -0.05} {
+    delay_branch clk_core_macro_delay [get_pins clk_core_macro/A] {macro_latency slow} [expr {-$missing}]
+}
+
+# clk_axi against clk_core
+# The two clocks are synchronous, so their registers must meet at the same mean arrival.
+set axi_gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axi slow]}]
+if {$axi_gap > 0.05} {
+    delay_branch clk_axi_delay [root_loads clk_axi {}] {mean_clock_arrival clk_axi slow} $axi_gap
+} elseif {$axi_gap < -0.05} {
+    delay_branch clk_core_delay [root_loads clk_core {}] {mean_clock_arrival clk_core slow} [expr {-$axi_gap}]
+}
+
+# constraints after the tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+free_scan_enable
+
+# repair at both corners
+estimate_parasitics -placement
+report_corners "after the tree"
+
+# The scan enable reaches every scan flop, and the placer left it unbuffered while case analysis held
+# it constant, so electrical repair runs again with it free.
+repair_design
+
+set hold_cells_before [llength [get_cells -quiet hold*]]
+repair_timing -setup -repair_tns 100 -max_passes 200
+remove_rebuffer_runs
+join_regions
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+join_regions
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_corners "after repair"
+set hold_cells [expr {[llength [get_cells -quiet hold*]] - $hold_cells_before}]
+puts "cts: $hold_cells hold delay cells"
+foreach corner $corners {
+    set register_mean [mean_clock_arrival clk_core $corner]
+    set macro_mean [macro_latency $corner]
+    puts [format "cts: %s clk_core registers %.3f ns, macros %.3f ns, offset %.3f ns, clk_axi registers %.3f ns" \
+        $corner $register_mean $macro_mean [expr {$register_mean - $macro_mean}] [mean_clock_arrival clk_axi $corner]]
+}
+report_clock_latency -clocks [get_clocks {clk_core clk_axi clk_egr}] -scenes slow > [file join $reports cts_latency.txt]
+report_clock_latency -clocks [get_clocks {clk_core clk_axi clk_egr}] -scenes fast >> [file join $reports cts_latency.txt]
+report_clock_skew -setup -scenes slow > [file join $reports cts_skew.txt]
+report_clock_skew -hold -scenes fast >> [file join $reports cts_skew.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports cts_electrical.txt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > [file join $reports cts_setup.txt]
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > [file join $reports cts_hold.txt]
+
+write_db [file join $build 5_cts.odb]

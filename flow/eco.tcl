@@ -1,0 +1,65 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] backend_setup.tcl]
+load_stage 6_route.odb
+free_scan_enable
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_corners "before the change"
+
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set entries {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+# change
+# FLOW_ECO_EDITS names the change as a Tcl file run on this session. Without it the change is one
+# more round of timing repair.
+set before [net_pins]
+global_route -start_incremental
+if {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""} {
+    source $::env(FLOW_ECO_EDITS)
+} else {
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+}
+join_regions
+detailed_placement
+check_placement -verbose
+
+# The router keeps the old wire of a net whose pins moved, so every net whose pins changed loses its
+# wires and is routed again.
+set touched 0
+dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "eco: $touched nets routed again"
+global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
+
+set drc_report [file join $reports eco_drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1
+set antennas [check_antennas -report_file [file join $reports eco_antennas.rpt]]
+puts "eco: [drc_markers $drc_report] DRC markers, $antennas antenna violations"
+write_db [file join $build 6_eco.odb]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_corners "after the change"

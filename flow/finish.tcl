@@ -1,0 +1,44 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] backend_setup.tcl]
+load_stage 6_route.odb
+
+# fill
+# Decap cells break M1.b in this kit, so the rows get plain fill only.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+check_placement -verbose
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
+global_connect
+
+write_def [file join $build final.def]
+write_verilog -remove_cells $fillers [file join $build final.v]
+
+# layout stream
+# KLayout reads the DEF with every LEF named by its full path, because the technology file would
+# otherwise look for them beside the DEF and drop the vias with only a warning.
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set gds_files [list $platform/gds/sg13g2_stdcell.gds]
+foreach macro $macros {
+    lappend lefs $sram/lef/$macro.lef
+    lappend gds_files $sram/gds/$macro.gds
+}
+set flow_dir [file dirname [file normalize [info script]]]
+puts [exec klayout -zz -r [file join $flow_dir stream.py] \
+    -rd technology=$platform/sg13g2.lyt -rd layer_map=$platform/sg13g2.map \
+    -rd def_file=[file normalize [file join $build final.def]] -rd lefs=[join $lefs ,] \
+    -rd gds_files=[join $gds_files ,] -rd top=octans_xpf \
+    -rd output=[file normalize [file join $build final.gds]] 2>@1]
+
+# picture
+puts [exec klayout -zz -r [file join $flow_dir picture.py] \
+    -rd gds=[file normalize [file join $build final.gds]] -rd layer_properties=$platform/sg13g2.lyp \
+    -rd output=[file normalize [file join $build final.png]] 2>@1]
+
+# The database is written last, so that a failed stream leaves the stage to be run again.
+write_db [file join $build 7_final.odb]

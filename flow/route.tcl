@@ -1,0 +1,80 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] backend_setup.tcl]
+load_stage 5_cts.odb
+free_scan_enable
+estimate_parasitics -placement
+report_corners "placed"
+set placed_wns [expr {[sta::worst_slack_scene slow max] * 1e9}]
+
+# global route
+# Global routing leaves most of Metal1 to Metal3 to the detailed router's pin access, because
+# crowding them slows detailed routing.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+pin_access
+set congestion [file join $reports route_congestion.rpt]
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose} message]} {
+    write_db [file join $build 6_grt_failed.odb]
+    set message "route: global route overflows ($message), see $congestion"
+    puts $message
+    error $message
+}
+puts "route: global route without overflow"
+
+# Detailed routing takes most of the run, so it starts only from a placement that can close.
+set wns_limit -0.4
+if {$placed_wns < $wns_limit} {
+    write_db [file join $build 6_grt.odb]
+    set message [format "route: placed setup WNS %.3f ns is below %.1f ns, detailed route not started" \
+        $placed_wns $wns_limit]
+    puts $message
+    error $message
+}
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+report_corners "global route"
+if {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] < 0} {
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_passes 100
+    remove_rebuffer_runs
+    repair_timing -setup -repair_tns 100 -skip_buffering
+    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+    global_route -start_incremental
+    join_regions
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    estimate_parasitics -global_routing
+    report_corners "global route after repair"
+}
+
+# antennas ahead of detailed route
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+write_db [file join $build 6_grt.odb]
+
+# detailed route
+set drc_report [file join $reports route_drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1
+
+# The router reruns its first passes after each antenna repair, so this is kept to two rounds.
+set round 0
+while {[check_antennas -report_file [file join $reports route_antennas.rpt]] > 0 && $round < 2} {
+    repair_antennas sg13g2_antennanp -iterations 5
+    detailed_route -output_drc $drc_report -verbose 1
+    incr round
+}
+
+# results
+set markers [drc_markers $drc_report]
+set antennas [check_antennas -report_file [file join $reports route_antennas.rpt]]
+puts "route: $markers DRC markers, $antennas antenna violations"
+write_db [file join $build 6_route.odb]
+
+# timing on extracted parasitics
+# The extraction comes after the database is written, because it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_corners "detailed route, extracted"
