@@ -226,6 +226,8 @@ module octans_xpf_tb;
   int tx_coupling_re [2][3];
   int tx_coupling_im [2][3];
   int release_core_at = -1;
+  bit tx_quiet = 1'b0;
+  bit tx_resume = 1'b0;
 
   // plans keyed by slot * 2 + polarization
   bit header_bad_at [int];
@@ -508,6 +510,12 @@ module octans_xpf_tb;
     end else begin
       port_cycle_t entry;
       entry = tx_queue.pop_front();
+
+      // strobes are left out while quiet, up to the first V strobe after a resume
+      if (tx_quiet && tx_resume && entry.v_valid)
+        tx_quiet = 1'b0;
+      entry.h_valid &= !tx_quiet;
+      entry.v_valid &= !tx_quiet;
       sym_h_valid = entry.h_valid;
       sym_h_i = entry.h_i;
       sym_h_q = entry.h_q;
@@ -516,6 +524,9 @@ module octans_xpf_tb;
       sym_v_q = entry.v_q;
       if (entry.release_core)
         rst_core_n = 1'b1;
+      if (model_on && entry.h_valid && entry.v_valid)
+        model_pair(entry.slot, entry.pos, int'($signed(entry.h_i)), int'($signed(entry.h_q)),
+                   int'($signed(entry.v_i)), int'($signed(entry.v_q)), core_cycles + 1);
       tx_slot = entry.slot;
       tx_pos = entry.pos;
       if (entry.end_slot)
@@ -607,6 +618,199 @@ module octans_xpf_tb;
     while (!frame_open)
       @(posedge clk_egr);
   endtask
+
+  // canceller reference
+  // The canceller and slicer arithmetic of the specification, bit for bit, for H and V strobes that
+  // come together every four cycles, every header good and the lock taken in model_lock_slot.
+  // TAPS is the design's N_TAPS.
+  localparam int TAPS = 6;
+  localparam int DELAY = TAPS / 2;
+  localparam int MODEL_DEPTH = 16;
+
+  bit model_on = 1'b0;
+  int model_lock_slot = 2;
+  int model_mu_shift = 4;
+  int model_pairs = 0;
+  int model_own_i [2][DELAY + 1];
+  int model_own_q [2][DELAY + 1];
+  int model_tag_class [DELAY + 1];
+  int model_tag_pos [DELAY + 1];
+  int model_x_i [2][TAPS];
+  int model_x_q [2][TAPS];
+  int model_re [MODEL_DEPTH][2][TAPS];
+  int model_im [MODEL_DEPTH][2][TAPS];
+  int model_edge [MODEL_DEPTH];
+
+  function automatic int saturate(int value, int bits);
+    int high;
+    high = (1 << (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  function automatic int round_shift(int value, int shift);
+    if (shift == 0)
+      return value;
+    return (value + (1 << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic int decide_level(int value, int bits);
+    int index;
+    index = (value + 512) >>> (10 - bits);
+    if (index < 0)
+      index = 0;
+    if (index > (1 << bits) - 1)
+      index = (1 << bits) - 1;
+    return (2 * index - (1 << bits) + 1) * (512 >> bits);
+  endfunction
+
+  // state m sits at m % MODEL_DEPTH, and state -1 is the reset state
+  task automatic model_reset();
+    model_pairs = 0;
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int d = 0; d <= DELAY; d++) begin
+        model_own_i[pol][d] = 0;
+        model_own_q[pol][d] = 0;
+      end
+      for (int k = 0; k < TAPS; k++) begin
+        model_x_i[pol][k] = 0;
+        model_x_q[pol][k] = 0;
+        for (int m = 0; m < MODEL_DEPTH; m++) begin
+          model_re[m][pol][k] = 0;
+          model_im[m][pol][k] = 0;
+        end
+      end
+    end
+    for (int d = 0; d <= DELAY; d++) begin
+      model_tag_class[d] = 0;
+      model_tag_pos[d] = 0;
+    end
+    for (int m = 0; m < MODEL_DEPTH; m++)
+      model_edge[m] = -1000;
+  endtask
+
+  // one pair, whose strobes the clk_core edge numbered sample_edge takes
+  task automatic model_pair(int slot, int pos, int h_i, int h_q, int v_i, int v_q, int sample_edge);
+    int n;
+    int own_i [2];
+    int own_q [2];
+    int tag_class;
+    int tag_pos;
+    int newest;
+    n = model_pairs;
+    newest = (n + MODEL_DEPTH - 1) % MODEL_DEPTH;
+
+    // delay lines
+    own_i = '{h_i, v_i};
+    own_q = '{h_q, v_q};
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int k = TAPS - 1; k > 0; k--) begin
+        model_x_i[pol][k] = model_x_i[pol][k - 1];
+        model_x_q[pol][k] = model_x_q[pol][k - 1];
+      end
+      model_x_i[pol][0] = own_i[1 - pol];
+      model_x_q[pol][0] = own_q[1 - pol];
+      for (int d = DELAY; d > 0; d--) begin
+        model_own_i[pol][d] = model_own_i[pol][d - 1];
+        model_own_q[pol][d] = model_own_q[pol][d - 1];
+      end
+      model_own_i[pol][0] = own_i[pol];
+      model_own_q[pol][0] = own_q[pol];
+    end
+    for (int d = DELAY; d > 0; d--) begin
+      model_tag_class[d] = model_tag_class[d - 1];
+      model_tag_pos[d] = model_tag_pos[d - 1];
+    end
+    if (slot > model_lock_slot || (slot == model_lock_slot && pos >= UW_SYMBOLS)) begin
+      model_tag_class[0] = pos < UW_SYMBOLS ? 1 : pos < PAYLOAD_START ? 2 : 3;
+      model_tag_pos[0] = pos;
+    end else begin
+      model_tag_class[0] = 0;
+      model_tag_pos[0] = 0;
+    end
+    tag_class = model_tag_class[DELAY];
+    tag_pos = model_tag_pos[DELAY];
+
+    // the new state starts as the newest one
+    for (int pol = 0; pol < 2; pol++)
+      for (int k = 0; k < TAPS; k++) begin
+        model_re[n % MODEL_DEPTH][pol][k] = model_re[newest][pol][k];
+        model_im[n % MODEL_DEPTH][pol][k] = model_im[newest][pol][k];
+      end
+    model_edge[n % MODEL_DEPTH] = sample_edge;
+
+    for (int pol = 0; pol < 2; pol++) begin
+      int acc_re;
+      int acc_im;
+      int y_i;
+      int y_q;
+      int bits;
+      int d_i;
+      int d_q;
+      int e_i;
+      int e_q;
+
+      // taps k mod 4 = 0 see updates up to pair n - 3, the others up to pair n - 2
+      acc_re = 0;
+      acc_im = 0;
+      for (int k = 0; k < TAPS; k++) begin
+        int seen;
+        int c_re;
+        int c_im;
+        seen = (n + MODEL_DEPTH - (k % 4 == 0 ? 3 : 2)) % MODEL_DEPTH;
+        c_re = model_re[seen][pol][k];
+        c_im = model_im[seen][pol][k];
+        acc_re += c_re * model_x_i[pol][k] - c_im * model_x_q[pol][k];
+        acc_im += c_re * model_x_q[pol][k] + c_im * model_x_i[pol][k];
+      end
+      y_i = saturate(model_own_i[pol][DELAY] - ((acc_re + 4096) >>> 13), 12);
+      y_q = saturate(model_own_q[pol][DELAY] - ((acc_im + 4096) >>> 13), 12);
+
+      // slicer
+      if (tag_class == 1) begin
+        d_i = tx_uw_i[tag_pos] ? 256 : -256;
+        d_q = tx_uw_q[tag_pos] ? 256 : -256;
+      end else begin
+        bits = tag_class == 3 ? tx_profile[pol] + 1 : 1;
+        d_i = decide_level(y_i, bits);
+        d_q = decide_level(y_q, bits);
+      end
+      e_i = saturate(y_i - d_i, 12);
+      e_q = saturate(y_q - d_q, 12);
+
+      // update
+      if (tag_class != 0) begin
+        int mu;
+        mu = model_mu_shift;
+        for (int k = 0; k < TAPS; k++) begin
+          int s_i;
+          int s_q;
+          s_i = model_x_i[pol][k] >= 0 ? 1 : -1;
+          s_q = model_x_q[pol][k] >= 0 ? 1 : -1;
+          model_re[n % MODEL_DEPTH][pol][k] = saturate(model_re[newest][pol][k] +
+                                                       round_shift(e_i * s_i + e_q * s_q, mu), 14);
+          model_im[n % MODEL_DEPTH][pol][k] = saturate(model_im[newest][pol][k] +
+                                                       round_shift(e_q * s_i - e_i * s_q, mu), 14);
+        end
+      end
+    end
+    model_pairs++;
+  endtask
+
+  // A pair sampled at edge s is in the canceller in the cycle after edge s + 1 and writes its update
+  // at edge s + 11. A read with its handshake at edge h samples COEF at edge h + 4, from the readback
+  // register that edge h + 3 loaded with the taps after edge h + 2, so it sees pairs with s + 9 <= h.
+  function automatic int model_state_for_read(int handshake);
+    int best;
+    best = -1;
+    for (int m = 0; m < MODEL_DEPTH; m++)
+      if (model_edge[m] + 9 <= handshake && (best < 0 || model_edge[m] > model_edge[best]))
+        best = m;
+    return best;
+  endfunction
 
   // scoreboard
   typedef struct {
@@ -861,6 +1065,7 @@ module octans_xpf_tb;
   logic [33:0] r_stalled_beat = '0;
   int writes_open = 0;
   int reads_open = 0;
+  int read_handshake = 0;
 
   task automatic axi_cycle();
     @(posedge clk_axi);
@@ -988,6 +1193,7 @@ module octans_xpf_tb;
       cycles++;
     end
     axi_cycle();
+    read_handshake = core_cycles;
     axi_arvalid = 1'b0;
     if (cycles >= 200) begin
       fail($sformatf("axi: read of %h not taken", address));
@@ -1228,6 +1434,8 @@ module octans_xpf_tb;
         read_reg((pol == 0 ? REG_COEF_H : REG_COEF_V) + 12'(4 * k), data);
         re[pol][k] = int'($signed(data[13:0]));
         im[pol][k] = int'($signed(data[29:16]));
+        if (model_on)
+          check_coefficient_exact(where, pol, k, data);
       end
       peak = 0;
       best = -1;
@@ -1272,6 +1480,18 @@ module octans_xpf_tb;
     end
   endtask
 
+  // a read is compared with the reference state that it sampled
+  task automatic check_coefficient_exact(string where, int pol, int k, logic [31:0] data);
+    int state;
+    logic [31:0] want;
+    state = model_state_for_read(read_handshake);
+    want = '0;
+    if (k < TAPS && state >= 0)
+      want = {2'b00, 14'(model_im[state][pol][k]), 2'b00, 14'(model_re[state][pol][k])};
+    if (data !== want)
+      fail($sformatf("%s: pol %0d COEF[%0d] reads %h, the reference gives %h", where, pol, k, data, want));
+  endtask
+
   task automatic check_coefficients_zero(string where);
     logic [31:0] data;
     for (int k = 0; k < 12; k++) begin
@@ -1284,15 +1504,41 @@ module octans_xpf_tb;
     end
   endtask
 
-  // strong coupling at 16-QAM, read back over AXI, frozen, cleared and adapted again
+  // strong coupling at 16-QAM, read back over AXI against the reference while the taps converge,
+  // then frozen, cleared and adapted again
   task automatic run_convergence();
+    logic [31:0] data;
     set_coupling(1'b1);
     tx_profile = '{1, 1};
     tx_seq = '{2000, 2000};
+    model_reset();
+    model_on = 1'b1;
     bring_up();
     start_traffic();
+
+    // the reference takes the lock at the third unique word
+    wait_slot(2, 40);
+    check_locked(1'b1, 0, 0, "convergence");
+
+    // taps on their way from zero, where most bit patterns pass
+    for (int pos = 60; pos <= 460; pos += 200) begin
+      wait_slot(2, pos);
+      for (int k = 0; k < TAPS; k++) begin
+        read_reg(REG_COEF_H + 12'(4 * k), data);
+        check_coefficient_exact("convergence under way", 0, k, data);
+        read_reg(REG_COEF_V + 12'(4 * k), data);
+        check_coefficient_exact("convergence under way", 1, k, data);
+      end
+    end
+    wait_slot(3, 500);
+    for (int pol = 0; pol < 2; pol++)
+      for (int k = 0; k < 12; k++) begin
+        read_reg((pol == 0 ? REG_COEF_H : REG_COEF_V) + 12'(4 * k), data);
+        check_coefficient_exact("convergence under way", pol, k, data);
+      end
     wait_slot(6, 300);
     check_coefficients("convergence", 48, 32);
+    model_on = 1'b0;
 
     write_reg(REG_CTRL, CTRL_RESET & ~32'h2);
     command(3);
@@ -1357,8 +1603,13 @@ module octans_xpf_tb;
         locked_slot = slot;
     end
     note($sformatf("sync: locked in slot %0d", locked_slot));
+
+    // The first symbol after the release is a lone V, so H runs one symbol ahead. The near miss in
+    // slot 0 slips V in slot 1, and slots 2 to 4 confirm.
     if (locked_slot < 0)
       fail("sync: no lock by slot 5");
+    else if (locked_slot != 4)
+      fail($sformatf("sync: locked in slot %0d, expected slot 4", locked_slot));
     wait_slot(5, 100);
     check_locked(1'b1, 1, 2, "sync after acquisition");
     wait_slot(9, 100);
@@ -1424,35 +1675,62 @@ module octans_xpf_tb;
     check_range(REG_SEQ_SKIP, 1, 30, "SEQ_SKIP");
   endtask
 
-  // V headers fail for 66 frames while H keeps the lock, then both sides restart their sequences
+  // H headers fail for 14 frames, later V headers for 66 frames while H keeps the lock, then both
+  // sides restart their sequences
   task automatic run_outage();
+    logic [31:0] discard_before;
     set_coupling(1'b0);
     tx_profile = '{1, 1};
     tx_seq = '{302, 300};
-    for (int slot = 6; slot <= 72; slot++) begin
-      if (slot <= 71)
+
+    // H headers fail for 14 frames, so V fills its eight descriptors and then its deframe buffer
+    for (int slot = 6; slot <= 21; slot++) begin
+      if (slot <= 19)
+        header_bad_at[slot * 2] = 1'b1;
+      not_ok_at[slot] = 1'b1;
+    end
+
+    // V headers fail for 66 frames from slot 38, and the H halves held through it carry epoch stamps
+    // from 18 on, with bit 4 set
+    for (int slot = 38; slot <= 104; slot++) begin
+      if (slot <= 103)
         header_bad_at[slot * 2 + 1] = 1'b1;
       not_ok_at[slot] = 1'b1;
     end
 
     // H also fails around the flush, so that no H frame is in reception when it happens
-    for (int slot = 68; slot <= 71; slot++)
+    for (int slot = 100; slot <= 103; slot++)
       header_bad_at[slot * 2] = 1'b1;
-    epoch_step_at[68] = 1'b1;
+    epoch_step_at[100] = 1'b1;
 
     // both sides come back with sequences that H held before the outage
-    restart_gen_at[72] = 2;
-    restart_h_at[72] = 306;
-    restart_v_at[72] = 304;
+    restart_gen_at[104] = 2;
+    restart_h_at[104] = 338;
+    restart_v_at[104] = 336;
     bring_up();
     start_traffic();
-    wait_slot(80);
+
+    // the first held H half is given up at epoch 50, in slot 95
+    wait_slot(38, 600);
+    read_reg(REG_DISCARD_H, discard_before);
+    wait_slot(94);
+    check_range(REG_DISCARD_H, int'(discard_before[15:0]), int'(discard_before[15:0]), "DISCARD_H before the age limit");
+
+    wait_slot(112);
     drain(9000);
-    check_range(REG_HDR_ERR_H, 4, 4, "HDR_ERR_H");
+    check_range(REG_HDR_ERR_H, 18, 18, "HDR_ERR_H");
     check_range(REG_HDR_ERR_V, 66, 66, "HDR_ERR_V");
     check_range(REG_SEQ_REJ_H, 1, 1, "SEQ_REJECT_H");
     check_range(REG_LOCK_LOSS, 0, 0, "LOCK_LOSS");
     check_range(REG_FRAMES_OUT, frames_good, frames_good, "FRAMES_OUT");
+
+    // V: eight halves in the reassembly and two in the deframe buffer, so slots 18 and 19 overflow,
+    // and slot 20 also when its header comes before the merge has freed a descriptor
+    check_range(REG_OVERFLOW_V, 2, 3, "OVERFLOW_V");
+
+    // H: halves of slots 36 to 45 take all room until the first ages out in slot 95, and H fails
+    // from slot 100
+    check_range(REG_OVERFLOW_H, 50, 54, "OVERFLOW_H");
   endtask
 
   // egr_ready toggling every cycle, then held low for four frames
@@ -1461,6 +1739,9 @@ module octans_xpf_tb;
     tx_profile = '{4, 4};
     tx_seq = '{700, 701};
     bring_up();
+
+    // unique words arrive clean, so acquisition asks for a perfect score
+    write_reg(REG_SYNC_CFG, 32'h0004_3040);
     start_traffic();
     wait_slot(3);
     ready_mode = READY_TOGGLE;
@@ -1769,6 +2050,7 @@ module octans_xpf_tb;
     set_coupling(1'b0);
     tx_profile = '{3, 3};
     tx_seq = '{41, 40};
+    tx_offset = '{3, 0};
     bring_up();
 
     // every command toggle is left at one before the traffic starts
@@ -1791,14 +2073,17 @@ module octans_xpf_tb;
     wait_frame_open();
     repeat (12) @(posedge clk_egr);
 
-    // a read is in flight when the reset asserts
+    // a read is in flight when the reset asserts, and a V symbol waits for its partner
     abort_allowed = 1'b1;
     demote_pending();
     fork
       axi_read(REG_FRAMES_OUT, data, response);
       begin
         repeat (2) @(posedge clk_axi);
+        @(posedge clk_core iff sym_v_valid);
+        @(posedge clk_core);
         #1.7 rst_core_n = 1'b0;
+        tx_quiet = 1'b1;
       end
     join
     note($sformatf("reset_core: read in flight answered %b", response));
@@ -1815,8 +2100,16 @@ module octans_xpf_tb;
       fail("reset_core: the open egress frame was not ended with egr_err");
 
     // release, and read in the first clk_axi cycle after it
+    // Symbols stay away until the synchronized reset has released and then start with a lone V, which
+    // a V still held from before the reset would turn into a counted drop.
     @(posedge clk_axi);
     #2.1 rst_core_n = 1'b1;
+    fork
+      begin
+        repeat (6) @(posedge clk_core);
+        tx_resume = 1'b1;
+      end
+    join_none
     axi_read(REG_LOCK_LOSS, data, response);
     if (response === OKAY && data[15:0] !== 16'h0)
       fail($sformatf("reset_core: LOCK_LOSS reads %h just after reset", data));
@@ -1956,7 +2249,7 @@ module octans_xpf_tb;
       "convergence":  limit_us = 600;
       "sync":         limit_us = 1200;
       "bonding":      limit_us = 1000;
-      "outage":       limit_us = 3400;
+      "outage":       limit_us = 4800;
       "backpressure": limit_us = 800;
       "axi":          limit_us = 200;
       "mbist":        limit_us = 1000;
