@@ -68,3 +68,13 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      - 832,371
      - r05_placement.rst
+   * - r06
+     - (earlier RTL)
+     - clock tree, global route
+     - -0.274
+     - -5.10
+     - +0.052 slow, +0.031 fast
+     - 28,774
+     - not routed
+     -
+     - r06_global_route.rst
