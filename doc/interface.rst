@@ -319,7 +319,9 @@ Registers
 ---------
 
 Offsets are byte addresses. Registers owned by ``clk_axi`` are reset by ``rst_axi_n`` and keep
-their values through a core reset. Registers owned by ``clk_core`` are read through the synchronous
+their values through a core reset. The configuration registers (``CTRL``, ``SYNC_CFG``, ``UW_I``,
+``UW_Q``) take their reset values on ``clk_axi`` edges while the synchronized reset is asserted and
+on the edge after it, never asynchronously, so ``clk_axi`` must run during ``rst_axi_n``. Registers owned by ``clk_core`` are read through the synchronous
 2:1 path, reset by ``rst_core_n`` and answer SLVERR while the core is in reset. Bits not listed read 0
 and ignore writes.
 
