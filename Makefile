@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 THREADS ?= 8
 CONFIG := signoff/octans_xpf.toml
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
