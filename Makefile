@@ -23,6 +23,7 @@ model:
 	$(MAKE) -C model/murphi model
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 early: place
 	signoff run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early -j $(THREADS)
@@ -31,6 +32,22 @@ check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 ci: bench unit fourstate early check-floorplan
+
+# full sign-off from the built layout, then the project's own checks
+# Every step runs even when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_OUT ?= build/signoff/octans_xpf
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+signoff: finish
+	@failed=""; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	bash scripts/scan_shift_sim.sh build/flow/final.v || failed="$$failed scan_shift"; \
+	bash scripts/fourstate.sh || failed="$$failed fourstate"; \
+	openroad -exit -no_init scripts/check_utilization.tcl || failed="$$failed utilization"; \
+	openroad -exit -no_init scripts/check_supply_taps.tcl || failed="$$failed supply_taps"; \
+	python3 scripts/check_power_grid.py $(SIGNOFF_OUT)/ir || failed="$$failed power_grid"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean:
 	rm -rf build/flow build/signoff build/unit build/fourstate

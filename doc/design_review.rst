@@ -223,3 +223,13 @@ Found during design
      - Not fixed. A fix would freeze adaptation on a unique word that passed at another rotation. The
        bench run ``sync`` exercises slips at 16-QAM with a small step size.
      - bench run ``sync`` (passes only at 16-QAM)
+   * - D-8
+     - The first placement was globally routed with the plan's floorplan. The bank rows stood back to
+       back in pairs, so the two channels of each column were closed at the west and joined the rest
+       of the core only through a 40 um column gap and the east strip. Only Metal5 crosses a macro,
+       and it runs east-west. Global routing overflowed on 28,774 tracks, 90% of them inside macros.
+     - high
+     - The banks stand in rows along the north and south edges, one polarization a band, with one
+       channel each that is open at its east end. The deframe buffers and the egress pair moved so
+       that no macro closes a channel mouth.
+     - run table, first full pass (global route without overflow)

@@ -1076,47 +1076,39 @@ table. A change of the cell count of more than a few percent moves the outline w
 Macros stay in R0 or MX to keep the vertical access of their Metal2 pins. Rows are cut one row and ten
 sites around each macro.
 
-The north band holds the reassembly banks in two columns, H to the west and V to the east, 40 um
-apart, four rows each. Rows pair up across a 60 um channel with their pins facing each other (R0 above,
-MX below), and the pairs stand back to back. The band is 4 x 118.78 + 2 x 60 = 595.12 um high and the
-columns 2 x 784.48 + 40 = 1608.96 um wide, which leaves an east strip 410 um wide. Each channel holds
-the capture registers, write drivers and hold cells of its banks. The merge engine, the register file
-and the memory test sit in the strip east of the columns, and only the AXI and test port registers go
-to the south edge.
+Only Metal5 crosses a macro, and it runs east-west, so every macro row is a wall for north-south
+routes, and a channel that is closed at both ends can drain only over Metal5. The macros therefore
+stand in rows along the north and south edges, and each bank channel is open at its east end.
 
-The south band, 667.40 um high with a 40 um gap below the banks, holds the cancellers, slicers and frame
-sync at the west next to the symbol ports, the deframers and their buffers in the middle, and the two
-egress macros at the east, facing each other across a 60 um channel next to the egress ports. The
-egress pair is 2 x 136.97 + 60 = 333.94 um high, and the deframe pair, 40 um west of it,
-2 x 118.78 + 60 = 297.56 um high. Both hang from the top of the south band.
+The north band holds the four H banks in two rows, h0 and h1 along the north edge (R0) and h2 and h3
+below them (MX), with their pins facing each other across an 80 um channel. The rows are
+2 x 784.48 + 0.8 = 1569.76 um long and start at the west edge. The H deframe buffer closes the outer
+row at the east edge (R0) and faces the same channel, and the inner row leaves the east end open,
+about 475 um wide, so the channel drains into the east of the core. The band is
+2 x 118.78 + 81.56 = 319.12 um high. The south band mirrors it with the V banks, v0 and v1 along the
+south edge (MX) and v2 and v3 above them (R0). Its outer row leaves the south edge east of the banks
+free for the register and test ports.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 44 22 34
+The middle band, between the inner bank rows, holds the rest. The V deframe buffer stands back to
+back with v2 at the west end (MX, pins north). The egress pair stands 120 um off the east edge, centred in
+the band, its two macros facing each other across a 60 um channel that opens towards the egress
+ports. The strip east of it joins the two bank channel mouths, which the merge logic between them
+would otherwise cross through the egress macros. The
+cancellers fill the west of the band above the V deframe buffer, and the slicers, frame sync,
+deframers, merge engine, registers and memory test find their places between the cancellers,
+the bank channel mouths and the egress channel by their connections. The read path from the banks to
+the egress FIFO has three register stages.
 
-   * - region
-     - free area
-     - planned density
-   * - north band, channels and east strip
-     - 0.456 mm\ :sup:`2`
-     - 48%
-   * - south band, canceller region
-     - up to 0.527 mm\ :sup:`2`
-     - 56%
-   * - south band, the rest
-     - 0.529 mm\ :sup:`2` or more
-     - 66%
+Every unit, the cancellers included, is placed by its connections with a target density of 66%. A
+region that held the cancellers at 56% was tried and dropped: the placer kept every cell that was not
+a member out of it, and so put the repair buffers of the canceller nets across the inner H bank row,
+into the H channel. The densities per band are measured on the placed design and recorded in the run
+table.
 
-Placement holds the cancellers to an inclusive region, sized from their synthesized area at 56% over
-the 627.40 um height of the south band below the gap, and bounded 20 um west of the deframe buffers.
-That bound allows 2019.36 - (702.83 + 40 + 416.64) - 20 = 839.89 um of width, which holds up to
-0.295 mm\ :sup:`2` of canceller cells at 56%. The other units find the north band and the rest of the
-south band by their connections, with a target density of 66% in global placement. The densities per
-region are measured on the placed design and recorded in the run table.
-
-Symbol ports are placed on the west edge beside the cancellers, the egress ports with ``clk_egr`` and
-``rst_egr_n`` on the east edge at the channel of the egress macros, and the AXI and test ports on the
-south edge with ``clk_core``, ``clk_axi``, ``rst_core_n`` and ``rst_axi_n`` west of them.
+Symbol ports are placed on the west edge of the middle band above the V deframe buffer, the egress
+ports with ``clk_egr`` and ``rst_egr_n`` on the east edge at the channel of the egress macros, and
+the AXI and test ports on the south edge east of the V banks, with ``clk_core``, ``clk_axi``,
+``rst_core_n`` and ``rst_axi_n`` at their west end.
 
 Power grid
 ----------

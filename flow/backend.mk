@@ -1,9 +1,11 @@
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 8
+# The back end runs on 12 threads, which detailed routing needs; like the front end, its results repeat
+# only at the same count.
+BACKEND_THREADS ?= 12
 FLOW_HANDOFF ?= build/handoff
 BACKEND_SDC = $(wildcard constraints/*.sdc)
-BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HANDOFF=$(FLOW_HANDOFF) TMPDIR=/tmp
-BACKEND_OPENROAD = $(BACKEND_ENV) openroad -no_init -exit -threads $(FLOW_THREADS)
+BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(BACKEND_THREADS) FLOW_HANDOFF=$(FLOW_HANDOFF) TMPDIR=/tmp
+BACKEND_OPENROAD = $(BACKEND_ENV) openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: cts route finish views eco FORCE
 .DELETE_ON_ERROR:

@@ -46,6 +46,25 @@ proc report_corners {title} {
     }
 }
 
+# mean clock arrival at the registers of a clock, read at the data pins of up to 400 of its flops
+proc mean_clock_arrival {clock corner} {
+    set pins [get_pins -quiet [all_registers -clock [get_clocks $clock] -edge_triggered -data_pins] -filter "name == D"]
+    set step [expr {max(1, [llength $pins] / 400)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        set end [lindex [find_timing_paths -to [lindex $pins $index] -path_delay max -scenes $corner] 0]
+        if {$end ne ""} {
+            set sum [expr {$sum + [$end target_clk_delay] * 1e9}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no register of $clock has a timed data pin"
+    }
+    return [expr {$sum / $count}]
+}
+
 # The scan enable is left free during repair, so that the shift paths from Q to SCD get their hold
 # repaired too. It is not timed as data, because every mode holds it constant. Setup on the shift
 # paths is left out, because they shift at 40 ns and hold does not depend on the period.

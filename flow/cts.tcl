@@ -98,7 +98,7 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 repair_clock_nets
 join_regions
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 
 # clock arrivals
 set_propagated_clock [all_clocks]
@@ -197,12 +197,12 @@ set hold_cells_before [llength [get_cells -quiet hold*]]
 repair_timing -setup -repair_tns 100 -max_passes 200
 remove_rebuffer_runs
 join_regions
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 join_regions
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
 

@@ -36,7 +36,7 @@ if {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""} {
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 }
 join_regions
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 
 # The router keeps the old wire of a net whose pins moved, so every net whose pins changed loses its

@@ -1,8 +1,8 @@
 FLOW_DESIGN ?= design.json
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
-# width and height of the core in um, once the outline is fixed; empty sizes it from the netlist
-FLOW_CORE_SIZE ?=
+# width and height of the core in um, fixed at RTL freeze; empty sizes it from the netlist
+FLOW_CORE_SIZE ?= 2045.28 1277.64
 FLOW_RTL = $(if $(wildcard $(FLOW_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN)))
 FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORE_SIZE="$(FLOW_CORE_SIZE)" TMPDIR=/tmp \

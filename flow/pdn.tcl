@@ -78,7 +78,8 @@ foreach name {VDD VSS} {
     foreach {strap fractions} [list [lindex $straps end] {0.1667 0.5 0.8333} [lindex $straps 0] {0.25 0.75}] {
         lassign $strap y0 y1
         foreach fraction $fractions {
-            set x_center [expr {[$die xMin] + round($fraction * $die_width)}]
+            set grid [expr {$dbu / 100}]
+            set x_center [expr {[$die xMin] + round($fraction * $die_width / $grid) * $grid}]
             set half [expr {round($tap_length * $dbu / 2)}]
             set pin [odb::dbBPin_create $term]
             odb::dbBox_create $pin $top_layer [expr {$x_center - $half}] $y0 [expr {$x_center + $half}] $y1

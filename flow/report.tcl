@@ -57,14 +57,15 @@ set macro_area [tcl::mathop::+ {*}[lmap box $macro_boxes {area_um2 $box}]]
 set core_area [area_um2 $core_box]
 set die [$block getDieArea]
 
-# regions: north band, canceller region, rest of the south band
-set north_bottom [lindex [box_of [$block findInst u_reasm.u_bank_h3.u_macro]] 1]
-set boundary [lindex [[$block findRegion canceller] getBoundaries] 0]
-set canceller_box [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+# regions: the two bank bands and the middle band, whose west half holds the cancellers
+set north_bottom [lindex [box_of [$block findInst u_reasm.u_bank_h2.u_macro]] 1]
+set south_top [lindex [box_of [$block findInst u_reasm.u_bank_v2.u_macro]] 3]
+set middle_x [expr {([lindex $core_box 0] + [lindex $core_box 2]) / 2}]
 set regions [dict create \
     north [list [lindex $core_box 0] $north_bottom [lindex $core_box 2] [lindex $core_box 3]] \
-    canceller $canceller_box \
-    south [list [lindex $core_box 0] [lindex $core_box 1] [lindex $core_box 2] $north_bottom]]
+    middle_west [list [lindex $core_box 0] $south_top $middle_x $north_bottom] \
+    middle_east [list $middle_x $south_top [lindex $core_box 2] $north_bottom] \
+    south [list [lindex $core_box 0] [lindex $core_box 1] [lindex $core_box 2] $south_top]]
 
 set file [open [file join $reports place_summary.txt] w]
 puts $file [format "die %.2f x %.2f um, core %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] \
@@ -73,29 +74,21 @@ puts $file [format "cells %d (logic %d, flops %d, buffers %d, ties %d), cell are
     [llength $cells] [dict get $counts logic] [dict get $counts flop] [dict get $counts buffer] [dict get $counts tie] $cell_area]
 puts $file [format "macros %d, %.0f um2" [llength $macro_boxes] $macro_area]
 puts $file [format "utilization %.1f%% (cells over core less macros)" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
-foreach name {north canceller south} {
+foreach name {north middle_west middle_east south} {
     set box [dict get $regions $name]
     set free [area_um2 $box]
     foreach macro $macro_boxes {
         set free [expr {$free - [overlap $box $macro]}]
     }
-    if {$name eq "south"} {
-        set free [expr {$free - [area_um2 $canceller_box]}]
-    }
     set used 0.0
     foreach cell $cells {
         lassign $cell x y area
         lassign $box x0 y0 x1 y1
-        set inside [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
-        if {$name eq "south" && $inside} {
-            lassign $canceller_box cx0 cy0 cx1 cy1
-            set inside [expr {!($x >= $cx0 && $x < $cx1 && $y >= $cy0 && $y < $cy1)}]
-        }
-        if {$inside} {
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
             set used [expr {$used + $area}]
         }
     }
-    puts $file [format "region %-10s %8.0f um2 of cells in %8.0f um2 free, density %.1f%%" $name $used $free \
+    puts $file [format "region %-12s %8.0f um2 of cells in %8.0f um2 free, density %.1f%%" $name $used $free \
         [expr {100.0 * $used / $free}]]
 }
 close $file

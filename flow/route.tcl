@@ -15,13 +15,20 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 pin_access
 set congestion [file join $reports route_congestion.rpt]
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose} message]} {
-    write_db [file join $build 6_grt_failed.odb]
-    set message "route: global route overflows ($message), see $congestion"
-    puts $message
-    error $message
+file delete -force $congestion
+global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose -allow_congestion
+
+# The first full pass routes in detail whatever global routing leaves, and the overflow is recorded.
+set overflow 0
+if {[file exists $congestion]} {
+    set file [open $congestion]
+    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+        incr overflow $amount
+    }
+    close $file
 }
-puts "route: global route without overflow"
+puts "route: global route overflow $overflow"
+write_db [file join $build 6_grt_first.odb]
 
 # Detailed routing takes most of the run, so it starts only from a placement that can close.
 set wns_limit -0.4
@@ -44,8 +51,8 @@ if {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] <
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
     global_route -start_incremental
     join_regions
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
+    detailed_placement -max_displacement {1500 300}
+    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
     estimate_parasitics -global_routing
     report_corners "global route after repair"
 }

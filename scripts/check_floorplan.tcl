@@ -162,22 +162,28 @@ proc edge {boxes side extreme} {
     return [tcl::mathfunc::$extreme {*}[lmap box $boxes {$box $side}]]
 }
 
-set banks [boxes u_reasm.u_bank_*]
-set south [concat [boxes u_deframe_*] [boxes u_egress.*]]
-set north_ok [expr {[llength $banks] == 8 && [llength $south] == 4
-    && [edge $banks yMin min] >= [edge $south yMax max]
-    && [edge $banks yMax max] >= [$core yMax] - round(2 * $halo_y * $dbu)
-    && [edge [boxes u_reasm.u_bank_h*] xMax max] < [edge [boxes u_reasm.u_bank_v*] xMin min]}]
-verdict $north_ok north [format "%d banks from %.1f to %.1f um (core top %.1f), south macros up to %.1f um, H west of V" \
-    [llength $banks] [um [edge $banks yMin min]] [um [edge $banks yMax max]] [um [$core yMax]] [um [edge $south yMax max]]]
-
+set h_banks [boxes u_reasm.u_bank_h*]
+set v_banks [boxes u_reasm.u_bank_v*]
 set fifos [boxes u_egress.*]
-set buffers [boxes u_deframe_*]
-set east_ok [expr {[llength $fifos] == 2 && [llength $buffers] == 2
-    && [edge $fifos xMax min] >= [$core xMax] - round(20.0 * $dbu)
-    && [edge $fifos xMin min] >= [edge $buffers xMax max]}]
-verdict $east_ok east [format "egress macros from %.1f um to within %.1f um of the east core edge, deframe buffers up to %.1f um" \
-    [um [edge $fifos xMin min]] [um [expr {[$core xMax] - [edge $fifos xMax min]}]] [um [edge $buffers xMax max]]]
+set edge_gap [expr {round(2 * $halo_y * $dbu)}]
+set north_ok [expr {[llength $h_banks] == 4 && [llength $v_banks] == 4 && [llength $fifos] == 2
+    && [edge $h_banks yMax max] >= [$core yMax] - $edge_gap
+    && [edge $h_banks yMin min] >= [edge $fifos yMax max]}]
+verdict $north_ok north [format "H banks from %.1f to %.1f um (core top %.1f), egress macros up to %.1f um" \
+    [um [edge $h_banks yMin min]] [um [edge $h_banks yMax max]] [um [$core yMax]] [um [edge $fifos yMax max]]]
+set south_ok [expr {[llength $v_banks] == 4
+    && [edge $v_banks yMin min] <= [$core yMin] + $edge_gap
+    && [edge $v_banks yMax max] <= [edge $fifos yMin min]}]
+verdict $south_ok south [format "V banks from %.1f to %.1f um (core bottom %.1f), egress macros from %.1f um" \
+    [um [edge $v_banks yMin min]] [um [edge $v_banks yMax max]] [um [$core yMin]] [um [edge $fifos yMin min]]]
+
+# The bank channels drain east, so every bank ends at least 400 um short of the east core edge.
+set mouth [expr {[$core xMax] - [edge [concat $h_banks $v_banks] xMax max]}]
+set east_ok [expr {[llength $fifos] == 2 && [llength [boxes u_deframe_*]] == 2
+    && [edge $fifos xMax min] >= [$core xMax] - round(140.0 * $dbu)
+    && $mouth >= round(400.0 * $dbu)}]
+verdict $east_ok east [format "egress macros from %.1f um to within %.1f um of the east core edge, bank channels open %.1f um" \
+    [um [edge $fifos xMin min]] [um [expr {[$core xMax] - [edge $fifos xMax min]}]] [um $mouth]]
 
 # pin sides
 set misplaced {}

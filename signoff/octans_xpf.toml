@@ -54,8 +54,8 @@ reason = "the eight scan chains are stitched after placement; their ports stand 
 
 # the supply taps of the grid script, three north and two south for each net
 [power]
-sources.VDD = [["TopMetal2", 344.149, 1271.990], ["TopMetal2", 1032.240, 1271.990], ["TopMetal2", 1720.331, 1271.990], ["TopMetal2", 516.120, 13.340], ["TopMetal2", 1548.360, 13.340]]
-sources.VSS = [["TopMetal2", 344.149, 1281.990], ["TopMetal2", 1032.240, 1281.990], ["TopMetal2", 1720.331, 1281.990], ["TopMetal2", 516.120, 23.340], ["TopMetal2", 1548.360, 23.340]]
+sources.VDD = [["TopMetal2", 344.310, 1271.990], ["TopMetal2", 1032.720, 1271.990], ["TopMetal2", 1721.130, 1271.990], ["TopMetal2", 516.360, 13.340], ["TopMetal2", 1549.080, 13.340]]
+sources.VSS = [["TopMetal2", 344.310, 1281.990], ["TopMetal2", 1032.720, 1281.990], ["TopMetal2", 1721.130, 1281.990], ["TopMetal2", 516.360, 23.340], ["TopMetal2", 1549.080, 23.340]]
 
 # crossings of clk_egr and the asynchronous resets
 [[crossing]]
