@@ -99,3 +99,9 @@ reason = "length FIFO entries, read only once the synchronized Gray length point
 scheme = "qualified"
 from = ["u_egress.u_fifo_lo.b_rdata", "u_egress.u_fifo_hi.b_rdata"]
 reason = "port B read data on the switched clock, taken by the egress reader only while the switch selects clk_egr and by the memory test only after the switch acknowledge"
+
+# the four-state reset check, with one register's reset taken out
+[[fault]]
+patch = "tests/faults/fourstate_lost_reset.patch"
+command = "bash scripts/fourstate.sh"
+says = "fourstate: 0 passed, 1 failed"
