@@ -1048,8 +1048,8 @@ The core area is the macro area plus the cell area divided by 0.56, with the lon
 1.6:1, width snapped to the 0.48 um site and height to the 3.78 um row. The die adds 21 sites east and
 west and three rows north and south.
 
-The first synthesis at ``N_TAPS`` 6 (run table, Trial synthesis and the choice of N_TAPS) gives
-637,227 um\ :sup:`2` of cells with 5,949 flip-flops:
+The outline is fixed at RTL freeze from the synthesis of the frozen RTL at ``N_TAPS`` 6, which gives
+664,789 um\ :sup:`2` of cells with 6,238 flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -1057,19 +1057,21 @@ The first synthesis at ``N_TAPS`` 6 (run table, Trial synthesis and the choice o
 
    * - quantity
      - value
-   * - cells after scan: 637,227 + 5,949 x 14.515
-     - 723,577 um\ :sup:`2`
+   * - cells after scan: 664,789 + 6,238 x 14.515
+     - 755,334 um\ :sup:`2`
    * - after clock tree and repair, x 1.17
-     - 846,585 um\ :sup:`2`
+     - 883,740 um\ :sup:`2`
    * - free core area at 56%
-     - 1,511,759 um\ :sup:`2`
+     - 1,578,108 um\ :sup:`2`
    * - core area with the macros
-     - 2.549 mm\ :sup:`2`
+     - 2.615 mm\ :sup:`2`
    * - core at 1.6:1, snapped
-     - 2019.36 x 1262.52 um (334 rows)
+     - 2045.28 x 1277.64 um (338 rows)
    * - die
-     - 2039.52 x 1285.20 um
+     - 2065.44 x 1300.32 um
 
+The flow takes the core size from ``FLOW_CORE_SIZE`` in ``flow/flow.mk`` and no longer from the
+netlist, so the outline and the supply taps stay where they are when the cell count moves.
 The utilization of the routed design is measured again on the routed database and recorded in the run
 table. A change of the cell count of more than a few percent moves the outline with it.
 

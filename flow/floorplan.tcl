@@ -94,42 +94,6 @@ proc macro_size {name} {
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# pin rows
-# Every macro has its pins along one edge, just inside its outline. A pin whose global-routing cell
-# (7.2 um, from the die origin) is mostly macro gets almost no routing capacity, so each row is moved
-# by up to seven rows, keeping its channel between 72 and 90 um, until the pin edge lies in a cell
-# that is mostly channel.
-set gcell 7.2
-
-proc pin_share {y height orientation} {
-    global gcell
-    if {$orientation eq "R0"} {
-        return [expr {fmod($y, $gcell) / $gcell}]
-    }
-    set offset [expr {fmod($y + $height, $gcell)}]
-    return [expr {$offset < 0.3 ? 0.0 : 1.0 - $offset / $gcell}]
-}
-
-proc pin_row {y height orientation directions {low -1e9} {high 1e9}} {
-    global row_height
-    set best $y
-    set best_share [pin_share $y $height $orientation]
-    for {set step 1} {$step < 8 && $best_share < 0.8} {incr step} {
-        foreach direction $directions {
-            set candidate [expr {$y + $direction * $step * $row_height}]
-            if {$candidate < $low || $candidate > $high} {
-                continue
-            }
-            set share [pin_share $candidate $height $orientation]
-            if {$share > $best_share + 1e-6} {
-                set best $candidate
-                set best_share $share
-            }
-        }
-    }
-    return $best
-}
-
 lassign [macro_size u_reasm.u_bank_h0.u_macro] bank_width bank_height
 lassign [macro_size u_deframe_h.u_buffer.u_macro] buffer_width buffer_height
 lassign [macro_size u_egress.u_fifo_lo.u_macro] fifo_width fifo_height
@@ -140,24 +104,22 @@ set banks_x1 [expr {$second_x + $bank_width}]
 # The H banks stand in two rows along the north edge with their pins facing across one channel. The
 # inner row leaves the east end open, so the channel drains south into the merge and egress logic.
 # The H deframe buffer closes the outer row at the east edge and faces the same channel.
-set outer_y [pin_row [snap [expr {$core_y1 - $bank_height}] $row_height $core_y0] $bank_height R0 -1]
-set inner_y [pin_row [snap [expr {$outer_y - $channel - $bank_height}] $row_height $core_y0] $bank_height MX {-1 1} \
-    [expr {$outer_y - 90 - $bank_height}] [expr {$outer_y - 72 - $bank_height}]]
+set outer_y [snap [expr {$core_y1 - $bank_height}] $row_height $core_y0]
+set inner_y [snap [expr {$outer_y - $channel - $bank_height}] $row_height $core_y0]
 put_macro u_reasm.u_bank_h0.u_macro $core_x0 $outer_y R0
 put_macro u_reasm.u_bank_h1.u_macro $second_x $outer_y R0
 put_macro u_reasm.u_bank_h2.u_macro $core_x0 $inner_y MX
 put_macro u_reasm.u_bank_h3.u_macro $second_x $inner_y MX
-put_macro u_deframe_h.u_buffer.u_macro [expr {$core_x1 - $buffer_width}] $outer_y R0
-set middle_top $inner_y
+put_macro u_deframe_h.u_buffer.u_macro [expr {$core_x1 - $buffer_width}] \
+    [snap [expr {$core_y1 - $buffer_height}] $row_height $core_y0] R0
+set middle_top [expr {$outer_y - $channel - $bank_height}]
 
 # south band
 # The V banks mirror the H banks along the south edge. The register and test pins enter at the open
 # east end of the outer row.
-set outer_y [pin_row $core_y0 $bank_height MX 1]
-set inner_y [pin_row [snap_up [expr {$outer_y + $bank_height + $channel}] $row_height $core_y0] $bank_height R0 {1 -1} \
-    [expr {$outer_y + $bank_height + 72}] [expr {$outer_y + $bank_height + 90}]]
-put_macro u_reasm.u_bank_v0.u_macro $core_x0 $outer_y MX
-put_macro u_reasm.u_bank_v1.u_macro $second_x $outer_y MX
+set inner_y [snap_up [expr {$core_y0 + $bank_height + $channel}] $row_height $core_y0]
+put_macro u_reasm.u_bank_v0.u_macro $core_x0 $core_y0 MX
+put_macro u_reasm.u_bank_v1.u_macro $second_x $core_y0 MX
 put_macro u_reasm.u_bank_v2.u_macro $core_x0 $inner_y R0
 put_macro u_reasm.u_bank_v3.u_macro $second_x $inner_y R0
 set south_top [expr {$inner_y + $bank_height}]
@@ -169,16 +131,14 @@ set south_top [expr {$inner_y + $bank_height}]
 # edge, because the merge logic between the two bank channels otherwise routes through it. The rest
 # of the band holds the cancellers at the west and the merge and egress logic at the east.
 set east_corridor 120.0
-set buffer_y [pin_row [snap_up $south_top $row_height $core_y0] $buffer_height MX 1]
+set buffer_y [snap_up $south_top $row_height $core_y0]
 put_macro u_deframe_v.u_buffer.u_macro $core_x0 $buffer_y MX
 set pair_height [expr {2 * $fifo_height + $fifo_channel}]
 set fifo_x [expr {$core_x1 - $east_corridor - $fifo_width}]
-set fifo_y [pin_row [snap [expr {($south_top + $middle_top - $pair_height) / 2}] $row_height $core_y0] \
-    $fifo_height MX {-1 1}]
-put_macro u_egress.u_fifo_lo.u_macro $fifo_x $fifo_y MX
-set fifo_y [pin_row [snap_up [expr {$fifo_y + $fifo_height + $fifo_channel}] $row_height $core_y0] \
-    $fifo_height R0 {1 -1} [expr {$fifo_y + $fifo_height + 55}] [expr {$fifo_y + $fifo_height + 70}]]
-put_macro u_egress.u_fifo_hi.u_macro $fifo_x $fifo_y R0
+set fifo_lo [put_macro u_egress.u_fifo_lo.u_macro $fifo_x \
+    [expr {($south_top + $middle_top - $pair_height) / 2}] MX]
+put_macro u_egress.u_fifo_hi.u_macro $fifo_x [snap_up [expr {[lindex $fifo_lo 1] + $fifo_height + $fifo_channel}] \
+    $row_height $core_y0] R0
 
 # keep-out
 # Rows are cut one row and ten sites around every macro, which keeps cells off the macro pins.

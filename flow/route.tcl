@@ -43,13 +43,15 @@ if {$placed_wns < $wns_limit} {
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 report_corners "global route"
+# The router follows the repairs incrementally from the start, because repair on global-route
+# parasitics of nets that it no longer knows stopped with a segmentation fault.
 if {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] < 0} {
+    global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100 -max_passes 100
     remove_rebuffer_runs
     repair_timing -setup -repair_tns 100 -skip_buffering
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-    global_route -start_incremental
     join_regions
     detailed_placement -max_displacement {1500 300}
     global_route -end_incremental -congestion_report_file $congestion -allow_congestion

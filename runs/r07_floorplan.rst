@@ -42,8 +42,16 @@ flow's layer adjustments (Metal1 0.8, Metal2 0.65, Metal3 0.5, Metal4 and Metal5
      - 8,309
    * - r14
      - as r12 with the middle of each bank channel kept free of cells
-     - see below
-     - see below
+     - -0.35
+     - 14,364
+   * - r15
+     - canceller region again, on the row grid, with the channel middles kept free
+     - not reached
+     - global placement failed (GPL-0301)
+   * - r16
+     - canceller region on the row grid, channels open
+     - not reached
+     - legalization failed (DPL-0017)
 
 Diagnosis
 ---------
@@ -66,5 +74,13 @@ region was dropped (r10), which took the overflow from 18,595 to 6,638. A higher
 (r11) made it worse, and so did pins aligned to the global-routing cells on their own (r12). In
 r10 and r12 the placer still used the two bank channels as spare room for units of the middle band
 (1,337 canceller cells in the V channel of r10, 1,908 frame-sync cells in r12), whose nets then
-crossed the inner bank rows. r14 keeps the middle of each bank channel free of cells with a
-placement blockage and leaves a 20 um strip along each row of pins.
+crossed the inner bank rows. r14 kept the middle of each bank channel free of cells with a
+placement blockage, leaving a 20 um strip along each row of pins. That made it worse: without a
+region the cancellers spread east around the egress macros, and 2,200 of the overflowing tracks
+of r14 were canceller nets there.
+
+The canceller region is therefore back, with its edges on the row and site grid, clear of a 60 um
+strip along the west edge, and with no buffers kept from the placer's timing-driven passes. With
+open channels (r16) the legalizer still failed at its default reach of 240 um, and passed when it
+was allowed 1500 um on the same global placement. That is the floorplan of the first full pass.
+The channel blockage together with the region (r15) left too little room outside the region.

@@ -78,3 +78,93 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      -
      - r06_global_route.rst
+   * - r07
+     - scripts before 8f23ba2
+     - global route, bank rows along the edges
+     - +0.10
+     -
+     -
+     - stopped (GRT-0229)
+     - not routed
+     -
+     - r07_floorplan.rst
+   * - r08
+     - scripts before 8f23ba2
+     - global route, V deframe buffer at the west end
+     - -0.22
+     - -2.23
+     -
+     - 18,595
+     - not routed
+     -
+     - r07_floorplan.rst
+   * - r09
+     - scripts before 8f23ba2
+     - global placement, canceller region clear of the ports
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - r07_floorplan.rst
+   * - r10
+     - scripts before 8f23ba2
+     - global route, no canceller region
+     - -0.05
+     - -0.10
+     -
+     - 6,638
+     - not routed
+     -
+     - r07_floorplan.rst
+   * - r11
+     - scripts before 8f23ba2
+     - global route, target density 0.74
+     - -0.42
+     - -0.45
+     -
+     - 10,951
+     - not routed
+     -
+     - r07_floorplan.rst
+   * - r12
+     - scripts before 8f23ba2
+     - global route, pin edges aligned
+     - -0.04
+     - -0.06
+     -
+     - 8,309
+     - not routed
+     -
+     - r07_floorplan.rst
+   * - r14
+     - scripts before 8f23ba2
+     - global route, bank channel middles kept free
+     - -0.35
+     - -0.38
+     -
+     - 14,364
+     - not routed
+     -
+     - r07_floorplan.rst
+   * - r15
+     - scripts before 8f23ba2
+     - global placement, region on the row grid and channel middles kept free
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - r07_floorplan.rst
+   * - r16
+     - scripts before 8f23ba2
+     - detailed placement, region on the row grid
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - r07_floorplan.rst
