@@ -66,13 +66,16 @@ write_db [file join $build 6_grt.odb]
 
 # detailed route
 set drc_report [file join $reports route_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
+# Detailed routing stops after 30 rounds, because the overflow that global routing leaves would hold
+# it for hours. Whatever is left stands as DRC markers.
+set route_rounds 30
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
 
-# The router reruns its first passes after each antenna repair, so this is kept to two rounds.
+# The router reruns its first passes after each antenna repair, so this is kept to one round.
 set round 0
-while {[check_antennas -report_file [file join $reports route_antennas.rpt]] > 0 && $round < 2} {
+while {[check_antennas -report_file [file join $reports route_antennas.rpt]] > 0 && $round < 1} {
     repair_antennas sg13g2_antennanp -iterations 5
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
     incr round
 }
 

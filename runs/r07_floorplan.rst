@@ -52,6 +52,10 @@ flow's layer adjustments (Metal1 0.8, Metal2 0.65, Metal3 0.5, Metal4 and Metal5
      - canceller region on the row grid, channels open
      - not reached
      - legalization failed (DPL-0017)
+   * - r17
+     - as r16 with a legalizer reach of 1500 um
+     - -9.93
+     - not run
 
 Diagnosis
 ---------
@@ -79,8 +83,20 @@ placement blockage, leaving a 20 um strip along each row of pins. That made it w
 region the cancellers spread east around the egress macros, and 2,200 of the overflowing tracks
 of r14 were canceller nets there.
 
-The canceller region is therefore back, with its edges on the row and site grid, clear of a 60 um
-strip along the west edge, and with no buffers kept from the placer's timing-driven passes. With
-open channels (r16) the legalizer still failed at its default reach of 240 um, and passed when it
-was allowed 1500 um on the same global placement. That is the floorplan of the first full pass.
-The channel blockage together with the region (r15) left too little room outside the region.
+The canceller region was then tried once more, with its edges on the row and site grid, clear of a
+60 um strip along the west edge, and with no buffers kept from the placer's timing-driven passes.
+With open channels (r16) the legalizer still failed at its default reach of 240 um. Allowed 1500 um,
+it passed, but in the full run that followed (r17) it moved cells 41 um on average and up to 575 um,
+and the placement that repair had brought to +0.013 ns was left at -9.93 ns::
+
+    average displacement       41.4 u
+    max displacement          575.5 u
+    worst slack max -9.93
+
+The channel blockage together with the region (r15) left too little room outside the region
+(GPL-0301). The first full pass therefore uses the floorplan and placement of r10: no canceller
+region, target density 0.66, the egress pair 120 um off the east edge.
+
+Not tried for lack of time: a region for the reassembly logic of each bank band, so that it stays
+in its channel and at the channel mouth, which is what the remaining overflow of r10 calls for
+(about 1,600 overflowing tracks across the inner bank rows and 2,600 around the egress macros).

@@ -168,3 +168,13 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      -
      - r07_floorplan.rst
+   * - r17
+     - 8f23ba2
+     - detailed placement, canceller region with a 1500 um legalizer reach
+     - -9.93
+     - -4259.77
+     -
+     -
+     - not routed
+     -
+     - r07_floorplan.rst
