@@ -90,7 +90,8 @@ First review
        21%, so the canceller could not get a region of limited density.
      - high
      - The register file and memory test sit in the north-east strip, and each region has a density
-       limit derived from the synthesized area.
+       limit derived from the synthesized area. The floorplan of D-8 replaced the bands, and places
+       every unit at one target density with no region.
      - placement run: density per region and congestion map
    * - R-11
      - ``A_DIN`` hold at the slow corner is about 1.05 ns against 0.40 ns clock to output of a scan

@@ -1071,9 +1071,9 @@ The outline is fixed at RTL freeze from the synthesis of the frozen RTL at ``N_T
      - 2065.44 x 1300.32 um
 
 The flow takes the core size from ``FLOW_CORE_SIZE`` in ``flow/flow.mk`` and no longer from the
-netlist, so the outline and the supply taps stay where they are when the cell count moves.
-The utilization of the routed design is measured again on the routed database and recorded in the run
-table. A change of the cell count of more than a few percent moves the outline with it.
+netlist, so the outline and the supply taps stay where they are when the cell count moves. The
+utilization of the routed design is measured again on the routed database and recorded in the run
+table.
 
 Macros stay in R0 or MX to keep the vertical access of their Metal2 pins. Rows are cut one row and ten
 sites around each macro.
@@ -1095,8 +1095,7 @@ The middle band, between the inner bank rows, holds the rest. The V deframe buff
 back with v2 at the west end (MX, pins north). The egress pair stands 120 um off the east edge, centred in
 the band, its two macros facing each other across a 60 um channel that opens towards the egress
 ports. The strip east of it joins the two bank channel mouths, which the merge logic between them
-would otherwise cross through the egress macros. The
-cancellers fill the west of the band above the V deframe buffer, and the slicers, frame sync,
+would otherwise cross through the egress macros. The cancellers fill the west of the band above the V deframe buffer, and the slicers, frame sync,
 deframers, merge engine, registers and memory test find their places between the cancellers,
 the bank channel mouths and the egress channel by their connections. The read path from the banks to
 the egress FIFO has three register stages.
@@ -1104,7 +1103,8 @@ the egress FIFO has three register stages.
 Every unit, the cancellers included, is placed by its connections with a target density of 66%. A
 region that held the cancellers at 56% was tried and dropped: the placer kept every cell that was not
 a member out of it, and so put the repair buffers of the canceller nets across the inner H bank row,
-into the H channel. The densities per band are measured on the placed design and recorded in the run
+into the H channel, and a region on the row grid left the legalizer moving cells 41 um on average
+(runs r09 to r17). The densities per band are measured on the placed design and recorded in the run
 table.
 
 Symbol ports are placed on the west edge of the middle band above the V deframe buffer, the egress

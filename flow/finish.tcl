@@ -16,6 +16,15 @@ add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY
 add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
 global_connect
 
+# A net that shares its name with an instance cannot be written as Verilog, and databases whose tree
+# was built before the clock buffers' nets got their own names still hold such nets.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 write_def [file join $build final.def]
 write_verilog -remove_cells $fillers [file join $build final.v]
 

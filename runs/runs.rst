@@ -178,3 +178,13 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      -
      - r07_floorplan.rst
+   * - r18
+     - 44eda0e
+     - first full pass: clock tree, global route
+     - -0.003
+     - -0.005
+     - +0.117 slow, +0.038 fast
+     - 9,950
+     - not routed
+     - 886,665
+     - r18_first_pass.rst
