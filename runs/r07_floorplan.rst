@@ -97,6 +97,10 @@ The channel blockage together with the region (r15) left too little room outside
 (GPL-0301). The first full pass therefore uses the floorplan and placement of r10: no canceller
 region, target density 0.66, the egress pair 120 um off the east edge.
 
-Not tried for lack of time: a region for the reassembly logic of each bank band, so that it stays
-in its channel and at the channel mouth, which is what the remaining overflow of r10 calls for
-(about 1,600 overflowing tracks across the inner bank rows and 2,600 around the egress macros).
+The remaining overflow of r10 calls for keeping the reassembly logic in its channels and at their
+mouths: about 1,600 overflowing tracks cross the inner bank rows and 2,600 lie around the egress
+macros. One trial (r19, not committed) put every ``u_reasm`` cell into an inclusive region made of
+the two bank channels and the east column that joins their mouths. The legalizer then failed on the
+register and egress port buffers of the south-east corner (DPL-0036), which the region leaves too
+little room. The region needs the register file and port logic placed first, or a share of the
+south-east corner kept for them; that is open.

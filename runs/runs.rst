@@ -188,3 +188,13 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      - 886,665
      - r18_first_pass.rst
+   * - r19
+     - 01a8ccb (trial script)
+     - global placement, reassembly region along the channels
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - r07_floorplan.rst
