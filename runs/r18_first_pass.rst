@@ -47,6 +47,28 @@ Routing
 Global routing with the clock nets left 9,950 overflowing tracks, against 6,638 before the tree
 without them (r10). The flow goes on to detailed routing in this pass and records what it leaves.
 
+The route stage then repaired timing on global-route parasitics with the router following
+incrementally. That step ran single-threaded for more than 80 minutes and had not ended when this
+record was written, so the flow's own detailed routing, fill, GDS and ``make signoff`` did not run in
+this session.
+
+To see how far detailed routing gets, the globally routed database, before that repair, was routed
+in detail in a session of its own (r18b, 10 threads, at most 30 rounds, not part of the flow). Pin
+access warned that many macro pins have no access point on the routing grid (DRT-0418). The router's
+violation count fell quickly after the first round and then stalled::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 47083.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 15005.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 14273.
+
+With about 14,000 markers after three rounds of seven minutes each, the placement cannot route
+clean. The global-route overflow must come down first, by keeping the reassembly logic in its bank
+channels and at their mouths (runs/r07_floorplan.rst), and the macro pins need access points on the
+track grid.
+
 Checks on the clock-tree database
 ---------------------------------
 

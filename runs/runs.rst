@@ -198,3 +198,13 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      -
      - r07_floorplan.rst
+   * - r18b
+     - 01a8ccb (trial script)
+     - detailed route of r18's global route, stopped by hand
+     -
+     -
+     -
+     - 9,950
+     - 14,273 after 3 rounds
+     -
+     - r18_first_pass.rst
