@@ -50,7 +50,7 @@ without them (r10). The flow goes on to detailed routing in this pass and record
 The route stage then repaired timing on global-route parasitics with the router following
 incrementally. That step ran single-threaded for more than 80 minutes and had not ended when this
 record was written, so the flow's own detailed routing, fill, GDS and ``make signoff`` did not run in
-this session.
+this pass.
 
 To see how far detailed routing gets, the globally routed database, before that repair, was routed
 in detail in a session of its own (r18b, 10 threads, at most 30 rounds, not part of the flow). Pin
