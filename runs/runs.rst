@@ -207,4 +207,4 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - 9,950
      - 14,273 after 3 rounds
      -
-     - r18_first_pass.rst, r18_paths.rst
+     - r18_first_pass.rst
