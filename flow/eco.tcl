@@ -28,6 +28,8 @@ proc net_pins {} {
 # FLOW_ECO_EDITS names the change as a Tcl file run on this session. Without it the change is one
 # more round of timing repair.
 set before [net_pins]
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+remove_fillers
 global_route -start_incremental
 if {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""} {
     source $::env(FLOW_ECO_EDITS)
@@ -37,7 +39,9 @@ if {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""} {
 }
 join_regions
 detailed_placement -max_displacement {1500 300}
+filler_placement $fillers
 check_placement -verbose
+connect_supplies
 
 # The router keeps the old wire of a net whose pins moved, so every net whose pins changed loses its
 # wires and is routed again.
@@ -56,7 +60,7 @@ puts "eco: $touched nets routed again"
 global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
 
 set drc_report [file join $reports eco_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
 set antennas [check_antennas -report_file [file join $reports eco_antennas.rpt]]
 puts "eco: [drc_markers $drc_report] DRC markers, $antennas antenna violations"
 write_db [file join $build 6_eco.odb]

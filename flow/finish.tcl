@@ -3,18 +3,11 @@ source [file join [file dirname [info script]] backend_setup.tcl]
 load_stage 6_route.odb
 
 # fill
-# Decap cells break M1.b in this kit, so the rows get plain fill only.
+# The route stage fills the rows before detailed routing; this fills what a later change left open.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers
 check_placement -verbose
-
-# supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
-global_connect
+connect_supplies
 
 # A net that shares its name with an instance cannot be written as Verilog, and databases whose tree
 # was built before the clock buffers' nets got their own names still hold such nets.

@@ -80,10 +80,26 @@ proc snap_up {value pitch origin} {
     return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
 }
 
+# Every signal pin of these macros is a Metal2 rectangle 0.26 um high on the macro's lower edge. In R0
+# that edge lies on a row boundary and so on a horizontal track. Mirrored, the pins end up on the
+# upper edge, which misses the 0.42 um track grid (the router then finds no access point on the grid
+# for them, DRT-0418), so a mirrored macro is raised by the amount that centres a track in its pins.
+set pin_height 0.26
+set track_pitch 0.42
+proc pin_track_offset {name orientation} {
+    global pin_height track_pitch
+    if {$orientation ne "MX"} {
+        return 0.0
+    }
+    lassign [macro_size $name] width height
+    set centre [expr {fmod($height - $pin_height / 2.0, $track_pitch)}]
+    return [expr {round(fmod($track_pitch - $centre, $track_pitch) / 0.005) * 0.005}]
+}
+
 proc put_macro {name x y orientation} {
     global site_width row_height core_x0 core_y0
     set x [snap $x $site_width $core_x0]
-    set y [snap $y $row_height $core_y0]
+    set y [expr {[snap $y $row_height $core_y0] + [pin_track_offset $name $orientation]}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     return [list $x $y]
 }

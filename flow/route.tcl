@@ -40,42 +40,43 @@ if {$placed_wns < $wns_limit} {
     error $message
 }
 
-# repair on global-route parasitics
+# timing at global route
+# Timing is read here and not repaired. Repair on global-route parasitics ran for over 80 minutes
+# single-threaded on this design, and setup reads worse here than after the tree and better again once
+# extracted; the last violations are repaired on the routed, extracted database (eco.tcl).
 estimate_parasitics -global_routing
 report_corners "global route"
-# The router follows the repairs incrementally from the start, because repair on global-route
-# parasitics of nets that it no longer knows stopped with a segmentation fault.
-if {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] < 0} {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -repair_tns 100 -max_passes 100
-    remove_rebuffer_runs
-    repair_timing -setup -repair_tns 100 -skip_buffering
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-    join_regions
-    detailed_placement -max_displacement {1500 300}
-    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-    estimate_parasitics -global_routing
-    report_corners "global route after repair"
-}
 
 # antennas ahead of detailed route
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
+
+# fill
+# The kit's fill cells hold only supply rails. Placed before detailed routing they stay clean; decap
+# cells break M1.b in this kit, so the rows get plain fill only.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+check_placement -verbose
+connect_supplies
 write_db [file join $build 6_grt.odb]
 
 # detailed route
 set drc_report [file join $reports route_drc.rpt]
-# Detailed routing stops after 30 rounds, because the overflow that global routing leaves would hold
-# it for hours. Whatever is left stands as DRC markers.
-set route_rounds 30
+# Detailed routing stops after 16 rounds (about six minutes each on 12 threads while thousands of
+# markers are left), because an unconverged route would hold the run for hours. Whatever is left
+# stands as DRC markers.
+set route_rounds 16
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
 
 # The router reruns its first passes after each antenna repair, so this is kept to one round.
 set round 0
 while {[check_antennas -report_file [file join $reports route_antennas.rpt]] > 0 && $round < 1} {
+    # the diodes need the room that the fill holds
+    remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
+    filler_placement $fillers
+    connect_supplies
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter [expr {$route_rounds / 2}]
     incr round
 }
 

@@ -1,5 +1,9 @@
 include = "signoff/octans_xpf.limits.toml"
 design = "design.json"
+# every tool's time-out three times the default, for a flat block of 2.6 mm2 with 60,000 cells
+patience = 3
+# clk_axi is clk_core divided by two, with rising edges aligned to every other clk_core edge
+related_clocks = [["clk_axi", "clk_core"]]
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -52,6 +56,17 @@ ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "the eight scan chains are stitched after placement; their ports stand in the RTL with the outputs tied low"
 
+# AXI4-Lite port bits that the register map does not use
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers only OKAY (00) and SLVERR (10), never EXOKAY or DECERR"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits 1:0 are ignored"
+
 # the supply taps of the grid script, three north and two south for each net
 [power]
 sources.VDD = [["TopMetal2", 344.310, 1271.990], ["TopMetal2", 1032.720, 1271.990], ["TopMetal2", 1721.130, 1271.990], ["TopMetal2", 516.360, 13.340], ["TopMetal2", 1549.080, 13.340]]
@@ -63,12 +78,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_egr_n"]
 modes = ["func", "bist"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n", "rst_egr_n"]
-modes = ["shift"]
-reason = "test_mode passes the reset pins straight to the flops, and the tester holds them released while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,9 +105,14 @@ from = ["u_egress.length_entry"]
 reason = "length FIFO entries, read only once the synchronized Gray length pointer shows them written"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "static"
+from = ["u_egress.b_addr", "u_egress.b_ren_lo", "u_egress.b_ren_hi"]
+reason = "port B commands of the egress reader; they change only while the switch gives port B clk_egr, and the reader holds them, read enables low, from the stop request until the switch has returned"
+
+[[crossing]]
+scheme = "other"
 from = ["u_egress.u_fifo_lo.b_rdata", "u_egress.u_fifo_hi.b_rdata"]
-reason = "port B read data on the switched clock, taken by the egress reader only while the switch selects clk_egr and by the memory test only after the switch acknowledge"
+reason = "port B read data; the landing buffer takes it three clk_egr cycles after a read that the reader issued while the switch gave port B clk_egr, and the reader issues none from the stop request until the switch has returned"
 
 # the four-state reset check, with one register's reset taken out
 [[fault]]
