@@ -7,10 +7,11 @@ BACKEND_SDC = $(wildcard constraints/*.sdc)
 BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(BACKEND_THREADS) FLOW_HANDOFF=$(FLOW_HANDOFF) TMPDIR=/tmp
 BACKEND_OPENROAD = $(BACKEND_ENV) openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts route finish views eco FORCE
+.PHONY: cts grt route finish views eco FORCE
 .DELETE_ON_ERROR:
 
 cts: $(FLOW_BUILD)/5_cts.odb
+grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 finish: $(FLOW_BUILD)/7_final.odb
 views: $(FLOW_HANDOFF)/octans_xpf_fast.lib
@@ -28,7 +29,10 @@ endef
 $(FLOW_BUILD)/5_cts.md5: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/5_cts.odb flow/route.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/6_grt.odb flow/route.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/6_route.odb flow/finish.tcl flow/stream.py flow/picture.py \
@@ -45,6 +49,9 @@ $(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/backend_set
 # stages
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.md5
 	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl > /dev/null
+
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/6_grt.md5
+	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_grt.log flow/grt.tcl > /dev/null
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.md5
 	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_route.log flow/route.tcl > /dev/null
@@ -63,6 +70,6 @@ $(FLOW_HANDOFF)/octans_xpf_fast.lib: $(FLOW_BUILD)/8_views.md5
 			> /dev/null || exit 1; \
 	done
 
-# FLOW_ECO_EDITS names the change, a Tcl file run on the routed database
+# timing repair on the routed, extracted database, or the change that FLOW_ECO_EDITS names (a Tcl file)
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
 	FLOW_ECO_EDITS=$(FLOW_ECO_EDITS) $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null

@@ -26,12 +26,20 @@ proc net_pins {} {
 
 # change
 # FLOW_ECO_EDITS names the change as a Tcl file run on this session. Without it the change is one
-# more round of timing repair.
+# more round of timing repair, made only where setup at the slow or hold at the fast corner is
+# missed. A routed database with neither miss passes through unchanged.
+set edits [expr {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""}]
+set missed [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] < 0}]
+if {!$edits && !$missed} {
+    puts "eco: no slack missed, database unchanged"
+    write_db [file join $build 6_eco.odb]
+    exit
+}
 set before [net_pins]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 global_route -start_incremental
-if {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""} {
+if {$edits} {
     source $::env(FLOW_ECO_EDITS)
 } else {
     repair_timing -setup -repair_tns 100
