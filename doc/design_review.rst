@@ -36,7 +36,10 @@ First review
        port B read register while the memory test owns the macro. The egress reader stops and ends
        its frame with ``egr_err`` first. The ``bist`` mode holds the switch by case analysis.
      - bench run ``mbist`` with ``clk_egr`` running, from a register and from the test port;
-       ``bist``-mode slack
+       ``bist``-mode slack. Run r20: ``mbist`` passes on the RTL and on the final netlist. Port B in
+       ``bist`` mode holds hold at both corners and setup at the fast one, but misses setup by
+       3.36 ns at the slow corner on 4 of its 40 inputs (memory-test enables across the routed
+       detours), and the mode as a whole fails slack with the routing (see ``runs/r20_route.rst``)
    * - R-3
      - An egress beat taken while ``egr_ready`` was high was learnt one cycle late through a port
        register, so the beat was sent twice or lost. AXI ``bready`` and ``rready`` had the same fault.
@@ -77,14 +80,17 @@ First review
      - medium
      - Either reset clears the pointers and synchronizers of both FIFO sides, each side released in
        its own domain. The merge drops and counts the pair it was writing.
-     - bench runs ``reset_egr`` and ``reset_core``
+     - bench runs ``reset_egr`` and ``reset_core``. Run r20: both pass on the RTL and, from three
+       random starts and from all ones, on the synthesized and the final netlist
    * - R-9
      - After a memory test started from its register, ``rst_core_n`` alone cleared the core's copy of
        the command toggle, and the next core cycle started the memory test over live traffic.
      - medium
      - A toggle and its copy are cleared together by either reset. An access in flight when the core
        reset asserts ends with SLVERR.
-     - bench runs ``reset_core`` and ``reset_axi`` with an access in the first cycle after each
+     - bench runs ``reset_core`` and ``reset_axi`` with an access in the first cycle after each.
+       Run r20: both pass on the RTL and, from three random starts and from all ones, on the
+       synthesized and the final netlist
    * - R-10
      - The plan put 88% of the cells in the south band at 72% density while the north band was at
        21%, so the canceller could not get a region of limited density.
@@ -99,7 +105,10 @@ First review
      - medium
      - The macro clock pins are clocked about 0.9 ns early at the slow corner, and delay cells for
        the rest are placed in the channels.
-     - first full pass: hold at the macro pins at both corners and the count of delay cells
+     - first full pass: hold at the macro pins at both corners and the count of delay cells. Run
+       r20, on sign-off's parasitics: the macro clock pins are 0.804 ns early at the slow corner,
+       670 delay cells were added, and hold at the 1,580 macro inputs is -0.238 ns slow (15 miss)
+       and -0.295 ns fast (118 miss), so the fix is not yet met on the routed layout
    * - R-12
      - A tap was costed at 2,400 cells, but the ninth tap needs a third MAC per polarization, so 9 taps
        come to about 33,800 cells and 60% utilization.

@@ -1162,3 +1162,19 @@ so a tap that feeds its strap both ways serves up to 112 mA, and the five taps o
 That equals a workload power of 0.56 x 1.2 / 1.25 = 0.54 W, so current density at the taps is not
 expected to bind, and the strap widths follow from the IR budget. The workload power, the widths sized
 from it, and the resulting drop and current density are entered in the run table.
+
+Run r20 gives the figures for this sizing. The workload draws 75.6 mW at the typical corner, so the
+sizing current is 1.25 x 75.6 / 1.2 = 79 mA a net, about 16 mA a tap. With the straps above, the drop
+at 1.25 times the workload is 7.7 mV on VDD and 6.8 mV on VSS (0.64% and 0.57%), against a budget of
+21.6 mV when it is taken at the slow corner's 1.08 V. The densest wire at the taps is a TopMetal2
+strap at 2.35 mA/um, 14.7% of its limit, and the densest via is a TopVia2 array at 1.17 mA a cut,
+11.7%. The Metal1 rails reach at most 59.4% of their limit in the check, and that figure takes the
+pieces inside cell pins at the minimum width of 0.16 um, so the rails themselves lie lower.
+
+A 5 um TopMetal2 strap needs only 11.7 / 11.2 = 1.05 um to meet the density at the worst tap, so
+the straps are set by the drop. If the whole 7.7 mV came from TopMetal1 and TopMetal2, straps of
+half the width would still give at most 15.4 mV. The widths and pitches stay as they are for the
+next pass, because the layout is not yet routed clean and the drop must be measured again on a clean
+route. The margin is kept for the Metal5 macro straps instead: at 2 um wide and 20 um pitch they take
+30% of the only signal layer that crosses the bank rows, and a wider pitch there is the first
+change that the drop allows.

@@ -208,3 +208,23 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - 14,273 after 3 rounds
      -
      - r18_first_pass.rst
+   * - r20
+     - 0fcd268
+     - routed first pass, GDS, ``make signoff`` (SIGNOFF FAIL)
+     - -14.166 (sign-off)
+     - -1,966 (sign-off)
+     - -1.511 slow, -1.139 fast (sign-off)
+     - 8,741
+     - 7,369 after 8 rounds
+     - 890,812
+     - r20_route.rst, signoff.csv
+   * - r21
+     - 0fcd268 (trial floorplan)
+     - global route, inner bank rows opened by 80 um
+     - -0.020 (after the tree)
+     - -0.020
+     - +0.037 slow, +0.041 fast (after the tree)
+     - 9,153
+     - not routed
+     -
+     - r20_route.rst
