@@ -1,5 +1,5 @@
 r20: routed first pass and sign-off
-==================================
+===================================
 
 Run r20 is the first pass that reaches a routed database, a GDS and ``make signoff``. It was built
 with ``make finish`` at commit ``0fcd268`` on the frozen RTL (``N_TAPS`` 6): synthesis, floorplan,
