@@ -217,7 +217,7 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - 8,741
      - 7,369 after 8 rounds
      - 890,812
-     - r20_route.rst, signoff.csv
+     - r20_route.rst, r20_paths.rst, signoff.csv
    * - r21
      - 0fcd268 (trial floorplan)
      - global route, inner bank rows opened by 80 um
