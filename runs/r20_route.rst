@@ -120,6 +120,45 @@ the four banks that face it have 868 signal pins in use (217 a bank, the other 1
 bank nets cannot leave a channel along it, whatever opens the inner row. This run was not routed in
 detail.
 
+r22 and r23: inner rows turned to face the middle band (trials)
+---------------------------------------------------------------
+
+Two more trial builds (not committed, front end at 6 threads) turned the inner bank rows round, so
+that their pins face the middle band and only the outer rows' pins face the channels, moved the V
+deframe buffer 60 um north of the V inner row with its pins facing south, and left 4.8 um between the
+banks of each row (against the 0.8 um that breaks NBL.c). r22 also widened both channels from 80 to
+120 um. Both were taken through the clock tree and global routing only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r20
+     - r22 (channel 120 um)
+     - r23 (channel 80 um)
+   * - setup after the tree and repair, slow
+     - -0.311 ns
+     - -0.255 ns
+     - -0.013 ns
+   * - global-route overflow
+     - 8,741
+     - 26,422
+     - 22,150
+   * - of it on Metal4
+     - 4,144
+     - 9,770
+     - 8,966
+   * - on zero-capacity cells, nets
+     - 7,836, 363 nets
+     - 22,597, 1,039 nets
+     - 19,738, 924 nets
+
+Both are far worse. The logic of the outer banks is placed in their channel and must now cross the
+inner row to reach the middle band, and the wider channel of r22 draws in more such logic. Facing
+both rows of a polarization into one channel, as in r20, stays the better arrangement. The next step
+is to keep logic that talks to the middle band out of the channels and to give the channels' bank
+nets their own way out, not to turn the rows.
+
 Sign-off
 --------
 
@@ -218,8 +257,10 @@ the fast corner, hold +1.908 and +0.813 ns. From port B to the read registers, s
 Next
 ----
 
-The floorplan must give the bank pins room to leave their channels: each channel is 81 um high (193
-tracks a horizontal layer) and 868 bank pins in use face it, and it opens only to the east. Inner
-rows turned to face the middle band, a wider channel for the outer rows, and 3.2 um between the banks
-of a row (NBL.c) are the changes to judge at global route, by the nets on zero-capacity cells and the
-timing at global-route parasitics. Antenna repair comes back once global routing leaves no such nets.
+The floorplan must give the bank nets room to leave their channels: each channel is 81 um high (193
+tracks a horizontal layer), 868 bank pins in use face it, and it opens only to the east. Turning
+the inner rows (r22, r23) made it worse, because the logic placed in a channel then has to cross a
+row. The changes to judge next at global route, by the nets on zero-capacity cells and the timing at
+global-route parasitics, are a placement rule that keeps logic serving the middle band out of the
+channels, a wider Metal5 pitch over the bank rows (the drop leaves room for it), and 3.2 um between
+the banks of a row (NBL.c). Antenna repair comes back once global routing leaves no such nets.

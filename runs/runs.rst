@@ -228,3 +228,23 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      -
      - r20_route.rst
+   * - r22
+     - 306d7af (trial floorplan)
+     - global route, inner rows facing the middle band, channels 120 um
+     - -0.255 (after the tree)
+     - -0.788
+     - +0.047 slow, +0.043 fast (after the tree)
+     - 26,422
+     - not routed
+     -
+     - r20_route.rst
+   * - r23
+     - 306d7af (trial floorplan)
+     - global route, inner rows facing the middle band, channels 80 um
+     - -0.013 (after the tree)
+     - -0.013
+     - +0.036 slow, +0.023 fast (after the tree)
+     - 22,150
+     - not routed
+     -
+     - r20_route.rst
