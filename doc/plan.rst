@@ -406,7 +406,8 @@ Correlators
 
 Each polarization has a correlator over the sign bits (1 for a value of 0 and above) of its last 32
 raw symbols, before rotation removal, in pair order. The newest symbol is compared with unique-word
-bit 31. With sI and sQ the sign windows and UWI and UWQ the unique-word registers, the two counts are
+bit 31. A reset and the memory test clear both windows to 0, as if 32 symbols below 0 had arrived.
+With sI and sQ the sign windows and UWI and UWQ the unique-word registers, the two counts are
 
 * S = #(sI\ :sub:`k` = UWI\ :sub:`k`) + #(sQ\ :sub:`k` = UWQ\ :sub:`k`), the straight comparison, and
 * W = #(sQ\ :sub:`k` = UWI\ :sub:`k`) + #(not sI\ :sub:`k` = UWQ\ :sub:`k`), the swapped comparison

@@ -228,6 +228,7 @@ module octans_xpf_tb;
   int release_core_at = -1;
   bit tx_quiet = 1'b0;
   bit tx_resume = 1'b0;
+  bit tx_lone_pair = 1'b0;
 
   // plans keyed by slot * 2 + polarization
   bit header_bad_at [int];
@@ -533,6 +534,17 @@ module octans_xpf_tb;
         record_slot(entry.slot);
       if (tx_queue.size() == TX_REFILL_LEVEL)
         -> tx_refill;
+    end
+
+    // one pair of fixed symbols while quiet, H at (+256, +256) and V at (-256, -256)
+    if (tx_lone_pair) begin
+      sym_h_valid = 1'b1;
+      sym_h_i = 10'sd256;
+      sym_h_q = 10'sd256;
+      sym_v_valid = 1'b1;
+      sym_v_i = -10'sd256;
+      sym_v_q = -10'sd256;
+      tx_lone_pair = 1'b0;
     end
   end
 
@@ -1733,11 +1745,34 @@ module octans_xpf_tb;
     check_range(REG_OVERFLOW_H, 50, 54, "OVERFLOW_H");
   endtask
 
-  // egr_ready toggling every cycle, then held low for four frames
+  // egr_ready toggling every cycle, then held low for four frames, and later held low until the V banks
+  // are full when a V frame aborts
   task automatic run_backpressure();
+    int frames_before;
+    int beats_before;
     set_coupling(1'b0);
     tx_profile = '{4, 4};
     tx_seq = '{700, 701};
+
+    // V half k pairs with H half k + 1. From slot 17 eight V halves at 256-QAM take all 1024 words,
+    // and the first of them stalls in the merge behind a 1024-QAM H half.
+    for (int slot = 17; slot <= 24; slot++) begin
+      profile_at[slot * 2 + 1] = 3;
+      profile_at[(slot + 1) * 2] = slot == 17 ? 4 : 2;
+    end
+
+    // The V half of slot 25 waits for a descriptor and overflows the deframe buffer, slot 26 is lost
+    // behind it, and the V halves of slots 27 and 28 fit only into the room that its rollback leaves.
+    profile_at[25 * 2 + 1] = 4;
+    profile_at[27 * 2 + 1] = 3;
+    profile_at[28 * 2 + 1] = 3;
+    profile_at[28 * 2] = 2;
+    profile_at[29 * 2] = 2;
+
+    // H partners of the lost V halves fail their headers, so that no half waits alone
+    header_bad_at[26 * 2] = 1'b1;
+    header_bad_at[27 * 2] = 1'b1;
+    header_bad_at[30 * 2] = 1'b1;
     bring_up();
 
     // unique words arrive clean, so acquisition asks for a perfect score
@@ -1753,6 +1788,39 @@ module octans_xpf_tb;
     drain(9000);
     check_no_errors_counted();
     check_range(REG_FRAMES_OUT, frames_good, frames_good, "FRAMES_OUT");
+
+    // counters and frames of this part alone
+    wait_slot(17, 500);
+    command(0);
+    frames_before = frames_good;
+
+    // stall from slot 18 until V holds eight halves in 1024 words
+    wait_slot(18, 500);
+    ready_mode = READY_STALL;
+
+    // 160 beats complete the stalled pair of 288 words but not the next one of 224. The 128 words
+    // freed on V are the 128 that slot 25 left in the deframe buffer, so its abort arrives with all
+    // 1024 words in use, and the rollback must still free them at once.
+    wait_slot(26, 300);
+    beats_before = beats_total;
+    ready_mode = READY_ALWAYS;
+    while (beats_total < beats_before + 160)
+      @(posedge clk_egr);
+    ready_mode = READY_STALL;
+
+    // slot 29 is lost while the stall goes on
+    wait_slot(29, 300);
+    ready_mode = READY_ALWAYS;
+    wait_slot(33);
+    drain(9000);
+    check_range(REG_OVERFLOW_V, 3, 3, "OVERFLOW_V");
+    check_range(REG_OVERFLOW_H, 0, 0, "OVERFLOW_H");
+    check_range(REG_HDR_ERR_H, 3, 3, "HDR_ERR_H");
+    check_range(REG_HDR_ERR_V, 0, 0, "HDR_ERR_V");
+    check_range(REG_SEQ_SKIP, 3, 3, "SEQ_SKIP");
+    check_range(REG_DISCARD_H, 0, 0, "DISCARD_H");
+    check_range(REG_DISCARD_V, 0, 0, "DISCARD_V");
+    check_range(REG_FRAMES_OUT, frames_good - frames_before, frames_good - frames_before, "FRAMES_OUT");
   endtask
 
   // every register, reset values, strobes, same-cycle access, unmapped addresses and ready patterns
@@ -2040,6 +2108,47 @@ module octans_xpf_tb;
     abort_allowed = 1'b0;
     wait_slot(done_slot + 7);
     drain(9000);
+
+    // a third test with the symbols held off, then one pair at threshold 33 and a restart between
+    // an H and a V strobe
+    // The cleared windows score the H symbol 32 at every rotation and the V symbol 34 at rotation 1,
+    // so V passes alone on the first pair. No pair comes before it, so the sync stays in search and
+    // the near miss of the next unique word starts the watch.
+    tx_offset = '{0, 3};
+    tx_quiet = 1'b1;
+    start_slot = tx_slot;
+    abort_allowed = 1'b1;
+    demote_pending();
+    for (int slot = start_slot; slot <= start_slot + 4; slot++)
+      not_ok_at[slot] = 1'b1;
+    command(1);
+    wait_mbist_done(60000, status);
+    if (status[2] !== 1'b0)
+      fail($sformatf("mbist: MBIST %h after the third test, fail on good macros", status));
+    write_reg(REG_SYNC_CFG, {SYNC_CFG_RESET[31:7], 7'd33});
+    tx_lone_pair = 1'b1;
+    repeat (8) @(posedge clk_core);
+    write_reg(REG_SYNC_CFG, SYNC_CFG_RESET);
+    start_slot = tx_slot;
+    for (int slot = start_slot; slot <= start_slot + 5; slot++)
+      not_ok_at[slot] = 1'b1;
+    wait_slot(start_slot, 100);
+    tx_resume = 1'b1;
+
+    // near miss in the next slot, slip one frame later, then joint pass and two confirming frames
+    done_slot = -1;
+    for (int slot = start_slot + 1; slot <= start_slot + 6 && done_slot < 0; slot++) begin
+      wait_slot(slot, 40);
+      read_reg(REG_STATUS, status);
+      if (status[0] === 1'b1)
+        done_slot = slot;
+    end
+    if (done_slot != start_slot + 5)
+      fail($sformatf("mbist: locked in slot %0d after the restart in slot %0d, expected slot %0d", done_slot,
+                     start_slot, start_slot + 5));
+    abort_allowed = 1'b0;
+    wait_slot(start_slot + 8);
+    drain(9000);
   endtask
 
   // a core reset alone in mid-frame, after commands, with accesses during and just after it
@@ -2250,9 +2359,9 @@ module octans_xpf_tb;
       "sync":         limit_us = 1200;
       "bonding":      limit_us = 1000;
       "outage":       limit_us = 4800;
-      "backpressure": limit_us = 800;
+      "backpressure": limit_us = 1400;
       "axi":          limit_us = 200;
-      "mbist":        limit_us = 1000;
+      "mbist":        limit_us = 1400;
       "reset_core":   limit_us = 800;
       "reset_axi":    limit_us = 600;
       "reset_egr":    limit_us = 600;
