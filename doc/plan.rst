@@ -1084,10 +1084,12 @@ routes, and a channel that is closed at both ends can drain only over Metal5. Th
 stand in rows along the north and south edges, and each bank channel is open at its east end.
 
 The north band holds the four H banks in two rows, h0 and h1 along the north edge (R0) and h2 and h3
-below them (MX), with their pins facing each other across an 80 um channel. The rows are
-2 x 784.48 + 0.8 = 1569.76 um long and start at the west edge. The H deframe buffer closes the outer
+below them (MX), with their pins facing each other across an 80 um channel. The rows start at the west
+edge and are 2 x 784.48 + 5.12 = 1574.08 um long. Macros stand at least 4.8 um apart side by side and
+3.2 um apart one above the other, because the kit's n-well and buried-layer rules (NW.b1, NBL.c,
+NBL.d) need 3.2 um between the wells at their edges, and the 0.8 um gap of run r20 broke them. The H deframe buffer closes the outer
 row at the east edge (R0) and faces the same channel, and the inner row leaves the east end open,
-about 475 um wide, so the channel drains into the east of the core. The band is
+471 um wide, so the channel drains into the east of the core. The band is
 2 x 118.78 + 81.56 = 319.12 um high. The south band mirrors it with the V banks, v0 and v1 along the
 south edge (MX) and v2 and v3 above them (R0). Its outer row leaves the south edge east of the banks
 free for the register and test ports.

@@ -1,11 +1,13 @@
 FLOW_BUILD ?= build/flow
-# The back end runs on 12 threads, which detailed routing needs; like the front end, its results repeat
-# only at the same count.
+# Detailed routing and the stages after it run on 12 threads, the tree and global routing on 8; like
+# the front end, results repeat only at the same counts.
 BACKEND_THREADS ?= 12
+TREE_THREADS ?= 8
 FLOW_HANDOFF ?= build/handoff
 BACKEND_SDC = $(wildcard constraints/*.sdc)
 BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(BACKEND_THREADS) FLOW_HANDOFF=$(FLOW_HANDOFF) TMPDIR=/tmp
 BACKEND_OPENROAD = $(BACKEND_ENV) openroad -no_init -exit -threads $(BACKEND_THREADS)
+TREE_OPENROAD = $(BACKEND_ENV) FLOW_THREADS=$(TREE_THREADS) openroad -no_init -exit -threads $(TREE_THREADS)
 
 .PHONY: cts grt route finish views eco FORCE
 .DELETE_ON_ERROR:
@@ -29,35 +31,42 @@ endef
 $(FLOW_BUILD)/5_cts.md5: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/6_grt.odb flow/route.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/6_grt.odb flow/route.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/6_route.odb flow/finish.tcl flow/stream.py flow/picture.py \
+# The last timing repair reads sign-off's own parasitics of the routed layout, which 'make
+# eco-parasitics' writes, because the flow's extraction disagreed with them. With FLOW_ECO_PARASITICS
+# naming that folder, the final layout is taken from the repaired database.
+FLOW_ECO_PARASITICS ?=
+FINAL_SOURCE = $(if $(FLOW_ECO_PARASITICS),6_eco.odb,6_route.odb)
+
+$(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/stream.py flow/picture.py \
 		flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/backend_setup.tcl $(BACKEND_SDC) \
-		$(FLOW_ECO_EDITS) FORCE
+$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) \
+		$(FLOW_ECO_EDITS) $(wildcard $(FLOW_ECO_PARASITICS)/*.spef) FORCE
 	$(backend_stamp)
 
 # stages
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.md5
-	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl > /dev/null
+	$(TREE_OPENROAD) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl > /dev/null
 
 $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/6_grt.md5
-	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_grt.log flow/grt.tcl > /dev/null
+	$(TREE_OPENROAD) -log $(FLOW_BUILD)/logs/6_grt.log flow/grt.tcl > /dev/null
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.md5
 	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_route.log flow/route.tcl > /dev/null
 
 $(FLOW_BUILD)/7_final.odb: $(FLOW_BUILD)/7_final.md5
-	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/7_final.log flow/finish.tcl > /dev/null
+	FLOW_FINAL_SOURCE=$(FINAL_SOURCE) $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/7_final.log flow/finish.tcl \
+		> /dev/null
 
 # hand-off views, one mode or one corner a session, the fast corner last
 $(FLOW_HANDOFF)/octans_xpf_fast.lib: $(FLOW_BUILD)/8_views.md5
@@ -72,4 +81,4 @@ $(FLOW_HANDOFF)/octans_xpf_fast.lib: $(FLOW_BUILD)/8_views.md5
 
 # timing repair on the routed, extracted database, or the change that FLOW_ECO_EDITS names (a Tcl file)
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
-	FLOW_ECO_EDITS=$(FLOW_ECO_EDITS) $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null
+	FLOW_ECO_EDITS=$(FLOW_ECO_EDITS) FLOW_ECO_PARASITICS=$(FLOW_ECO_PARASITICS) $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null

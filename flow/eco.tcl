@@ -4,8 +4,17 @@ load_stage 6_route.odb
 free_scan_enable
 set block [ord::get_db_block]
 
+# parasitics
+# Sign-off's own SPEF of the routed layout, when FLOW_ECO_PARASITICS names its folder. The flow's
+# extraction read setup 14.9 ns better than sign-off on r20.
+set parasitics [expr {[info exists ::env(FLOW_ECO_PARASITICS)] ? $::env(FLOW_ECO_PARASITICS) : ""}]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$parasitics ne ""} {
+    read_spef -corner slow [file join $parasitics slow_1p08V_125C.spef]
+    read_spef -corner fast [file join $parasitics fast_1p32V_m40C.spef]
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 report_corners "before the change"
 
 proc net_pins {} {
@@ -38,6 +47,7 @@ if {!$edits && !$missed} {
 set before [net_pins]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
+source [file join [file dirname [info script]] routing.tcl]
 global_route -start_incremental
 if {$edits} {
     source $::env(FLOW_ECO_EDITS)

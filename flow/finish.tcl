@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] backend_setup.tcl]
-load_stage 6_route.odb
+load_stage [expr {[info exists ::env(FLOW_FINAL_SOURCE)] ? $::env(FLOW_FINAL_SOURCE) : "6_route.odb"}]
 
 # fill
 # The route stage fills the rows before detailed routing; this fills what a later change left open.

@@ -113,7 +113,12 @@ proc macro_size {name} {
 lassign [macro_size u_reasm.u_bank_h0.u_macro] bank_width bank_height
 lassign [macro_size u_deframe_h.u_buffer.u_macro] buffer_width buffer_height
 lassign [macro_size u_egress.u_fifo_lo.u_macro] fifo_width fifo_height
-set second_x [snap_up [expr {$core_x0 + $bank_width + 0.5}] $site_width $core_x0]
+# Two macros side by side stand 4.8 um apart, and one above another at least 3.2 um: the kit's n-well
+# and buried-layer rules (NW.b1, NBL.c, NBL.d) need 3.2 um between the wells at the macros' edges,
+# which r20 broke in its 0.8 um gaps.
+set macro_gap_x 4.8
+set macro_gap_y 3.2
+set second_x [snap_up [expr {$core_x0 + $bank_width + $macro_gap_x}] $site_width $core_x0]
 set banks_x1 [expr {$second_x + $bank_width}]
 
 # north band
@@ -128,7 +133,7 @@ put_macro u_reasm.u_bank_h2.u_macro $core_x0 $inner_y MX
 put_macro u_reasm.u_bank_h3.u_macro $second_x $inner_y MX
 put_macro u_deframe_h.u_buffer.u_macro [expr {$core_x1 - $buffer_width}] \
     [snap [expr {$core_y1 - $buffer_height}] $row_height $core_y0] R0
-set middle_top [expr {$outer_y - $channel - $bank_height}]
+set middle_top $inner_y
 
 # south band
 # The V banks mirror the H banks along the south edge. The register and test pins enter at the open
@@ -147,7 +152,7 @@ set south_top [expr {$inner_y + $bank_height}]
 # edge, because the merge logic between the two bank channels otherwise routes through it. The rest
 # of the band holds the cancellers at the west and the merge and egress logic at the east.
 set east_corridor 120.0
-set buffer_y [snap_up $south_top $row_height $core_y0]
+set buffer_y [snap_up [expr {$south_top + $macro_gap_y}] $row_height $core_y0]
 put_macro u_deframe_v.u_buffer.u_macro $core_x0 $buffer_y MX
 set pair_height [expr {2 * $fifo_height + $fifo_channel}]
 set fifo_x [expr {$core_x1 - $east_corridor - $fifo_width}]

@@ -7,12 +7,7 @@ report_corners "placed"
 set placed_wns [expr {[sta::worst_slack_scene slow max] * 1e9}]
 
 # global route
-# Global routing leaves most of Metal1 to Metal3 to the detailed router's pin access, because
-# crowding them slows detailed routing.
-set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source [file join [file dirname [info script]] routing.tcl]
 pin_access
 set congestion [file join $reports route_congestion.rpt]
 file delete -force $congestion

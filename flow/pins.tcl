@@ -15,7 +15,7 @@ proc macro_box {name} {
 set dbu [[ord::get_db_block] getDefUnits]
 set core [[ord::get_db_block] getCoreArea]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
-set middle_y0 [lindex [macro_box u_deframe_v.u_buffer.u_macro] 3]
+set middle_y0 [lindex [macro_box u_reasm.u_bank_v2.u_macro] 3]
 set middle_y1 [lindex [macro_box u_reasm.u_bank_h2.u_macro] 1]
 set fifo_channel_y0 [lindex [macro_box u_egress.u_fifo_lo.u_macro] 3]
 set fifo_channel_y1 [lindex [macro_box u_egress.u_fifo_hi.u_macro] 1]

@@ -4,18 +4,31 @@ load_stage 6_grt.odb
 free_scan_enable
 
 # detailed route
-# Detailed routing stops after eight rounds. The first round takes 12 minutes on 12 threads and the
-# next ones about nine while tens of thousands of markers are left, and this placement does not
-# converge (r18b), so more rounds would hold the run for hours. Whatever is left stands as DRC
-# markers.
+# Detailed routing stops after eight rounds. On the placements that sent nets across the macros
+# (r18b, r20) the first round took 12 minutes on 12 threads and the next ones about nine, and the
+# markers did not converge, so more rounds would hold the run for hours. Whatever is left stands as
+# DRC markers.
 set drc_report [file join $reports route_drc.rpt]
 set route_rounds 8
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
 
 # antennas
-# Violations are counted and not repaired in this pass. Each repair reroutes the changed nets
-# globally, one at a time, which ran for over 35 minutes single-threaded on this placement before it
-# was stopped, and then reruns the router's first passes.
+# Nets over the kit's antenna ratio get a diode beside the gate, found on the detailed routes, and the
+# router then runs again over the changed nets. The diodes need free sites, so the fill comes out for
+# the repair and goes back after it. The margin keeps the repaired nets 10% under the ratio.
+set antennas [check_antennas]
+puts "route: $antennas antenna violations after the first routing"
+if {$antennas > 0} {
+    set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    remove_fillers
+    source [file join [file dirname [info script]] routing.tcl]
+    repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+    filler_placement $fillers
+    check_placement -verbose
+    connect_supplies
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
+}
+
 # results
 set markers [drc_markers $drc_report]
 set antennas [check_antennas -report_file [file join $reports route_antennas.rpt]]
