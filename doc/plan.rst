@@ -1081,7 +1081,11 @@ sites around each macro.
 
 Only Metal5 crosses a macro, and it runs east-west, so every macro row is a wall for north-south
 routes, and a channel that is closed at both ends can drain only over Metal5. The macros therefore
-stand in rows along the north and south edges, and each bank channel is open at its east end.
+stand in rows along the north and south edges, and each bank channel is open at its east end. Every
+net between a channel and the rest of the core leaves through that mouth, so global routing keeps
+only 30% of Metal2, 20% of Metal3 and 70% of Metal1 for the detailed router's pin access, and none of
+Metal4 and Metal5. With the larger reserve of the first pass the mouths had no room, and global
+routing sent those nets across the macros instead (run r28).
 
 The north band holds the four H banks in two rows, h0 and h1 along the north edge (R0) and h2 and h3
 below them (MX), with their pins facing each other across an 80 um channel. The rows start at the west

@@ -248,3 +248,73 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      -
      - r20_route.rst
+   * - r24
+     - 170e30b (trial floorplan)
+     - global route, egress pair under the inner H row, channel regions
+     - -1.219 (after the tree)
+     - -2.406
+     - +0.157 slow, +0.041 fast (after the tree)
+     - 17,575
+     - not routed
+     -
+     - r28_route.rst
+   * - r25
+     - 170e30b (trial placement)
+     - global route, r20 arrangement with 4.8 um gaps, channel regions
+     - -1.395 (after the tree)
+     - -19.848
+     - +0.109 slow, +0.022 fast (after the tree)
+     - 10,327
+     - not routed
+     -
+     - r28_route.rst
+   * - r26
+     - 170e30b (trial placement)
+     - global route, channel and mouth regions sorted by connections
+     - -1.076 (after the tree)
+     - -5.831
+     - -0.006 slow, +0.043 fast (after the tree)
+     - 68,255
+     - not routed
+     -
+     - r28_route.rst
+   * - r20a
+     - 0fcd268 (r20's tree database)
+     - global route only, reserve 0.8, 0.4, 0.3, 0.05
+     -
+     -
+     -
+     - 3,002
+     - not routed
+     -
+     - r28_route.rst
+   * - r20c
+     - 0fcd268 (r20's tree database)
+     - global route only, reserve 0.7, 0.3, 0.2, 0
+     -
+     -
+     -
+     - 1,709
+     - not routed
+     -
+     - r28_route.rst
+   * - r27
+     - 8d44008 (reserve of r20a)
+     - global route
+     - -15.530 (global route)
+     - -1,511.7
+     - -3.820 fast (global route)
+     - 2,167
+     - not routed
+     -
+     - r28_route.rst
+   * - r28
+     - 8d44008
+     - routed second pass, GDS, ``make signoff`` (SIGNOFF OPEN, every miss pending)
+     - -15.287 (sign-off)
+     - -2,554 (sign-off)
+     - -1.111 slow, -0.863 fast (sign-off)
+     - 985
+     - 2,153 after repair and 8 more rounds
+     - 893,541
+     - r28_route.rst, r28_paths.rst, signoff.csv
