@@ -76,18 +76,45 @@ dict for {macro pins} $macro_pins {
     lappend leaves [list $x $y $leaf]
     incr index
 }
-set leaves [lsort -integer -index 0 $leaves]
-set group_count [expr {([llength $leaves] + 7) / 8}]
-for {set group 0} {$group < $group_count} {incr group} {
-    set first [expr {$group * [llength $leaves] / $group_count}]
-    set last [expr {($group + 1) * [llength $leaves] / $group_count - 1}]
-    set members [lrange $leaves $first $last]
-    set center_x [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 0}]] / [llength $members]}]
-    set center_y [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 1}]] / [llength $members]}]
-    # the group buffer stands at the leaf nearest the middle, which is outside every macro
-    set nearest [lindex [lsort -real -index 0 [lmap leaf $members {
-        list [expr {hypot([lindex $leaf 0] - $center_x, [lindex $leaf 1] - $center_y)}] {*}$leaf
-    }]] 0]
+# Leaves are grouped by the channel they stand in, since no clock net may cross a bank row, and a
+# channel's group buffer stands at the channel's east end, where its net from the root enters.
+proc macro_channel {x y} {
+    set block [ord::get_db_block]
+    foreach {name outer inner} {
+        h u_reasm.u_bank_h0.u_macro u_reasm.u_bank_h3.u_macro
+        v u_reasm.u_bank_v0.u_macro u_reasm.u_bank_v3.u_macro
+    } {
+        set outer_box [[$block findInst $outer] getBBox]
+        set inner_box [[$block findInst $inner] getBBox]
+        set y0 [expr {min([$outer_box yMax], [$inner_box yMax])}]
+        set y1 [expr {max([$outer_box yMin], [$inner_box yMin])}]
+        if {$x < [$inner_box xMax] && $y > $y0 && $y < $y1} {
+            return [list $name [expr {[$inner_box xMax] - 20 * [$block getDefUnits]}] [expr {($y0 + $y1) / 2}]]
+        }
+    }
+    return {}
+}
+set groups [dict create]
+foreach leaf [lsort -integer -index 0 $leaves] {
+    set channel [macro_channel {*}[lrange $leaf 0 1]]
+    dict lappend groups [expr {$channel eq "" ? "open" : [lindex $channel 0]}] $leaf
+}
+set group 0
+dict for {room members} $groups {
+    set channel [macro_channel {*}[lrange [lindex $members 0] 0 1]]
+    if {$channel ne ""} {
+        set nearest [list 0 {*}[lrange $channel 1 2]]
+    } else {
+        set center_x [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 0}]] / [llength $members]}]
+        set center_y [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 1}]] / [llength $members]}]
+        # the group buffer stands at the leaf nearest the middle, which is outside every macro
+        set nearest [lindex [lsort -real -index 0 [lmap leaf $members {
+            list [expr {hypot([lindex $leaf 0] - $center_x, [lindex $leaf 1] - $center_y)}] {*}$leaf
+        }]] 0]
+    }
+    if {[llength $members] > 8} {
+        error "cts: [llength $members] macro leaves in $room, more than a buffer may drive"
+    }
     set buffer [clock_buffer clk_core_macro_group_$group sg13g2_buf_8 [[$macro_root findITerm X] getNet] \
         [lindex $nearest 1] [lindex $nearest 2]]
     foreach leaf $members {
@@ -95,6 +122,7 @@ for {set group 0} {$group < $group_count} {incr group} {
         $input disconnect
         $input connect [[$buffer findITerm X] getNet]
     }
+    incr group
 }
 repair_clock_nets
 join_regions

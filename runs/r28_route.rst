@@ -234,6 +234,13 @@ branches that span a row. Two changes follow from the reports:
   the placement estimate sees them at their straight length. Moving every straddling cell to the
   mouth after placement overshoots (placed setup -11.35 ns).
 
+The first of these was taken to global routing on r28's placement (trial r32). Grouping the macro
+clock leaves by channel, with each channel's group buffer at the channel's east end, in place of
+groups of eight by x that mixed leaves of both bank bands, left 525 hold cells after the tree against
+676, and at global-route parasitics hold reads -1.005 ns slow and -1.174 ns fast against -4.366 and
+-4.238 ns; setup reads -11.41 ns and overflow 1,028. The grouping is now in ``flow/cts.tcl``. r28 was
+built without it, so ``make`` from here on builds r32's tree, which has not been routed in detail.
+
 Antenna repair after detailed routing made the router start again, and it ended with 2,153 markers
 against 1,148 before the repair; diodes placed before detailed routing, or more rounds after the
 repair, are to be tried. The ECO on sign-off's parasitics (``make eco-parasitics``, then

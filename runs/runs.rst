@@ -318,3 +318,13 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - 2,153 after repair and 8 more rounds
      - 893,541
      - r28_route.rst, r28_paths.rst, signoff.csv
+   * - r32
+     - 3e7855a (trial tree)
+     - global route from r28's placement, macro clock groups per channel
+     - -11.410 (global route)
+     - -1,395.1
+     - -1.005 slow, -1.174 fast (global route)
+     - 1,028
+     - not routed
+     -
+     - r28_route.rst
