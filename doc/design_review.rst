@@ -230,9 +230,16 @@ Found during design
        the canceller trains on unique words decided at the wrong rotation, which breaks the frames
        after the slip at 64-QAM and above.
      - medium
-     - Not fixed. A fix would freeze adaptation on a unique word that passed at another rotation. The
-       bench run ``sync`` exercises slips at 16-QAM with a small step size.
-     - bench run ``sync`` (passes only at 16-QAM)
+     - A unique word that passes at another rotation holds adaptation in both cancellers until that
+       polarization passes at its own rotation again, or after a reload until the last header pair
+       of that frame, or until the lock is lost. The updates that the slipped word made before its
+       check (positions 0 to 29 - D) are kept, because deferring them would need storage for about
+       30 errors and their sample signs per canceller and a loop longer than 12 cycles. Both
+       polarizations send the same unique word, so these updates add up on tap D. In the reference
+       model they still break the first frames after a slip at 256-QAM and above with ``mu_shift``
+       4, and at 64-QAM they do not.
+     - reference model check ``phase_slip_in_lock``; canceller unit bench ``mixed`` (hold window);
+       bench run ``sync`` (16-QAM); a bench run with a slip in lock at 64-QAM and above
    * - D-8
      - The first placement was globally routed with the plan's floorplan. The bank rows stood back to
        back in pairs, so the two channels of each column were closed at the west and joined the rest

@@ -292,13 +292,13 @@ leaves zeros.
 Adaptation
 ~~~~~~~~~~
 
-An update is made for a y when ``CTRL.adapt`` is 1, the sync is locked, and the tag class of y is
-unique word, header, or payload of a frame whose header passed (``frame_ok`` of that polarization's
-deframer). These conditions are sampled in the cycle in which the error is valid. The decision used
-for the error is the known unique-word symbol (+256 or -256 by the ``UW_I`` and ``UW_Q`` bit at the
-tag position) on the unique word, QPSK on the header, and the frame's profile on the payload. A
-payload symbol of a frame whose header failed is decided as QPSK and makes no update. Adaptation
-is frozen outside lock and for such a frame.
+An update is made for a y when ``CTRL.adapt`` is 1, the sync is locked and does not hold adaptation
+(see Tracking), and the tag class of y is unique word, header, or payload of a frame whose header
+passed (``frame_ok`` of that polarization's deframer). These conditions are sampled in the cycle in
+which the error is valid. The decision used for the error is the known unique-word symbol (+256 or
+-256 by the ``UW_I`` and ``UW_Q`` bit at the tag position) on the unique word, QPSK on the header,
+and the frame's profile on the payload. A payload symbol of a frame whose header failed is decided as
+QPSK and makes no update. Adaptation is frozen outside lock and for such a frame.
 
 Loop schedule
 ~~~~~~~~~~~~~
@@ -462,6 +462,16 @@ none. At position 31 each polarization is checked against ``trk_thr``:
 * It is also seen when it passes at another rotation r'. When the same r' also passed at position 31
   of the previous frame, r' is loaded for that polarization. A demodulator that slips by 90 degrees
   in lock is therefore followed within two frames, while the other polarization holds the lock.
+
+A polarization that passes at another rotation also holds adaptation in both cancellers, because
+each canceller takes its samples from the other polarization. The hold ends at the next check at
+which that polarization passes at its current rotation. When the check loads r', the hold ends
+instead with the result of the pair at position 47 of the same frame, by which time no symbol
+derotated with the old rotation is left in either canceller at any accepted ``N_TAPS``. A check at
+which the polarization does not pass keeps its hold, and a loss of lock or ``CMD.relock`` ends it.
+The hold changes at the edge that applies its pair's result and governs every error valid from the
+next cycle on. At a pair spacing of four cycles the symbols of the checked unique word at positions
+0 to 29 - D have already updated the taps by then, and these updates are kept.
 
 The frame counts as seen when either polarization is seen. After ``SYNC_CFG.miss_limit`` missed
 frames in a row the lock is lost, counted in ``LOCK_LOSS``, and the sync returns to search. Values 0

@@ -220,8 +220,8 @@ class Canceller:
 
     def run(self, pairs, clear_cycles=()):
         """pairs: dicts with cycle, own, other, tag, and the controls seen by its y
-        (profile, frame_ok, adapt, locked, mu_shift). Coefficient clears are given as the cycles in
-        which the clear strobe is high."""
+        (profile, frame_ok, adapt, locked, hold, mu_shift). Coefficient clears are given as the
+        cycles in which the clear strobe is high."""
         zero = [(0, 0)] * self.taps
         self.write_edges = [-1]
         self.write_states = [zero]
@@ -263,7 +263,7 @@ class Canceller:
             # update
             trained = tag_class in (CLASS_UW, CLASS_HEADER)
             trained = trained or (tag_class == CLASS_PAYLOAD and pair["frame_ok"])
-            enabled = pair["adapt"] and pair["locked"] and trained
+            enabled = pair["adapt"] and pair["locked"] and not pair["hold"] and trained
             updated = None
             if enabled:
                 base = self.state_during(start + 9)
@@ -361,6 +361,8 @@ class FrameSync:
         self.position = 0
         self.misses = 0
         self.other_rotation = [None, None]
+        self.hold = [False, False]
+        self.reloaded = [False, False]
 
     def relock(self):
         if self.state == "lock":
@@ -393,6 +395,7 @@ class FrameSync:
 
         out["locked"] = self.locked
         out["rotation"] = list(self.rotation)
+        out["adapt_hold"] = any(self.hold)
         return out
 
     def _step_search(self, n, scores, out):
@@ -431,6 +434,8 @@ class FrameSync:
             self.position = UW_LENGTH
             self.misses = 0
             self.other_rotation = [None, None]
+            self.hold = [False, False]
+            self.reloaded = [False, False]
             out["rotation_loaded"] = True
 
     def _step_lock(self, scores, out):
@@ -438,15 +443,19 @@ class FrameSync:
             seen = False
             for pol in range(2):
                 passes = passing_rotations(scores[pol], self.trk_thr)
+                self.reloaded[pol] = False
                 if self.rotation[pol] in passes:
                     seen = True
                     self.other_rotation[pol] = None
+                    self.hold[pol] = False
                 elif passes:
                     seen = True
+                    self.hold[pol] = True
                     other = passes[0]
                     if self.other_rotation[pol] == other:
                         self.rotation[pol] = other
                         self.other_rotation[pol] = None
+                        self.reloaded[pol] = True
                         out["rotation_loaded"] = True
                     else:
                         self.other_rotation[pol] = other
@@ -462,6 +471,12 @@ class FrameSync:
                     out["lock_lost"] = True
                     self._search()
                     return
+
+        # a reload ends the hold once the symbols derotated the old way have left the cancellers
+        if self.position == HEADER_END - 1:
+            for pol in range(2):
+                if self.reloaded[pol]:
+                    self.hold[pol] = False
 
         self.position = (self.position + 1) % FRAME_LENGTH
 

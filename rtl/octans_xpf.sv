@@ -164,6 +164,7 @@ module octans_xpf #(
   logic        slip_h;
   logic        slip_v;
   logic        lock_lost;
+  logic        adapt_hold;
   logic [1:0]  tag_class;
   logic [10:0] tag_pos;
 
@@ -215,6 +216,7 @@ module octans_xpf #(
     .slip_h         (slip_h),
     .slip_v         (slip_v),
     .lock_lost      (lock_lost),
+    .adapt_hold     (adapt_hold),
     .tag_class      (tag_class),
     .tag_pos        (tag_pos)
   );
@@ -262,6 +264,7 @@ module octans_xpf #(
     .tag_class      (tag_class),
     .tag_pos        (tag_pos),
     .locked         (locked),
+    .adapt_hold     (adapt_hold),
     .cfg_adapt      (cfg_adapt),
     .cfg_mu_shift   (cfg_mu_shift),
     .cmd_coef_clear (cmd_coef_clear),
@@ -375,6 +378,7 @@ module octans_xpf #(
     .tag_class      (tag_class),
     .tag_pos        (tag_pos),
     .locked         (locked),
+    .adapt_hold     (adapt_hold),
     .cfg_adapt      (cfg_adapt),
     .cfg_mu_shift   (cfg_mu_shift),
     .cmd_coef_clear (cmd_coef_clear),

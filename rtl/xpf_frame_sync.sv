@@ -19,6 +19,7 @@ module xpf_frame_sync (
   output logic        slip_h,
   output logic        slip_v,
   output logic        lock_lost,
+  output logic        adapt_hold,
   output logic [1:0]  tag_class,
   output logic [10:0] tag_pos
 );
@@ -34,6 +35,7 @@ module xpf_frame_sync (
   localparam logic [10:0] LAST_POSITION = 11'd1071;
   localparam logic [10:0] CHECK_POSITION = 11'd31;
   localparam logic [10:0] HEADER_POSITION = 11'd32;
+  localparam logic [10:0] RELEASE_POSITION = 11'd47;
 
   function automatic logic [1:0] lowest(input logic [3:0] bits);
     logic [1:0] result;
@@ -59,6 +61,8 @@ module xpf_frame_sync (
   logic [3:0]  last_pass_h;
   logic [3:0]  last_pass_v;
   logic [3:0]  miss_count;
+  logic        hold_h;
+  logic        hold_v;
 
   // correlators
   logic [6:0] threshold;
@@ -128,6 +132,11 @@ module xpf_frame_sync (
     end
   end
 
+  // A unique word that passes at another rotation holds adaptation in both cancellers, because each
+  // trains on the other's symbols. A reload ends the hold only at the last header pair, when no
+  // symbol derotated the old way is left in a canceller at any tap count up to 12.
+  assign adapt_hold = hold_h | hold_v;
+
   // decision terms
   logic        any_h;
   logic        any_v;
@@ -174,6 +183,8 @@ module xpf_frame_sync (
       last_pass_h <= '0;
       last_pass_v <= '0;
       miss_count <= '0;
+      hold_h <= 1'b0;
+      hold_v <= 1'b0;
       rot_h <= '0;
       rot_v <= '0;
       slip_h <= 1'b0;
@@ -190,6 +201,8 @@ module xpf_frame_sync (
       last_pass_h <= '0;
       last_pass_v <= '0;
       miss_count <= '0;
+      hold_h <= 1'b0;
+      hold_v <= 1'b0;
       rot_h <= '0;
       rot_v <= '0;
       slip_h <= 1'b0;
@@ -205,6 +218,8 @@ module xpf_frame_sync (
         state <= SEARCH;
         before_h <= 1'b0;
         before_v <= 1'b0;
+        hold_h <= 1'b0;
+        hold_v <= 1'b0;
         lock_lost <= locked;
       end else if (result_valid) begin
         position <= position_next;
@@ -256,9 +271,15 @@ module xpf_frame_sync (
 
           // flywheel
           default: begin
+            if (position == RELEASE_POSITION) begin
+              hold_h <= hold_h & ~last_pass_h[rot_h];
+              hold_v <= hold_v & ~last_pass_v[rot_v];
+            end
             if (check) begin
               last_pass_h <= pass_h;
               last_pass_v <= pass_v;
+              hold_h <= ~pass_h[rot_h] & (any_h | hold_h);
+              hold_v <= ~pass_v[rot_v] & (any_v | hold_v);
               if (reload_h) begin
                 rot_h <= first_h;
               end
@@ -269,6 +290,8 @@ module xpf_frame_sync (
                 miss_count <= '0;
               end else if (miss_out) begin
                 state <= SEARCH;
+                hold_h <= 1'b0;
+                hold_v <= 1'b0;
                 lock_lost <= 1'b1;
               end else begin
                 miss_count <= miss_count + 4'd1;

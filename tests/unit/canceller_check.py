@@ -100,10 +100,13 @@ def build_scenario(name, taps, seed):
         tag = tags[n]
         locked = True
         adapt = True
+        hold = False
         if name == "mixed" and 700 <= n < 760:
             locked = False
         if name == "mixed" and 900 <= n < 940:
             adapt = False
+        if name == "mixed" and 1130 <= n < 1190:
+            hold = True
         if name == "mixed" and 1200 <= n < 1230:
             tag = (CLASS_NONE, 0)
         mu = mu_shift
@@ -118,6 +121,7 @@ def build_scenario(name, taps, seed):
             "frame_ok": frame_ok[frame],
             "adapt": adapt,
             "locked": locked,
+            "hold": hold,
             "mu_shift": mu,
         })
     return pairs, clears, restarts
@@ -142,8 +146,8 @@ def write_vectors(path, pairs, clears, restarts, taps):
             fields = [0, 0, 0, 0, 0, 0, 0]
         fields += [int(control["locked"]), int(control["adapt"]), control["mu_shift"],
                    int(control["frame_ok"]), control["profile"], cycle % taps,
-                   int(cycle in clear_set), int(cycle in restart_set)]
-        widths = [1, 10, 10, 10, 10, 2, 11, 1, 1, 4, 1, 3, 4, 1, 1]
+                   int(cycle in clear_set), int(cycle in restart_set), int(control["hold"])]
+        widths = [1, 10, 10, 10, 10, 2, 11, 1, 1, 4, 1, 3, 4, 1, 1, 1]
         lines.append(" ".join(f"{v & ((1 << w) - 1):x}" for v, w in zip(fields, widths)))
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")

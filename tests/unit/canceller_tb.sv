@@ -15,6 +15,7 @@ module canceller_tb;
   logic [1:0]  tag_class = '0;
   logic [10:0] tag_pos = '0;
   logic        locked = 1'b0;
+  logic        adapt_hold = 1'b0;
   logic        cfg_adapt = 1'b0;
   logic [3:0]  cfg_mu_shift = '0;
   logic        frame_ok = 1'b0;
@@ -54,6 +55,7 @@ module canceller_tb;
     .tag_class      (tag_class),
     .tag_pos        (tag_pos),
     .locked         (locked),
+    .adapt_hold     (adapt_hold),
     .cfg_adapt      (cfg_adapt),
     .cfg_mu_shift   (cfg_mu_shift),
     .cmd_coef_clear (cmd_coef_clear),
@@ -99,7 +101,7 @@ module canceller_tb;
   int    results;
   int    cycle;
   int    fields;
-  logic [31:0] value [15];
+  logic [31:0] value [16];
 
   // cycle c runs from one rising edge to the next, and its outputs are logged and its inputs
   // applied at the falling edge inside it
@@ -131,11 +133,11 @@ module canceller_tb;
       end
       $fwrite(results, "\n");
 
-      fields = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      fields = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                        value[0], value[1], value[2], value[3], value[4], value[5], value[6],
                        value[7], value[8], value[9], value[10], value[11], value[12], value[13],
-                       value[14]);
-      if (fields != 15) begin
+                       value[14], value[15]);
+      if (fields != 16) begin
         break;
       end
       pair_valid = value[0][0];
@@ -153,6 +155,7 @@ module canceller_tb;
       coef_sel = value[12][3:0];
       cmd_coef_clear = value[13][0];
       clear = value[14][0];
+      adapt_hold = value[15][0];
       cycle++;
     end
 

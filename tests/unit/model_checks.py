@@ -102,6 +102,14 @@ def check_phase_slip_in_lock():
     expect(loads == [expected], f"V rotation reloaded at pairs {loads}, expected [{expected}]")
     expect(out[expected]["rotation"] == [0, 1], f"rotations {out[expected]['rotation']}")
 
+    # adaptation held from the first check at the new rotation to the last header pair after the
+    # reload
+    held = [n for n, r in enumerate(out) if r["adapt_hold"]]
+    first = expected - xm.FRAME_LENGTH
+    release = expected - xm.UW_LENGTH + xm.HEADER_END
+    expect(held == list(range(first, release)),
+           f"adaptation held on pairs {held[:1]} to {held[-1:]}, expected {first} to {release - 1}")
+
 
 def check_slip_rule():
     # reset released between H0 and V0 at a skew of three, so V0 pairs with H1
@@ -363,7 +371,8 @@ def check_canceller_converges():
                                                 noise=1.0)
     tags = xpf_frames.frame_tags(len(received_h))
     pairs = [{"cycle": 4 * n, "own": received_h[n], "other": received_v[n], "tag": tags[n],
-              "profile": 0, "frame_ok": True, "adapt": True, "locked": True, "mu_shift": 5}
+              "profile": 0, "frame_ok": True, "adapt": True, "locked": True, "hold": False,
+              "mu_shift": 5}
              for n in range(len(received_h))]
     results = xm.Canceller(taps).run(pairs)
     final = results[-1]["updated"]
