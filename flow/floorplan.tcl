@@ -121,6 +121,14 @@ set macro_gap_y 3.2
 set second_x [snap_up [expr {$core_x0 + $bank_width + $macro_gap_x}] $site_width $core_x0]
 set banks_x1 [expr {$second_x + $bank_width}]
 
+# No signal layer crosses a bank row north-south, so each inner row gets crossings of bare routing,
+# one between its two banks and one at its west end, which nets between a channel and the middle band
+# take instead of going round through the mouth at the east end. The rows in them are cut, so no cell
+# stands there.
+set crossing_x 36.0
+set inner_west_x [snap_up [expr {$core_x0 + $crossing_x}] $site_width $core_x0]
+set inner_east_x [snap_up [expr {$inner_west_x + $bank_width + $crossing_x}] $site_width $core_x0]
+
 # north band
 # The H banks stand in two rows along the north edge with their pins facing across one channel. The
 # inner row leaves the east end open, so the channel drains south into the merge and egress logic.
@@ -129,8 +137,8 @@ set outer_y [snap [expr {$core_y1 - $bank_height}] $row_height $core_y0]
 set inner_y [snap [expr {$outer_y - $channel - $bank_height}] $row_height $core_y0]
 put_macro u_reasm.u_bank_h0.u_macro $core_x0 $outer_y R0
 put_macro u_reasm.u_bank_h1.u_macro $second_x $outer_y R0
-put_macro u_reasm.u_bank_h2.u_macro $core_x0 $inner_y MX
-put_macro u_reasm.u_bank_h3.u_macro $second_x $inner_y MX
+put_macro u_reasm.u_bank_h2.u_macro $inner_west_x $inner_y MX
+put_macro u_reasm.u_bank_h3.u_macro $inner_east_x $inner_y MX
 put_macro u_deframe_h.u_buffer.u_macro [expr {$core_x1 - $buffer_width}] \
     [snap [expr {$core_y1 - $buffer_height}] $row_height $core_y0] R0
 set middle_top $inner_y
@@ -141,8 +149,8 @@ set middle_top $inner_y
 set inner_y [snap_up [expr {$core_y0 + $bank_height + $channel}] $row_height $core_y0]
 put_macro u_reasm.u_bank_v0.u_macro $core_x0 $core_y0 MX
 put_macro u_reasm.u_bank_v1.u_macro $second_x $core_y0 MX
-put_macro u_reasm.u_bank_v2.u_macro $core_x0 $inner_y R0
-put_macro u_reasm.u_bank_v3.u_macro $second_x $inner_y R0
+put_macro u_reasm.u_bank_v2.u_macro $inner_west_x $inner_y R0
+put_macro u_reasm.u_bank_v3.u_macro $inner_east_x $inner_y R0
 set south_top [expr {$inner_y + $bank_height}]
 
 # middle band
@@ -153,7 +161,7 @@ set south_top [expr {$inner_y + $bank_height}]
 # of the band holds the cancellers at the west and the merge and egress logic at the east.
 set east_corridor 120.0
 set buffer_y [snap_up [expr {$south_top + $macro_gap_y}] $row_height $core_y0]
-put_macro u_deframe_v.u_buffer.u_macro $core_x0 $buffer_y MX
+put_macro u_deframe_v.u_buffer.u_macro $inner_west_x $buffer_y MX
 set pair_height [expr {2 * $fifo_height + $fifo_channel}]
 set fifo_x [expr {$core_x1 - $east_corridor - $fifo_width}]
 set fifo_lo [put_macro u_egress.u_fifo_lo.u_macro $fifo_x \

@@ -36,11 +36,31 @@ if {$placed_wns < $wns_limit} {
 }
 
 # timing at global route
-# Timing is read here and not repaired. Repair on global-route parasitics ran for over 80 minutes
-# single-threaded on this design, and setup reads worse here than after the tree and better again once
-# extracted; the last violations are repaired on the routed, extracted database (eco.tcl).
 estimate_parasitics -global_routing
 report_corners "global route"
+
+# repair on global routes
+# Nets that go round a bank row through a crossing are longer than placement estimated, so slew,
+# capacitance, setup and hold are repaired again on their global routes. On the placement of trial r40 this
+# took under three minutes and brought setup from -1.65 to -0.01 ns.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+join_regions
+detailed_placement -max_displacement {1500 300}
+global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_corners "global route, repaired"
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {cap slew fanout} \
+    > [file join $reports grt_setup.txt]
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 > [file join $reports grt_hold.txt]
+
+# antennas
+# Diodes and layer changes go in on the global routes, ahead of detailed routing, because each repair
+# after it makes the router start over. The margin keeps the nets 10% under the ratio.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+check_placement -verbose
 
 # fill
 # The kit's fill cells hold only supply rails. Placed before detailed routing they stay clean; decap

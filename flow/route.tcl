@@ -4,18 +4,16 @@ load_stage 6_grt.odb
 free_scan_enable
 
 # detailed route
-# Detailed routing stops after eight rounds. On the placements that sent nets across the macros
-# (r18b, r20) the first round took 12 minutes on 12 threads and the next ones about nine, and the
-# markers did not converge, so more rounds would hold the run for hours. Whatever is left stands as
-# DRC markers.
+# The router stops after sixteen rounds. With nets across the macros (r18b, r20, r28) the markers did
+# not converge and each round took up to nine minutes, so whatever is left then stands as DRC markers.
 set drc_report [file join $reports route_drc.rpt]
-set route_rounds 8
+set route_rounds 16
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
 
 # antennas
-# Nets over the kit's antenna ratio get a diode beside the gate, found on the detailed routes, and the
-# router then runs again over the changed nets. The diodes need free sites, so the fill comes out for
-# the repair and goes back after it. The margin keeps the repaired nets 10% under the ratio.
+# Antennas are repaired on the global routes. A net still over the ratio after detailed routing gets a
+# diode beside the gate, and the router then runs again over the changed nets. The diodes need free
+# sites, so the fill comes out for the repair and goes back after it.
 set antennas [check_antennas]
 puts "route: $antennas antenna violations after the first routing"
 if {$antennas > 0} {

@@ -49,19 +49,21 @@ def read_shapes(odb_file):
                             capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(path):
         sys.exit(f"FAIL power_grid: scripts/supply_shapes.tcl failed on {odb_file}\n{result.stderr[-2000:]}")
-    wires, vias = {}, {}
+    wires, pins, vias = {}, {}, {}
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             box = tuple(float(row[key]) for key in ("xmin", "ymin", "xmax", "ymax"))
-            if row["kind"] == "wire":
-                key, entry, table = (row["net"], row["layer"]), box, wires
-            else:
+            if row["kind"] in ("wire", "pin"):
+                key, entry, table = (row["net"], row["layer"]), box, wires if row["kind"] == "wire" else pins
+            elif row["kind"] == "via":
                 key, entry, table = (row["net"], row["layer"], row["top"]), box + (int(row["cuts"]),), vias
+            else:
+                sys.exit(f"FAIL power_grid: scripts/supply_shapes.tcl wrote an unknown kind {row['kind']}")
             tiles = table.setdefault(key, {})
             for tile_x in range(int(box[0] // TILE), int(box[2] // TILE) + 1):
                 for tile_y in range(int(box[1] // TILE), int(box[3] // TILE) + 1):
                     tiles.setdefault((tile_x, tile_y), []).append(entry)
-    return wires, vias
+    return wires, pins, vias
 
 
 REACH = 5.0
@@ -86,9 +88,28 @@ def candidates(table, key, x, y):
     return table.get(key, {}).get((int(x // TILE), int(y // TILE)), [])
 
 
+def width(box):
+    return min(box[2] - box[0], box[3] - box[1])
+
+
+# A piece that no single pin shape holds runs from one shape into another, for example from the rail
+# into a pin finger, and is taken at the narrower of its two ends.
+def pin_widths(net, x0, y0, x1, y1):
+    key = (net, "Metal1")
+    held = [width(box) for box in candidates(pins, key, x0, y0) if inside(box, x0, y0) and inside(box, x1, y1)]
+    if held:
+        return held
+    ends = []
+    for x, y in ((x0, y0), (x1, y1)):
+        found = [width(box) for box in candidates(wires, key, x, y) + candidates(pins, key, x, y) if inside(box, x, y)]
+        if not found:
+            return []
+        ends.append(max(found))
+    return [min(ends)]
+
+
 def lef_limits(path):
     limits, cut_layers, layer, order = {}, set(), None, []
-    global min_widths
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -97,8 +118,6 @@ def lef_limits(path):
                 order.append(layer)
             elif words[:1] == ["END"]:
                 layer = None
-            elif layer and words[:1] == ["WIDTH"] and layer not in min_widths:
-                min_widths[layer] = float(words[1])
             elif layer and words[:2] == ["TYPE", "CUT"]:
                 cut_layers.add(layer)
             elif layer and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
@@ -127,10 +146,7 @@ def power_supply():
     return corner, float(f"{match.group(1)}.{match.group(2)}"), "corner" in power
 
 
-min_widths = {}
 limits, cut_layers, cut_between = lef_limits(tech_lef)
-if "Metal1" not in min_widths:
-    sys.exit(f"FAIL power_grid: {tech_lef} gives no Metal1 width")
 corner, supply, chosen = power_supply()
 
 # The targets are stated at the slow corner, while signoff takes power at its own corner, so the drop
@@ -139,13 +155,14 @@ drop_limit = DROP_SHARE * min(supply, SLOW_SUPPLY)
 print(f"power corner {corner} ({supply:.2f} V{'' if chosen else ', signoff default'}), "
       f"currents and drop scaled by {SCALE}, drop limit {DROP_SHARE:.0%} of {min(supply, SLOW_SUPPLY):.2f} V")
 
-wires, vias = read_shapes(odb_file)
+wires, pins, vias = read_shapes(odb_file)
 failures = 0
 for net, kind in NETS.items():
 
     # current density
-    # A wire's current is taken over the width of the shape under it, across its direction. The
-    # currents of all resistors inside one via array are added and taken over its cuts.
+    # A wire's current is taken over the narrow side of the shape under it, so that a piece which
+    # crosses a strap is not credited with the strap's length. The currents of all resistors inside one
+    # via array are added and taken over its cuts.
     worst = {}
     arrays = {}
     stubs = 0
@@ -156,13 +173,13 @@ for net, kind in NETS.items():
         if layer0 == layer1:
             if layer0 not in limits:
                 sys.exit(f"FAIL power_grid: {net} layer {layer0} has no DCCURRENTDENSITY in {tech_lef}")
-            across = (lambda box: box[3] - box[1]) if abs(y1 - y0) < abs(x1 - x0) else (lambda box: box[2] - box[0])
-            widths = [across(box) for box in candidates(wires, (net, layer0), x0, y0)
+            widths = [width(box) for box in candidates(wires, (net, layer0), x0, y0)
                       if inside(box, x0, y0) and inside(box, x1, y1)]
             # A Metal1 piece inside a cell's supply pin lies off the grid's shapes, and is taken at the
-            # layer's minimum width, which can only overstate its density.
+            # width of that pin's own shapes. The grid model can route a rail's current through such a
+            # piece, so this overstates the density there but never understates it.
             if not widths and layer0 == "Metal1":
-                widths = [min_widths[layer0]]
+                widths = pin_widths(net, x0, y0, x1, y1)
                 stubs += 1
             if not widths:
                 sys.exit(f"FAIL power_grid: no {net} shape on {layer0} holds the segment ({x0}, {y0}) to ({x1}, {y1})")
@@ -193,7 +210,7 @@ for net, kind in NETS.items():
             worst[cut] = (ratio, density, f"{(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}")
     if not worst:
         sys.exit(f"FAIL power_grid: {net}.current.csv holds no segment")
-    print(f"{net}: {stubs} Metal1 pieces inside cell pins taken at the minimum width, {len(arrays)} via arrays")
+    print(f"{net}: {stubs} Metal1 pieces inside cell pins taken at their pin's width, {len(arrays)} via arrays")
     for layer, (ratio, density, place) in sorted(worst.items(), key=lambda item: -item[1][0]):
         unit = "mA/cut" if layer in cut_layers else "mA/um"
         ok = ratio <= DENSITY_SHARE

@@ -47,14 +47,13 @@ foreach name {VDD VSS} {
         }
     }
 
-    # supply pins of the macros
+    # supply pins of the macros and cells
+    # Cell pins go out as their own kind, because the grid model meshes them but they are not grid wires.
     foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        }
+        set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "wire" : "pin"}]
         foreach shape [$iterm getGeometries] {
             lassign $shape layer rect
-            puts $file "$name,wire,[$layer getName],,,[microns $rect]"
+            puts $file "$name,$kind,[$layer getName],,,[microns $rect]"
         }
     }
 }
