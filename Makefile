@@ -5,7 +5,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
-.PHONY: all ci bench unit fourstate model early check-floorplan eco-parasitics signoff clean
+.PHONY: all ci bench unit slip fourstate model early check-floorplan eco-parasitics signoff clean
 
 all: ci
 
@@ -15,6 +15,10 @@ bench:
 
 unit:
 	bash tests/run_unit.sh
+
+# rotation slips in lock at 64-QAM and above, a top-level bench run outside the sign-off runs
+slip:
+	bash tests/run_slip.sh
 
 fourstate:
 	bash scripts/fourstate.sh
@@ -54,4 +58,4 @@ signoff: finish
 	echo "make signoff: every step passed"
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/fourstate
+	rm -rf build/flow build/signoff build/unit build/slip build/fourstate

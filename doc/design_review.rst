@@ -235,11 +235,13 @@ Found during design
        of that frame, or until the lock is lost. The updates that the slipped word made before its
        check (positions 0 to 29 - D) are kept, because deferring them would need storage for about
        30 errors and their sample signs per canceller and a loop longer than 12 cycles. Both
-       polarizations send the same unique word, so these updates add up on tap D. In the reference
-       model they still break the first frames after a slip at 256-QAM and above with ``mu_shift``
-       4, and at 64-QAM they do not.
+       polarizations send the same unique word, so these updates add up on tap D, and the fix is
+       partial. The top-level test ``slip`` (``make slip``, at the reset step size) still fails: the
+       first frame after a V slip at 64-QAM has 6 wrong words, and both frames after an H slip at
+       256-QAM are lost (8 errors; an earlier form of the case inside run ``sync`` gave 18 before
+       the hold). It stays open in ``signoff/pending``.
      - reference model check ``phase_slip_in_lock``; canceller unit bench ``mixed`` (hold window);
-       bench run ``sync`` (16-QAM); a bench run with a slip in lock at 64-QAM and above
+       bench run ``sync`` (16-QAM); test ``slip`` (fails)
    * - D-8
      - The first placement was globally routed with the plan's floorplan. The bank rows stood back to
        back in pairs, so the two channels of each column were closed at the west and joined the rest

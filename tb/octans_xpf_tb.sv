@@ -1649,6 +1649,54 @@ module octans_xpf_tb;
     check_range(REG_LOCK_LOSS, 1, 1, "LOCK_LOSS");
   endtask
 
+  // rotation slips in lock at 64-QAM and 256-QAM with the reset step size
+  task automatic run_slip();
+    set_coupling(1'b0);
+    tx_profile = '{1, 1};
+    tx_seq = '{1022, 1022};
+    tx_rot = '{2, 3};
+
+    // V slips at 64-QAM, H at 256-QAM
+    for (int slot = 7; slot <= 16; slot++) begin
+      profile_at[slot * 2] = slot < 11 ? 2 : 3;
+      profile_at[slot * 2 + 1] = slot < 11 ? 2 : 3;
+    end
+    rot_at[9 * 2 + 1] = 0;
+    not_ok_at[9] = 1'b1;
+    rot_at[13 * 2] = 1;
+    not_ok_at[13] = 1'b1;
+
+    bring_up();
+    start_traffic();
+    wait_slot(5, 100);
+    check_locked(1'b1, 2, 3, "slip after acquisition");
+    wait_slot(6);
+    drain(9000);
+    command(0);
+
+    // Only the frame in which a polarization slips may be lost. Its unique word and the next one
+    // are decided at the old rotation, and the header after the second is decided at the new one.
+    wait_slot(8, 100);
+    check_locked(1'b1, 2, 3, "slip at 64-QAM");
+    wait_slot(10, 100);
+    check_locked(1'b1, 2, 0, "slip after V slipped at 64-QAM");
+    wait_slot(14, 100);
+    check_locked(1'b1, 1, 0, "slip after H slipped at 256-QAM");
+    wait_slot(17);
+    drain(9000);
+    check_range(REG_HDR_ERR_H, 1, 1, "HDR_ERR_H after the slips");
+    check_range(REG_HDR_ERR_V, 1, 1, "HDR_ERR_V after the slips");
+    check_range(REG_SEQ_REJ_H, 0, 0, "SEQ_REJECT_H after the slips");
+    check_range(REG_SEQ_REJ_V, 0, 0, "SEQ_REJECT_V after the slips");
+    check_range(REG_LOCK_LOSS, 0, 0, "LOCK_LOSS after the slips");
+    check_range(REG_PAIR_DROP, 0, 0, "PAIR_DROP after the slips");
+
+    // each lost half leaves its partner alone and skips one sequence
+    check_range(REG_DISCARD_H, 1, 1, "DISCARD_H after the slips");
+    check_range(REG_DISCARD_V, 1, 1, "DISCARD_V after the slips");
+    check_range(REG_SEQ_SKIP, 2, 2, "SEQ_SKIP after the slips");
+  endtask
+
   // 190 us of differential delay at 1024-QAM with header errors, false and stale headers across the wrap
   task automatic run_bonding();
     logic [31:0] data;
@@ -2357,6 +2405,7 @@ module octans_xpf_tb;
       "profiles":     limit_us = 800;
       "convergence":  limit_us = 600;
       "sync":         limit_us = 1200;
+      "slip":         limit_us = 800;
       "bonding":      limit_us = 1000;
       "outage":       limit_us = 4800;
       "backpressure": limit_us = 1400;
@@ -2380,6 +2429,7 @@ module octans_xpf_tb;
       "profiles":     run_profiles();
       "convergence":  run_convergence();
       "sync":         run_sync();
+      "slip":         run_slip();
       "bonding":      run_bonding();
       "outage":       run_outage();
       "backpressure": run_backpressure();
