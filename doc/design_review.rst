@@ -230,18 +230,18 @@ Found during design
        the canceller trains on unique words decided at the wrong rotation, which breaks the frames
        after the slip at 64-QAM and above.
      - medium
-     - A unique word that passes at another rotation holds adaptation in both cancellers until that
-       polarization passes at its own rotation again, or after a reload until the last header pair
-       of that frame, or until the lock is lost. The updates that the slipped word made before its
-       check (positions 0 to 29 - D) are kept, because deferring them would need storage for about
-       30 errors and their sample signs per canceller and a loop longer than 12 cycles. Both
-       polarizations send the same unique word, so these updates add up on tap D, and the fix is
-       partial. The top-level test ``slip`` (``make slip``, at the reset step size) still fails: the
-       first frame after a V slip at 64-QAM has 6 wrong words, and both frames after an H slip at
-       256-QAM are lost (8 errors; an earlier form of the case inside run ``sync`` gave 18 before
-       the hold). It stays open in ``signoff/pending``.
-     - reference model check ``phase_slip_in_lock``; canceller unit bench ``mixed`` (hold window);
-       bench run ``sync`` (16-QAM); test ``slip`` (fails)
+     - A unique-word symbol whose QPSK decision differs from the known symbol on I or Q, on either
+       polarization, holds the update of its pair in both cancellers. After a slip of 90, 180 or 270
+       degrees every symbol of the slipped word differs, so the word makes no update from position
+       0. From its check at position 31, a unique word that passes at another rotation holds
+       adaptation in both cancellers until that polarization passes at its own rotation again, or
+       after a reload until the last header pair of that frame, or until the lock is lost. With
+       ``mu_shift`` 4 and light coupling the reference model then decides every payload symbol
+       after the slip frame correctly at 64-QAM and 256-QAM.
+     - reference model check ``phase_slip_in_lock`` (hold window, and slips at 64-QAM and 256-QAM
+       through both cancellers); canceller unit bench, every scenario (unique-word flags of both
+       polarizations) and ``mixed`` (hold window); bench run ``sync`` (16-QAM); test ``slip``
+       (``make slip``, V slips at 64-QAM and H at 256-QAM at the reset step size)
    * - D-8
      - The first placement was globally routed with the plan's floorplan. The bank rows stood back to
        back in pairs, so the two channels of each column were closed at the west and joined the rest

@@ -293,12 +293,22 @@ Adaptation
 ~~~~~~~~~~
 
 An update is made for a y when ``CTRL.adapt`` is 1, the sync is locked and does not hold adaptation
-(see Tracking), and the tag class of y is unique word, header, or payload of a frame whose header
-passed (``frame_ok`` of that polarization's deframer). These conditions are sampled in the cycle in
-which the error is valid. The decision used for the error is the known unique-word symbol (+256 or
--256 by the ``UW_I`` and ``UW_Q`` bit at the tag position) on the unique word, QPSK on the header,
-and the frame's profile on the payload. A payload symbol of a frame whose header failed is decided as
-QPSK and makes no update. Adaptation is frozen outside lock and for such a frame.
+(see Tracking), neither slicer flags the pair's unique-word symbol, and the tag class of y is unique
+word, header, or payload of a frame whose header passed (``frame_ok`` of that polarization's
+deframer). These conditions are sampled in the cycle in which the error is valid. The decision used
+for the error is the known unique-word symbol (+256 or -256 by the ``UW_I`` and ``UW_Q`` bit at the
+tag position) on the unique word, QPSK on the header, and the frame's profile on the payload. A
+payload symbol of a frame whose header failed is decided as QPSK and makes no update. Adaptation is
+frozen outside lock and for such a frame.
+
+A slicer flags a unique-word y whose QPSK decision (+256 for a value of 0 and above) differs from the
+known symbol on I or Q. The flag is registered with the error, and the flags of the two slicers are
+ORed, so a flagged pair makes no update in either canceller. Both are held because each canceller's
+update takes the signs of the other polarization's samples. A polarization that has slipped by 90,
+180 or 270 degrees differs on at least one axis of every unique-word symbol while the residual
+interference on that axis stays below 256, so its slipped unique word makes no update from position
+0 on. Before the taps have converged, a symbol is flagged only where the interference on one axis
+exceeds 256, and header and payload updates go on.
 
 Loop schedule
 ~~~~~~~~~~~~~
@@ -391,7 +401,8 @@ entered the signs are taken one place further down the line.
 Slicer
 ------
 
-The slicer takes y with its tag in cycle 7 and registers the decision, the error and the payload bits.
+The slicer takes y with its tag in cycle 7 and registers the decision, the error, the unique-word
+flag (see Adaptation) and the payload bits.
 The constellation is QPSK for unique-word and header symbols and the deframer's current profile for
 payload symbols. The profile changes only after the last header symbol of a frame has been decided,
 and at least three cycles before the slicer decides the first payload symbol. A symbol outside lock
@@ -470,8 +481,8 @@ instead with the result of the pair at position 47 of the same frame, by which t
 derotated with the old rotation is left in either canceller at any accepted ``N_TAPS``. A check at
 which the polarization does not pass keeps its hold, and a loss of lock or ``CMD.relock`` ends it.
 The hold changes at the edge that applies its pair's result and governs every error valid from the
-next cycle on. At a pair spacing of four cycles the symbols of the checked unique word at positions
-0 to 29 - D have already updated the taps by then, and these updates are kept.
+next cycle on. The symbols of the checked unique word whose errors come before that (positions 0 to
+29 - D at a pair spacing of four cycles) are held by the unique-word flags instead (see Adaptation).
 
 The frame counts as seen when either polarization is seen. After ``SYNC_CFG.miss_limit`` missed
 frames in a row the lock is lost, counted in ``LOCK_LOSS``, and the sync returns to search. Values 0

@@ -184,12 +184,14 @@ def slice_symbol(y_i, y_q, tag_class, tag_position, profile, uw_i=UW_I_RESET, uw
 
     decision = (level(index_i, m), level(index_q, m))
     error = (saturate(y_i - decision[0], 12), saturate(y_q - decision[1], 12))
+    qpsk = (decide_axis(y_i, 1), decide_axis(y_q, 1))
     return {
         "decision": decision,
         "error": error,
         "bits": symbol_bits(index_i, index_q, m),
         "nbits": 2 * m,
-        "qpsk_bits": symbol_bits(decide_axis(y_i, 1), decide_axis(y_q, 1), 1),
+        "qpsk_bits": symbol_bits(qpsk[0], qpsk[1], 1),
+        "uw_miss": tag_class == CLASS_UW and qpsk != (index_i, index_q),
     }
 
 
@@ -220,78 +222,89 @@ class Canceller:
 
     def run(self, pairs, clear_cycles=()):
         """pairs: dicts with cycle, own, other, tag, and the controls seen by its y
-        (profile, frame_ok, adapt, locked, hold, mu_shift). Coefficient clears are given as the
+        (profile, frame_ok, adapt, locked, hold, mu_shift, and optionally other_uw_miss, the
+        unique-word flag of the other polarization's slicer). Coefficient clears are given as the
         cycles in which the clear strobe is high."""
+        self.start(pairs, clear_cycles)
+        results = []
+        for n, pair in enumerate(pairs):
+            result = self.output(n)
+            uw_hold = result["uw_miss"] or pair.get("other_uw_miss", False)
+            results.append(self.update(n, result, uw_hold))
+        return results
+
+    def start(self, pairs, clear_cycles=()):
         zero = [(0, 0)] * self.taps
+        self.pairs = pairs
         self.write_edges = [-1]
         self.write_states = [zero]
         for cycle in sorted(clear_cycles):
             self._write(cycle, zero)
 
-        results = []
-        own = [p["own"] for p in pairs]
-        other = [p["other"] for p in pairs]
-        tags = [p["tag"] for p in pairs]
+    def output(self, n):
+        """y of pair n and its slicer result, from the taps that its products read."""
+        pairs = self.pairs
+        start = pairs[n]["cycle"]
 
-        for n, pair in enumerate(pairs):
-            start = pair["cycle"]
+        # products
+        acc_re = 0
+        acc_im = 0
+        for k in range(self.taps):
+            c_re, c_im = self.state_during(start + 1 + k % 4)[k]
+            x_i, x_q = pairs[n - k]["other"] if n >= k else (0, 0)
+            acc_re += c_re * x_i - c_im * x_q
+            acc_im += c_re * x_q + c_im * x_i
+        z_i = (acc_re + 4096) >> 13
+        z_q = (acc_im + 4096) >> 13
 
-            # products
-            acc_re = 0
-            acc_im = 0
+        # output
+        if n >= self.own_delay:
+            own_i, own_q = pairs[n - self.own_delay]["own"]
+            tag_class, tag_position = pairs[n - self.own_delay]["tag"]
+        else:
+            own_i, own_q = 0, 0
+            tag_class, tag_position = CLASS_NONE, 0
+        y_i = saturate(own_i - z_i, 12)
+        y_q = saturate(own_q - z_q, 12)
+
+        sliced = slice_symbol(y_i, y_q, tag_class, tag_position, pairs[n]["profile"],
+                              self.uw_i, self.uw_q)
+        return {
+            "cycle": start,
+            "y": (y_i, y_q),
+            "tag": (tag_class, tag_position),
+            "decision": sliced["decision"],
+            "error": sliced["error"],
+            "bits": sliced["bits"],
+            "nbits": sliced["nbits"],
+            "qpsk_bits": sliced["qpsk_bits"],
+            "uw_miss": sliced["uw_miss"],
+            "updated": None,
+        }
+
+    def update(self, n, result, uw_hold):
+        """Update of pair n from its output; uw_hold is the unique-word flag of either slicer."""
+        pair = self.pairs[n]
+        tag_class = result["tag"][0]
+        trained = tag_class in (CLASS_UW, CLASS_HEADER)
+        trained = trained or (tag_class == CLASS_PAYLOAD and pair["frame_ok"])
+        enabled = pair["adapt"] and pair["locked"] and not pair["hold"] and not uw_hold and trained
+        if enabled:
+            base = self.state_during(pair["cycle"] + 9)
+            e_i, e_q = result["error"]
+            mu = pair["mu_shift"]
+            updated = []
             for k in range(self.taps):
-                c_re, c_im = self.state_during(start + 1 + k % 4)[k]
-                x_i, x_q = other[n - k] if n >= k else (0, 0)
-                acc_re += c_re * x_i - c_im * x_q
-                acc_im += c_re * x_q + c_im * x_i
-            z_i = (acc_re + 4096) >> 13
-            z_q = (acc_im + 4096) >> 13
-
-            # output
-            if n >= self.own_delay:
-                own_i, own_q = own[n - self.own_delay]
-                tag_class, tag_position = tags[n - self.own_delay]
-            else:
-                own_i, own_q = 0, 0
-                tag_class, tag_position = CLASS_NONE, 0
-            y_i = saturate(own_i - z_i, 12)
-            y_q = saturate(own_q - z_q, 12)
-
-            sliced = slice_symbol(y_i, y_q, tag_class, tag_position, pair["profile"],
-                                  self.uw_i, self.uw_q)
-
-            # update
-            trained = tag_class in (CLASS_UW, CLASS_HEADER)
-            trained = trained or (tag_class == CLASS_PAYLOAD and pair["frame_ok"])
-            enabled = pair["adapt"] and pair["locked"] and not pair["hold"] and trained
-            updated = None
-            if enabled:
-                base = self.state_during(start + 9)
-                e_i, e_q = sliced["error"]
-                mu = pair["mu_shift"]
-                updated = []
-                for k in range(self.taps):
-                    x_i, x_q = other[n - k] if n >= k else (0, 0)
-                    s_i = sample_sign(x_i)
-                    s_q = sample_sign(x_q)
-                    delta_re = round_shift(e_i * s_i + e_q * s_q, mu)
-                    delta_im = round_shift(e_q * s_i - e_i * s_q, mu)
-                    c_re, c_im = base[k]
-                    updated.append((saturate(c_re + delta_re, 14), saturate(c_im + delta_im, 14)))
-                self._write(start + 9, updated)
-
-            results.append({
-                "cycle": start,
-                "y": (y_i, y_q),
-                "tag": (tag_class, tag_position),
-                "decision": sliced["decision"],
-                "error": sliced["error"],
-                "bits": sliced["bits"],
-                "nbits": sliced["nbits"],
-                "qpsk_bits": sliced["qpsk_bits"],
-                "updated": updated,
-            })
-        return results
+                x_i, x_q = self.pairs[n - k]["other"] if n >= k else (0, 0)
+                s_i = sample_sign(x_i)
+                s_q = sample_sign(x_q)
+                delta_re = round_shift(e_i * s_i + e_q * s_q, mu)
+                delta_im = round_shift(e_q * s_i - e_i * s_q, mu)
+                c_re, c_im = base[k]
+                updated.append((saturate(c_re + delta_re, 14), saturate(c_im + delta_im, 14)))
+            self._write(pair["cycle"] + 9, updated)
+            result["updated"] = updated
+        return result
 
     def _write(self, edge_cycle, state):
         index = bisect_left(self.write_edges, edge_cycle)
@@ -304,6 +317,20 @@ class Canceller:
         """Coefficients held in the registers during the given cycle."""
         index = bisect_left(self.write_edges, cycle) - 1
         return self.write_states[index]
+
+
+def run_cancellers(cancellers, pairs, clear_cycles=()):
+    """Both polarizations' cancellers in step, H first in each argument. The unique-word flag of
+    either slicer holds the update of that pair in both."""
+    for canceller, own_pairs in zip(cancellers, pairs):
+        canceller.start(own_pairs, clear_cycles)
+    results = ([], [])
+    for n in range(len(pairs[0])):
+        outputs = [canceller.output(n) for canceller in cancellers]
+        uw_hold = any(output["uw_miss"] for output in outputs)
+        for pol in range(2):
+            results[pol].append(cancellers[pol].update(n, outputs[pol], uw_hold))
+    return results
 
 
 # frame sync

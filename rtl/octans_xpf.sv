@@ -221,6 +221,13 @@ module octans_xpf #(
     .tag_pos        (tag_pos)
   );
 
+  // unique-word hold of the pair
+  logic uw_miss_h;
+  logic uw_miss_v;
+  logic uw_hold;
+
+  assign uw_hold = uw_miss_h | uw_miss_v;
+
   // H polarization
   logic        y_h_valid;
   logic [11:0] y_h_i;
@@ -265,6 +272,7 @@ module octans_xpf #(
     .tag_pos        (tag_pos),
     .locked         (locked),
     .adapt_hold     (adapt_hold),
+    .uw_hold        (uw_hold),
     .cfg_adapt      (cfg_adapt),
     .cfg_mu_shift   (cfg_mu_shift),
     .cmd_coef_clear (cmd_coef_clear),
@@ -298,6 +306,7 @@ module octans_xpf #(
     .err_valid (err_h_valid),
     .err_i     (err_h_i),
     .err_q     (err_h_q),
+    .uw_miss   (uw_miss_h),
     .dec_valid (dec_h_valid),
     .dec_class (dec_h_class),
     .dec_pos   (dec_h_pos),
@@ -379,6 +388,7 @@ module octans_xpf #(
     .tag_pos        (tag_pos),
     .locked         (locked),
     .adapt_hold     (adapt_hold),
+    .uw_hold        (uw_hold),
     .cfg_adapt      (cfg_adapt),
     .cfg_mu_shift   (cfg_mu_shift),
     .cmd_coef_clear (cmd_coef_clear),
@@ -411,6 +421,7 @@ module octans_xpf #(
     .err_valid (err_v_valid),
     .err_i     (err_v_i),
     .err_q     (err_v_q),
+    .uw_miss   (uw_miss_v),
     .dec_valid (dec_v_valid),
     .dec_class (dec_v_class),
     .dec_pos   (dec_v_pos),

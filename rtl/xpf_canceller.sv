@@ -14,6 +14,7 @@ module xpf_canceller #(
   input  logic [10:0] tag_pos,
   input  logic        locked,
   input  logic        adapt_hold,
+  input  logic        uw_hold,
   input  logic        cfg_adapt,
   input  logic [3:0]  cfg_mu_shift,
   input  logic        cmd_coef_clear,
@@ -390,7 +391,7 @@ module xpf_canceller #(
     end
   end
 
-  assign update_enable = err_valid & cfg_adapt & locked & ~adapt_hold & ((err_class == CLASS_UW) | (err_class == CLASS_HEADER) | ((err_class == CLASS_PAYLOAD) & frame_ok));
+  assign update_enable = err_valid & cfg_adapt & locked & ~adapt_hold & ~uw_hold & ((err_class == CLASS_UW) | (err_class == CLASS_HEADER) | ((err_class == CLASS_PAYLOAD) & frame_ok));
 
   assign error_i = 16'($signed(err_i));
   assign error_q = 16'($signed(err_q));

@@ -13,6 +13,7 @@ module xpf_slicer (
   output logic        err_valid,
   output logic [11:0] err_i,
   output logic [11:0] err_q,
+  output logic        uw_miss,
   output logic        dec_valid,
   output logic [1:0]  dec_class,
   output logic [10:0] dec_pos,
@@ -72,15 +73,20 @@ module xpf_slicer (
   assign half = 10'h200 >> width;
 
   // decision per axis
+  logic       uw_bit_i;
+  logic       uw_bit_q;
   logic [9:0] offset_i;
   logic [9:0] offset_q;
   logic [9:0] gray_i;
   logic [9:0] gray_q;
 
+  assign uw_bit_i = cfg_uw_i[y_pos[4:0]];
+  assign uw_bit_q = cfg_uw_q[y_pos[4:0]];
+
   always_comb begin
     if (y_class == CLASS_UW) begin
-      offset_i = {cfg_uw_i[y_pos[4:0]], 9'h100};
-      offset_q = {cfg_uw_q[y_pos[4:0]], 9'h100};
+      offset_i = {uw_bit_i, 9'h100};
+      offset_q = {uw_bit_q, 9'h100};
     end else begin
       offset_i = level(y_i, keep, half);
       offset_q = level(y_q, keep, half);
@@ -90,16 +96,26 @@ module xpf_slicer (
   assign gray_i = (offset_i ^ (offset_i >> 1)) & keep;
   assign gray_q = (offset_q ^ (offset_q >> 1)) & keep;
 
+  // A unique-word symbol whose QPSK decision differs from the known symbol is flagged. Either
+  // polarization's flag holds the pair's update in both cancellers. In lock this happens on every
+  // unique-word symbol after a rotation slip.
+  logic uw_differs;
+
+  assign uw_differs = {~y_i[11], ~y_q[11]} != {uw_bit_i, uw_bit_q};
+
   // registered outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_valid <= 1'b0;
+      uw_miss <= 1'b0;
       dec_valid <= 1'b0;
     end else if (clear) begin
       err_valid <= 1'b0;
+      uw_miss <= 1'b0;
       dec_valid <= 1'b0;
     end else begin
       err_valid <= y_valid;
+      uw_miss <= y_valid & (y_class == CLASS_UW) & uw_differs;
       dec_valid <= y_valid & (y_class != CLASS_NONE);
     end
   end

@@ -68,8 +68,8 @@ def build_scenario(name, taps, seed):
     other = received_v[first:first + count]
     frame_of = [(first + n) // FRAME_LENGTH for n in range(count)]
 
-    # a few inverted unique-word symbols, so that training on the known symbol differs from a
-    # QPSK decision
+    # a few inverted unique-word symbols, whose error is taken from the known symbol and whose
+    # QPSK decision differs from it, so that their update is held
     for n, (tag_class, position) in enumerate(tags):
         if tag_class == CLASS_UW and position in (3, 17, 30):
             own[n] = (xpf_model.saturate(-own[n][0], 10), xpf_model.saturate(-own[n][1], 10))
@@ -109,6 +109,11 @@ def build_scenario(name, taps, seed):
             hold = True
         if name == "mixed" and 1200 <= n < 1230:
             tag = (CLASS_NONE, 0)
+
+        # the other polarization's slicer flags a few unique-word symbols of this y
+        y_tag = pairs[n - delay]["tag"] if n >= delay else (CLASS_NONE, 0)
+        other_uw_miss = y_tag[0] == CLASS_UW and y_tag[1] in (8, 9, 21)
+
         mu = mu_shift
         if name == "mixed" and n >= 1600:
             mu = 7
@@ -123,6 +128,7 @@ def build_scenario(name, taps, seed):
             "locked": locked,
             "hold": hold,
             "mu_shift": mu,
+            "other_uw_miss": other_uw_miss,
         })
     return pairs, clears, restarts
 
@@ -146,8 +152,9 @@ def write_vectors(path, pairs, clears, restarts, taps):
             fields = [0, 0, 0, 0, 0, 0, 0]
         fields += [int(control["locked"]), int(control["adapt"]), control["mu_shift"],
                    int(control["frame_ok"]), control["profile"], cycle % taps,
-                   int(cycle in clear_set), int(cycle in restart_set), int(control["hold"])]
-        widths = [1, 10, 10, 10, 10, 2, 11, 1, 1, 4, 1, 3, 4, 1, 1, 1]
+                   int(cycle in clear_set), int(cycle in restart_set), int(control["hold"]),
+                   int(control["other_uw_miss"])]
+        widths = [1, 10, 10, 10, 10, 2, 11, 1, 1, 4, 1, 3, 4, 1, 1, 1, 1]
         lines.append(" ".join(f"{v & ((1 << w) - 1):x}" for v, w in zip(fields, widths)))
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -164,10 +171,11 @@ def read_results(path, taps):
                 "y_valid": values[0], "y": (signed(values[1], 12), signed(values[2], 12)),
                 "y_tag": (values[3], values[4]),
                 "err_valid": values[5], "err": (signed(values[6], 12), signed(values[7], 12)),
-                "dec_valid": values[8], "dec_tag": (values[9], values[10]),
-                "dec_bits": values[11], "dec_nbits": values[12],
-                "coef": (signed(values[13], 14), signed(values[14], 14)),
-                "taps": [(signed(values[15 + 2 * k], 14), signed(values[16 + 2 * k], 14))
+                "uw_miss": values[8],
+                "dec_valid": values[9], "dec_tag": (values[10], values[11]),
+                "dec_bits": values[12], "dec_nbits": values[13],
+                "coef": (signed(values[14], 14), signed(values[15], 14)),
+                "taps": [(signed(values[16 + 2 * k], 14), signed(values[17 + 2 * k], 14))
                          for k in range(taps)],
             }
             rows[int(parts[0])] = row
@@ -233,6 +241,8 @@ def compare(segments, rows, last, taps, report):
                     report.mismatch("err_valid", where, 1, 0)
             elif row["err"] != r["error"]:
                 report.mismatch("err", where, r["error"], row["err"])
+            if row["uw_miss"] != int(r["uw_miss"]):
+                report.mismatch("uw_miss", where, int(r["uw_miss"]), row["uw_miss"])
             if none:
                 if row["dec_valid"]:
                     report.mismatch("dec_valid", where, 0, 1)
@@ -253,6 +263,8 @@ def compare(segments, rows, last, taps, report):
         else:
             if row["err_valid"]:
                 report.mismatch("err_valid", f"cycle {cycle}", 0, 1)
+            if row["uw_miss"]:
+                report.mismatch("uw_miss", f"cycle {cycle}", 0, 1)
             if row["dec_valid"]:
                 report.mismatch("dec_valid", f"cycle {cycle}", 0, 1)
 

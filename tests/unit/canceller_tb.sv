@@ -16,6 +16,7 @@ module canceller_tb;
   logic [10:0] tag_pos = '0;
   logic        locked = 1'b0;
   logic        adapt_hold = 1'b0;
+  logic        other_uw_miss = 1'b0;
   logic        cfg_adapt = 1'b0;
   logic [3:0]  cfg_mu_shift = '0;
   logic        frame_ok = 1'b0;
@@ -36,6 +37,7 @@ module canceller_tb;
   logic        err_valid;
   logic [11:0] err_i;
   logic [11:0] err_q;
+  logic        uw_miss;
   logic        dec_valid;
   logic [1:0]  dec_class;
   logic [10:0] dec_pos;
@@ -56,6 +58,7 @@ module canceller_tb;
     .tag_pos        (tag_pos),
     .locked         (locked),
     .adapt_hold     (adapt_hold),
+    .uw_hold        (uw_miss | other_uw_miss),
     .cfg_adapt      (cfg_adapt),
     .cfg_mu_shift   (cfg_mu_shift),
     .cmd_coef_clear (cmd_coef_clear),
@@ -88,6 +91,7 @@ module canceller_tb;
     .err_valid (err_valid),
     .err_i     (err_i),
     .err_q     (err_q),
+    .uw_miss   (uw_miss),
     .dec_valid (dec_valid),
     .dec_class (dec_class),
     .dec_pos   (dec_pos),
@@ -101,7 +105,7 @@ module canceller_tb;
   int    results;
   int    cycle;
   int    fields;
-  logic [31:0] value [16];
+  logic [31:0] value [17];
 
   // cycle c runs from one rising edge to the next, and its outputs are logged and its inputs
   // applied at the falling edge inside it
@@ -123,9 +127,9 @@ module canceller_tb;
     cycle = 0;
     while (!$feof(vectors)) begin
       @(negedge clk);
-      $fwrite(results, "%0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle,
+      $fwrite(results, "%0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle,
               y_valid, y_i, y_q, y_class, y_pos,
-              err_valid, err_i, err_q,
+              err_valid, err_i, err_q, uw_miss,
               dec_valid, dec_class, dec_pos, dec_bits, dec_nbits,
               coef_re, coef_im);
       for (int k = 0; k < N_TAPS; k++) begin
@@ -133,11 +137,11 @@ module canceller_tb;
       end
       $fwrite(results, "\n");
 
-      fields = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      fields = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                        value[0], value[1], value[2], value[3], value[4], value[5], value[6],
                        value[7], value[8], value[9], value[10], value[11], value[12], value[13],
-                       value[14], value[15]);
-      if (fields != 16) begin
+                       value[14], value[15], value[16]);
+      if (fields != 17) begin
         break;
       end
       pair_valid = value[0][0];
@@ -156,6 +160,7 @@ module canceller_tb;
       cmd_coef_clear = value[13][0];
       clear = value[14][0];
       adapt_hold = value[15][0];
+      other_uw_miss = value[16][0];
       cycle++;
     end
 

@@ -110,6 +110,56 @@ def check_phase_slip_in_lock():
     expect(held == list(range(first, release)),
            f"adaptation held on pairs {held[:1]} to {held[-1:]}, expected {first} to {release - 1}")
 
+    for profile in (2, 3):
+        check_slip_training(profile)
+
+
+def check_slip_training(profile, frames=9, slip_frame=5, taps=8):
+    """V slips by +90 degrees at the start of a frame in lock, with light coupling and mu_shift 4.
+    Only the slip frame may decide wrongly, and the slipped unique word makes no update."""
+    delay = taps // 2
+    plan = [{"profile": profile if k >= 3 else 1, "sequence": k} for k in range(frames)]
+    sent_h, _ = xpf_frames.frame_stream(plan, seed=21)
+    sent_v, _ = xpf_frames.frame_stream(plan, seed=22)
+    coupling = [0, 0.02 + 0.01j, 0.05]
+    received_h, received_v = xpf_frames.channel(sent_h, sent_v, coupling, coupling, 1)
+    slip_at = slip_frame * xm.FRAME_LENGTH
+    received_v = received_v[:slip_at] + [
+        xm.apply_rotation(i, q, 1) for i, q in received_v[slip_at:]]
+    out, _ = xm.front_end([(4 * n, s) for n, s in enumerate(received_h)],
+                          [(4 * n, s) for n, s in enumerate(received_v)], xm.FrameSync())
+
+    # the error of pair n sees the hold and the lock after the result of pair n + 1, and V's
+    # header in the slip frame fails
+    pairs = ([], [])
+    for n in range(len(out) - 1):
+        frame = max(n - delay, 0) // xm.FRAME_LENGTH
+        for pol, own, other in ((0, "own_h", "own_v"), (1, "own_v", "own_h")):
+            frame_ok = not (pol == 1 and frame == slip_frame)
+            pairs[pol].append({
+                "cycle": 4 * n, "own": out[n][own], "other": out[n][other], "tag": out[n]["tag"],
+                "profile": plan[frame]["profile"] if frame_ok else 0, "frame_ok": frame_ok,
+                "adapt": True, "locked": out[n + 1]["locked"], "hold": out[n + 1]["adapt_hold"],
+                "mu_shift": 4,
+            })
+    results = xm.run_cancellers([xm.Canceller(taps), xm.Canceller(taps)], pairs)
+
+    sent = (sent_h, sent_v)
+    for pol in range(2):
+        wrong = 0
+        for n, r in enumerate(results[pol]):
+            frame = (n - delay) // xm.FRAME_LENGTH
+            tag_class = r["tag"][0]
+            if frame == slip_frame and tag_class == xm.CLASS_UW:
+                expect(r["updated"] is None,
+                       f"profile {profile}: pol {pol} updated on pair {n} of the slipped word")
+                expect(pol == 0 or r["uw_miss"],
+                       f"profile {profile}: V unique-word symbol {r['tag'][1]} not flagged")
+            if frame > slip_frame and tag_class == xm.CLASS_PAYLOAD:
+                wrong += r["decision"] != sent[pol][n - delay]
+        expect(wrong == 0, f"profile {profile}: pol {pol} decides {wrong} payload symbols wrongly "
+                           f"after the slip frame")
+
 
 def check_slip_rule():
     # reset released between H0 and V0 at a skew of three, so V0 pairs with H1
