@@ -1,19 +1,25 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] backend_setup.tcl]
+source [file join [file dirname [info script]] extracted.tcl]
 load_stage 6_route.odb
+# The wire estimate of the nets that the change makes or moves, fitted to the extraction: with the
+# platform's values, about half of it, the first round on r43 put an sg13g2_buf_1 on a net that
+# extracted at 610 fF. Open: with this file the second round still put one on a net of 625 fF, and
+# setup came out worse than before the change (r43e2). The nets that the change makes seem to get
+# no wire estimate at all in a session that has read SPEF; that has not been proved.
+source [file join [file dirname [info script]] layer_rc.tcl]
 free_scan_enable
 set block [ord::get_db_block]
 
 # parasitics
-# Sign-off's own SPEF of the routed layout, when FLOW_ECO_PARASITICS names its folder. The flow's
-# extraction read setup 14.9 ns better than sign-off on r20.
+# Sign-off's own SPEF of the routed layout, when FLOW_ECO_PARASITICS names its folder, otherwise the
+# flow's extraction read the same way (extracted.tcl).
 set parasitics [expr {[info exists ::env(FLOW_ECO_PARASITICS)] ? $::env(FLOW_ECO_PARASITICS) : ""}]
-define_process_corner -ext_model_index 0 X
 if {$parasitics ne ""} {
     read_spef -corner slow [file join $parasitics slow_1p08V_125C.spef]
     read_spef -corner fast [file join $parasitics fast_1p32V_m40C.spef]
 } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_extracted eco_before
 }
 report_corners "before the change"
 
@@ -44,6 +50,39 @@ if {!$edits && !$missed} {
     write_db [file join $build 6_eco.odb]
     exit
 }
+# Clock-pin slew
+# The clock trees were built on the platform's wire estimate, about half of the extracted
+# capacitance, and sign-off read up to 180 ps at the typical corner (limit 150 ps) on register
+# clock pins of a net of 219 fF behind an sg13g2_buf_8, where the slow corner reads 249 ps (r43).
+# Each buffer that drives a register clock pin with more than 150 / 0.72 = 208 ps at the slow
+# corner takes the next drive strength.
+proc upsize_clock_drivers {} {
+    set next [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+        sg13g2_buf_8 sg13g2_buf_16]
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= 0.208} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $next $master]} {
+            dict set drivers [$inst getName] [dict get $next $master]
+        }
+    }
+    dict for {name master} $drivers {
+        replace_cell [get_cells $name] $master
+        puts "eco: clock driver $name to $master"
+    }
+    puts "eco: [dict size $drivers] clock drivers upsized"
+}
+
 set before [net_pins]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
@@ -52,7 +91,22 @@ global_route -start_incremental
 if {$edits} {
     source $::env(FLOW_ECO_EDITS)
 } else {
-    repair_timing -setup -repair_tns 100
+    # On sign-off's parasitics of r43, nets of 200 to 640 fF behind single-strength cells (slews up to
+    # 3.5 ns) made most of the setup and recovery miss, so slew and capacitance come first.
+    repair_design
+    upsize_clock_drivers
+    repair_timing -setup -repair_tns 100 -max_passes 50
+    # The switched clocks of the egress port B are generated clocks, and with two corners loaded
+    # their latency mixes the corners: on r43 this session read -0.44 ns of hold at the fast corner on
+    # their paths, where sign-off, one corner at a time, read none, and the delay cells that the first
+    # round put there broke a max_delay path by 0.90 ns. Hold repair leaves their paths out; sign-off
+    # judges them.
+    set switched [get_clocks -quiet {clk_core_b_hi clk_core_b_lo clk_egr_b_hi clk_egr_b_lo}]
+    if {[llength $switched] != 4} {
+        error "eco: [llength $switched] of the four switched port B clocks found"
+    }
+    set_false_path -hold -from $switched
+    set_false_path -hold -to $switched
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 }
 join_regions
@@ -79,9 +133,20 @@ global_route -end_incremental -congestion_report_file [file join $reports eco_co
 
 set drc_report [file join $reports eco_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
+# Antennas as in the route stage: a diode beside each gate still over the ratio, and the router again.
+set antennas [check_antennas]
+puts "eco: $antennas antenna violations after the first routing"
+if {$antennas > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+    filler_placement $fillers
+    check_placement -verbose
+    connect_supplies
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
+}
 set antennas [check_antennas -report_file [file join $reports eco_antennas.rpt]]
 puts "eco: [drc_markers $drc_report] DRC markers, $antennas antenna violations"
 write_db [file join $build 6_eco.odb]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_corners "after the change"
+read_extracted eco_after
+report_corners "after the change (hold without the switched port B clocks)"
