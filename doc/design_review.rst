@@ -36,10 +36,12 @@ First review
        port B read register while the memory test owns the macro. The egress reader stops and ends
        its frame with ``egr_err`` first. The ``bist`` mode holds the switch by case analysis.
      - bench run ``mbist`` with ``clk_egr`` running, from a register and from the test port;
-       ``bist``-mode slack. Run r20: ``mbist`` passes on the RTL and on the final netlist. Port B in
-       ``bist`` mode holds hold at both corners and setup at the fast one, but misses setup by
-       3.36 ns at the slow corner on 4 of its 40 inputs (memory-test enables across the routed
-       detours), and the mode as a whole fails slack with the routing (see ``runs/r20_route.rst``)
+       ``bist``-mode slack. Run r43: ``mbist`` passes on the RTL and on the final netlist. Read on
+       sign-off's parasitics one corner a session (``scripts/macro_pin_timing.tcl``), the 40 timed
+       inputs of port B hold hold at both corners (+1.836 ns slow, +0.684 ns fast) and setup at the
+       fast one (+3.956 ns), but miss setup at the slow corner on 4 of them, the memory-test
+       enables, by up to 1.845 ns (r20: 3.36 ns); the mode as a whole fails slack with func (see
+       ``runs/r43_route.rst``)
    * - R-3
      - An egress beat taken while ``egr_ready`` was high was learnt one cycle late through a port
        register, so the beat was sent twice or lost. AXI ``bready`` and ``rready`` had the same fault.
@@ -80,7 +82,7 @@ First review
      - medium
      - Either reset clears the pointers and synchronizers of both FIFO sides, each side released in
        its own domain. The merge drops and counts the pair it was writing.
-     - bench runs ``reset_egr`` and ``reset_core``. Run r20: both pass on the RTL and, from three
+     - bench runs ``reset_egr`` and ``reset_core``. Run r43: both pass on the RTL and, from three
        random starts and from all ones, on the synthesized and the final netlist
    * - R-9
      - After a memory test started from its register, ``rst_core_n`` alone cleared the core's copy of
@@ -89,7 +91,7 @@ First review
      - A toggle and its copy are cleared together by either reset. An access in flight when the core
        reset asserts ends with SLVERR.
      - bench runs ``reset_core`` and ``reset_axi`` with an access in the first cycle after each.
-       Run r20: both pass on the RTL and, from three random starts and from all ones, on the
+       Run r43: both pass on the RTL and, from three random starts and from all ones, on the
        synthesized and the final netlist
    * - R-10
      - The plan put 88% of the cells in the south band at 72% density while the north band was at
@@ -106,9 +108,10 @@ First review
      - The macro clock pins are clocked about 0.9 ns early at the slow corner, and delay cells for
        the rest are placed in the channels.
      - first full pass: hold at the macro pins at both corners and the count of delay cells. Run
-       r20, on sign-off's parasitics: the macro clock pins are 0.804 ns early at the slow corner,
-       670 delay cells were added, and hold at the 1,580 macro inputs is -0.238 ns slow (15 miss)
-       and -0.295 ns fast (118 miss), so the fix is not yet met on the routed layout
+       r43, on sign-off's parasitics one corner a session (``scripts/macro_pin_timing.tcl``): the
+       macro clock pins are 0.826 ns early at the slow corner, the final netlist holds 628 delay
+       cells, and hold at the 1,580 timed macro inputs is met, +0.309 ns slow and +0.184 ns fast
+       (r20: -0.238 and -0.295 ns)
    * - R-12
      - A tap was costed at 2,400 cells, but the ninth tap needs a third MAC per polarization, so 9 taps
        come to about 33,800 cells and 60% utilization.

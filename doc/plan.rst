@@ -1101,26 +1101,30 @@ Macros stay in R0 or MX to keep the vertical access of their Metal2 pins. Rows a
 sites around each macro.
 
 Only Metal5 crosses a macro, and it runs east-west, so every macro row is a wall for north-south
-routes, and a channel that is closed at both ends can drain only over Metal5. The macros therefore
-stand in rows along the north and south edges, and each bank channel is open at its east end. Every
-net between a channel and the rest of the core leaves through that mouth, so global routing keeps
-only 30% of Metal2, 20% of Metal3 and 70% of Metal1 for the detailed router's pin access, and none of
-Metal4 and Metal5. With the larger reserve of the first pass the mouths had no room, and global
-routing sent those nets across the macros instead (run r28).
+routes. The macros therefore stand in rows along the north and south edges, and each bank channel is
+open at its east end. The inner row of each band, which parts its channel from the middle band, also
+leaves two crossings of bare routing 36 um wide, one at its west end and one between its two banks.
+Rows are cut there, so no cell stands in a crossing. A net between a channel and the middle band
+crosses the row near its cells instead of going round through the east mouth, which with the
+placement's estimate of its length left such nets unbuffered and several times too long (run r28).
+Global routing keeps only 30% of Metal2, 20% of Metal3 and 70% of Metal1 for the detailed router's pin
+access, and none of Metal4 and Metal5. With the larger reserve of the first pass the mouths had no
+room, and global routing sent those nets across the macros instead.
 
 The north band holds the four H banks in two rows, h0 and h1 along the north edge (R0) and h2 and h3
-below them (MX), with their pins facing each other across an 80 um channel. The rows start at the west
-edge and are 2 x 784.48 + 5.12 = 1574.08 um long. Macros stand at least 4.8 um apart side by side and
-3.2 um apart one above the other, because the kit's n-well and buried-layer rules (NW.b1, NBL.c,
-NBL.d) need 3.2 um between the wells at their edges, and the 0.8 um gap of run r20 broke them. The H deframe buffer closes the outer
-row at the east edge (R0) and faces the same channel, and the inner row leaves the east end open,
-471 um wide, so the channel drains into the east of the core. The band is
-2 x 118.78 + 81.56 = 319.12 um high. The south band mirrors it with the V banks, v0 and v1 along the
-south edge (MX) and v2 and v3 above them (R0). Its outer row leaves the south edge east of the banks
-free for the register and test ports.
+below them (MX), with their pins facing each other across an 80 um channel. The outer row starts at
+the west edge and is 2 x 784.48 + 5.12 = 1574.08 um long. The inner row starts 36 um in from the west
+edge and leaves 36.32 um between its banks, so it ends at 1651.36 um, and its channel opens 404.0 um
+wide to the east of it. Macros stand at least 4.8 um apart side by side and 3.2 um apart one above the
+other, because the kit's n-well and buried-layer rules (NW.b1, NBL.c, NBL.d) need 3.2 um between the
+wells at their edges, and the 0.8 um gap of run r20 broke them. The H deframe buffer closes the outer
+row at the east edge (R0) and faces the same channel. The band is 2 x 118.78 + 81.56 = 319.12 um high.
+The south band mirrors it with the V banks, v0 and v1 along the south edge (MX) and v2 and v3 above
+them (R0). Its outer row leaves the south edge east of the banks free for the register and test
+ports.
 
 The middle band, between the inner bank rows, holds the rest. The V deframe buffer stands back to
-back with v2 at the west end (MX, pins north). The egress pair stands 120 um off the east edge, centred in
+back with v2 at its west end (MX, pins north), so the west crossing of the V row stays open. The egress pair stands 120 um off the east edge, centred in
 the band, its two macros facing each other across a 60 um channel that opens towards the egress
 ports. The strip east of it joins the two bank channel mouths, which the merge logic between them
 would otherwise cross through the egress macros. The cancellers fill the west of the band above the V deframe buffer, and the slicers, frame sync,
@@ -1191,18 +1195,19 @@ That equals a workload power of 0.56 x 1.2 / 1.25 = 0.54 W, so current density a
 expected to bind, and the strap widths follow from the IR budget. The workload power, the widths sized
 from it, and the resulting drop and current density are entered in the run table.
 
-Run r20 gives the figures for this sizing. The workload draws 75.6 mW at the typical corner, so the
-sizing current is 1.25 x 75.6 / 1.2 = 79 mA a net, about 16 mA a tap. With the straps above, the drop
-at 1.25 times the workload is 7.7 mV on VDD and 6.8 mV on VSS (0.64% and 0.57%), against a budget of
-21.6 mV when it is taken at the slow corner's 1.08 V. The densest wire at the taps is a TopMetal2
-strap at 2.35 mA/um, 14.7% of its limit, and the densest via is a TopVia2 array at 1.17 mA a cut,
-11.7%. The Metal1 rails reach at most 59.4% of their limit in the check, and that figure takes the
-pieces inside cell pins at the minimum width of 0.16 um, so the rails themselves lie lower.
+Run r43, the first routed clean, gives the figures for this sizing. The workload draws 74.9 mW at
+the typical corner, so the sizing current is 1.25 x 74.9 / 1.2 = 78 mA a net, about 16 mA a tap.
+With the straps above, the drop at 1.25 times the workload is 7.19 mV on VDD and 6.64 mV on VSS
+(0.60% and 0.55%), against a budget of 21.6 mV when it is taken at the slow corner's 1.08 V. The
+densest wire at the taps is a TopMetal2 strap at 1.96 mA/um, 12.2% of its limit, and the densest via
+a TopVia2 array at 1.15 mA a cut, 11.5%. The Metal1 rails reach at most 31.2% of their limit, with
+the pieces inside cell pins taken at their pin's width (run r20 read 59.4% with them at the minimum
+width of 0.16 um).
 
-A 5 um TopMetal2 strap needs only 11.7 / 11.2 = 1.05 um to meet the density at the worst tap, so
-the straps are set by the drop. If the whole 7.7 mV came from TopMetal1 and TopMetal2, straps of
-half the width would still give at most 15.4 mV. The widths and pitches stay as they are for the
-next pass, because the layout is not yet routed clean and the drop must be measured again on a clean
-route. The margin is kept for the Metal5 macro straps instead: at 2 um wide and 20 um pitch they take
-30% of the only signal layer that crosses the bank rows, and a wider pitch there is the first
-change that the drop allows.
+A 5 um TopMetal2 strap needs only 5 x 12.2 / 70 = 0.87 um to meet the density at the worst tap, so
+the straps are set by the drop. If the whole 7.19 mV came from TopMetal1 and TopMetal2, straps of
+half the width would still give at most 14.4 mV, under the budget. The widths and pitches stay as
+they are, since TopMetal1 and TopMetal2 carry no signals and narrower straps there free no routing.
+The margin is kept for the Metal5 macro straps instead: at 2 um wide and 20 um pitch they take 30% of
+the only signal layer that crosses the bank rows, and a wider pitch there is the first change that
+the drop allows.

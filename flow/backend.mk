@@ -50,7 +50,7 @@ $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/st
 $(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/extracted.tcl flow/layer_rc.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) \
+$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) \
 		$(FLOW_ECO_EDITS) $(wildcard $(FLOW_ECO_PARASITICS)/*.spef) FORCE
 	$(backend_stamp)
 

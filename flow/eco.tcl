@@ -2,12 +2,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] backend_setup.tcl]
 source [file join [file dirname [info script]] extracted.tcl]
 load_stage 6_route.odb
-# The wire estimate of the nets that the change makes or moves, fitted to the extraction: with the
-# platform's values, about half of it, the first round on r43 put an sg13g2_buf_1 on a net that
-# extracted at 610 fF. Open: with this file the second round still put one on a net of 625 fF, and
-# setup came out worse than before the change (r43e2). The nets that the change makes seem to get
-# no wire estimate at all in a session that has read SPEF; that has not been proved.
-source [file join [file dirname [info script]] layer_rc.tcl]
+# Open: on r43 the slew repair here put an sg13g2_buf_1 on a net that extracted at 610 fF, and setup
+# came out worse after routing than before the change (run r43e1). The session underestimates the
+# nets that the change makes, by the platform's low Metal5 capacitance or by giving them no estimate
+# at all; which of the two has not been settled.
 free_scan_enable
 set block [ord::get_db_block]
 
@@ -51,8 +49,7 @@ if {!$edits && !$missed} {
     exit
 }
 # Clock-pin slew
-# The clock trees were built on the platform's wire estimate, about half of the extracted
-# capacitance, and sign-off read up to 180 ps at the typical corner (limit 150 ps) on register
+# Sign-off read up to 180 ps at the typical corner (limit 150 ps) on register
 # clock pins of a net of 219 fF behind an sg13g2_buf_8, where the slow corner reads 249 ps (r43).
 # Each buffer that drives a register clock pin with more than 150 / 0.72 = 208 ps at the slow
 # corner takes the next drive strength.

@@ -328,3 +328,73 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - not routed
      -
      - r28_route.rst
+   * - r40
+     - 9913292 with 40 um crossings at both places (trial, 6 threads)
+     - global route, then repair on the global routes in a second session
+     - -1.646 (global route), -0.013 after repair
+     - -48.4, -0.03 after repair
+     - -0.308 fast (global route), -0.198 after repair
+     - 0
+     - not routed
+     -
+     - r43_route.rst
+   * - r41
+     - 9913292 with a 40 um crossing between the banks only (trial, 6 threads)
+     - global route
+     - -3.703 (global route)
+     - -58.9
+     - -1.880 fast (global route)
+     - 0
+     - not routed
+     -
+     - r43_route.rst
+   * - r42
+     - 85ef504 (flow of d873abf)
+     - routed, GDS; its sign-off stopped when the machine was shut down, and its build is lost
+     - -1.648 (global route), -0.759 after repair there
+     - -81.5 (global route)
+     - -0.370 fast (global route, repaired)
+     - 0
+     - 0 after the antenna rerun
+     -
+     - r43_route.rst
+   * - r43
+     - 311841b
+     - routed third pass, GDS, ``make signoff`` (SIGNOFF OPEN, every miss pending)
+     - -2.727 (sign-off)
+     - -149.3 (sign-off)
+     - met slow, -0.036 fast (sign-off, one scan input)
+     - 0
+     - 0 (router); 17 M1.e markers in the deck
+     - 892,799
+     - r43_route.rst, r43_paths.rst, signoff.csv
+   * - r43e1
+     - r43 with a trial ECO stage on sign-off's SPEF
+     - ECO, routed, not signed off
+     - -2.858 (flow's extraction through SPEF)
+     - -52.6
+     - +0.037 fast (both corners in one session)
+     -
+     - 0 (router)
+     -
+     - r43_route.rst
+   * - r43e2
+     - r43 with a trial ECO stage (with a doubled wire estimate)
+     - ECO, routed, not signed off
+     - -2.984 (flow's extraction through SPEF)
+     - -370.8
+     - +0.062 fast (both corners in one session)
+     -
+     - 0 (router)
+     -
+     - r43_route.rst
+   * - r44
+     - c29dd99 with a doubled wire estimate (a wrong fit) in placement and every later stage (trial)
+     - global route; the flow's gate stopped it before detailed routing (setup after the tree below -0.4 ns)
+     - -2.483 (after the tree and its repair)
+     - -19.3
+     - +0.031 fast (after the tree)
+     - 0
+     - not routed
+     -
+     - r43_route.rst
