@@ -228,7 +228,11 @@ Next
 ----
 
 - Placement, the tree and global routing take the fitted capacitance per layer, above all Metal5's
-  0.202 fF/um, so that they buffer the long nets for what they will carry.
+  0.202 fF/um, so that they buffer the long nets for what they will carry. Trial r45 made that
+  change together with the hold rule below, on r43's synthesis: placement -0.03 ns, after the tree
+  -0.019 ns (442 hold buffers), global route -2.113 ns and -0.162 ns after repair there (131 hold
+  buffers; r43: -0.346 ns and 281), overflow 0, 4.64 m. It has not been routed in detail, so
+  whether the extraction then agrees is still to be seen.
 - Hold repair in the tree and global-routing stages leaves the switched port B clocks out, as the
   ECO stage now does. Trial r44 ran the doubled wire estimate in every stage on r43's synthesis;
   its tree's hold repair (799 buffers, r43: 353) put eleven delay cells on paths from the read data

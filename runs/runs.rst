@@ -5,6 +5,12 @@ Each row is one run of the flow or of the sign-off command that decided somethin
 at the slow corner with 5% OCV, hold at the fast corner, in ns. Overflow is the global-route
 estimate in overflowing tracks. Area is the standard-cell area in um2 (macros aside).
 
+RTL freeze: the RTL is frozen since commit ``7ddc8b1`` with ``N_TAPS`` 6. The routed design of run
+r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the core of 2045.28 x
+1277.64 um and the die of 2065.44 x 1300.32 um (1.60:1) are the outline that 56% gives at about
+1.6:1. One RTL change came after the freeze, for design review row D-7 and the failing bench test
+``slip`` (commits ``f526719`` and ``311841b``).
+
 .. list-table::
    :header-rows: 1
 
@@ -394,6 +400,17 @@ estimate in overflowing tracks. Area is the standard-cell area in um2 (macros as
      - -2.483 (after the tree and its repair)
      - -19.3
      - +0.031 fast (after the tree)
+     - 0
+     - not routed
+     -
+     - r43_route.rst
+   * - r45
+     - 0effd88 with the fitted capacitance per layer in placement and every later stage, and hold
+       repair in the tree and global-route stages without the switched port B clocks (trial)
+     - global route, then repaired there
+     - -2.113 (global route), -0.162 after repair there
+     - -112.0, -0.66 after repair
+     - +0.038 fast (global route, repaired)
      - 0
      - not routed
      -
