@@ -28,13 +28,13 @@ define backend_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_BUILD)/5_cts.md5: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/5_cts.md5: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/6_grt.odb flow/route.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/6_grt.odb flow/route.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 # The last timing repair reads sign-off's own parasitics of the routed layout, which 'make
@@ -44,13 +44,13 @@ FLOW_ECO_PARASITICS ?=
 FINAL_SOURCE = $(if $(FLOW_ECO_PARASITICS),6_eco.odb,6_route.odb)
 
 $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/stream.py flow/picture.py \
-		flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+		flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) \
+$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) \
 		$(FLOW_ECO_EDITS) $(wildcard $(FLOW_ECO_PARASITICS)/*.spef) FORCE
 	$(backend_stamp)
 

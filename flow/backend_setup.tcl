@@ -7,6 +7,11 @@ file mkdir $reports
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
+# Repair splits every net longer than this, so that no long net hangs on the wire estimate. At the
+# slow corner a buffered wire is within 8% of its best delay per mm at this spacing, and its wire
+# stays under 210 fF (the specification, Timing plan).
+set max_wire_length 1000
+
 # corners
 # Repair sees the slow and the fast corner together. The hand-off views load one corner a session.
 if {![info exists corners]} {
@@ -25,10 +30,12 @@ foreach corner $corners {
 }
 
 proc load_stage {file {sdc constraints/func.sdc}} {
-    global build platform
+    global build platform corners
     read_db [file join $build $file]
     read_sdc $sdc
     source $platform/setRC.tcl
+    source flow/layer_rc.tcl
+    apply_wire_rc $corners
     set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 }
@@ -165,4 +172,46 @@ proc remove_rebuffer_runs {} {
     if {[llength $names] > 0} {
         remove_buffers {*}$names
     }
+}
+
+# The switched port B clocks of the egress macros are generated clocks, and with two corners loaded
+# their latency mixes the corners (the slow latency up to the switch at the fast corner too). Hold
+# repair then put delay cells on their paths that sign-off, one corner at a time, found unneeded, and
+# they broke setup by 0.90 ns (r43e1) and 2.48 ns (r44). Hold repair leaves their paths out, and
+# sign-off's hold at the slow and fast corners covers them.
+proc leave_switched_clocks_out_of_hold {} {
+    set switched [get_clocks -quiet {clk_core_b_hi clk_core_b_lo clk_egr_b_hi clk_egr_b_lo}]
+    if {[llength $switched] != 4} {
+        error "hold repair: [llength $switched] of the four switched port B clocks found"
+    }
+    set_false_path -hold -from $switched
+    set_false_path -hold -to $switched
+}
+
+# Sign-off limits clock-pin slew to 150 ps at the typical corner. The tree's buffers slew 1.54 times
+# as slow at the slow corner (sg13g2_buf_8 tables), so a clock pin over 0.20 ns there gets a driver
+# one size up.
+proc repair_clock_slew {} {
+    set next [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+        sg13g2_buf_8 sg13g2_buf_16]
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= 0.20} {
+            continue
+        }
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $next $master]} {
+            dict set drivers [$inst getName] [dict get $next $master]
+        }
+    }
+    dict for {name master} $drivers {
+        replace_cell [get_cells $name] $master
+    }
+    puts "clock slew: [dict size $drivers] clock drivers upsized"
 }

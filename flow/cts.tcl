@@ -31,7 +31,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins left out of the tree"
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -obstruction_aware
 
 # macro branch
 # A buffer beside each macro drives its clock pins, buffers at the middle of each group of up to
@@ -219,7 +219,8 @@ report_corners "after the tree"
 
 # The scan enable reaches every scan flop, and the placer left it unbuffered while case analysis held
 # it constant, so electrical repair runs again with it free.
-repair_design
+repair_design -max_wire_length $max_wire_length
+repair_clock_slew
 
 set hold_cells_before [llength [get_cells -quiet hold*]]
 repair_timing -setup -repair_tns 100 -max_passes 200
@@ -228,6 +229,7 @@ join_regions
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffering
+leave_switched_clocks_out_of_hold
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 join_regions
 detailed_placement -max_displacement {1500 300}

@@ -6,8 +6,14 @@
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set extraction_scale [dict create slow 1.12 fast 0.88]
 
+# the cut resistances that sign-off sets before it extracts
+set cut_resistance [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
+
 proc read_extracted {name} {
-    global build corners extraction_rules extraction_scale
+    global build corners extraction_rules extraction_scale cut_resistance
+    dict for {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     if {[catch {define_process_corner -ext_model_index 0 X} message]} {
         puts "extraction: $message"
     }

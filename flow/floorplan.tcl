@@ -175,6 +175,20 @@ put_macro u_egress.u_fifo_hi.u_macro $fifo_x [snap_up [expr {[lindex $fifo_lo 1]
 # TopMetal1 straps need cross them.
 cut_rows -halo_width_x 4.8 -halo_width_y $row_height -row_min_width 100
 
+# Metal1 keep-out around the macros
+# The router ran Metal1 wires 0.21 um from the wide Metal1 band along the pin edge of the mirrored
+# macros (M1.e, 17 markers in r43). No cell stands within a row of a macro, so Metal1 there carries
+# no pin access.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set keep_out [expr {round(1.0 * [$block getDefUnits])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
+    }
+}
+
 source [file join [file dirname [info script]] pins.tcl]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2.0
 

@@ -32,17 +32,17 @@ $(FLOW_BUILD)/1_synth.md5: $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/2_floorplan.md5: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
-		flow/setup.tcl $(FLOW_SDC) FORCE
+		flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC) FORCE
 	$(flow_stamp)
 
-$(FLOW_BUILD)/3_pdn.md5: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl FORCE
+$(FLOW_BUILD)/3_pdn.md5: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl flow/layer_rc.tcl FORCE
 	$(flow_stamp)
 
-$(FLOW_BUILD)/4_place.md5: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/setup.tcl \
+$(FLOW_BUILD)/4_place.md5: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/setup.tcl flow/layer_rc.tcl \
 		$(FLOW_SDC) FORCE
 	$(flow_stamp)
 
-$(FLOW_BUILD)/5_report.md5: $(FLOW_BUILD)/4_place.odb flow/report.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/5_report.md5: $(FLOW_BUILD)/4_place.odb flow/report.tcl flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC) FORCE
 	$(flow_stamp)
 
 # stages

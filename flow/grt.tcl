@@ -4,7 +4,6 @@ load_stage 5_cts.odb
 free_scan_enable
 estimate_parasitics -placement
 report_corners "placed"
-set placed_wns [expr {[sta::worst_slack_scene slow max] * 1e9}]
 
 # global route
 source [file join [file dirname [info script]] routing.tcl]
@@ -13,27 +12,19 @@ set congestion [file join $reports route_congestion.rpt]
 file delete -force $congestion
 global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose -allow_congestion
 
-# The first full pass routes in detail whatever global routing leaves, and the overflow is recorded.
-set overflow 0
-if {[file exists $congestion]} {
-    set file [open $congestion]
-    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
-        incr overflow $amount
+proc overflow_in {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+            incr overflow $amount
+        }
+        close $file
     }
-    close $file
+    return $overflow
 }
-puts "route: global route overflow $overflow"
+puts "route: global route overflow [overflow_in $congestion]"
 write_db [file join $build 6_grt_first.odb]
-
-# Detailed routing takes most of the run, so it starts only from a placement that can close.
-set wns_limit -0.4
-if {$placed_wns < $wns_limit} {
-    write_db [file join $build 6_grt.odb]
-    set message [format "route: placed setup WNS %.3f ns is below %.1f ns, detailed route not started" \
-        $placed_wns $wns_limit]
-    puts $message
-    error $message
-}
 
 # timing at global route
 estimate_parasitics -global_routing
@@ -44,14 +35,21 @@ report_corners "global route"
 # capacitance, setup and hold are repaired again on their global routes. On the placement of trial r40 this
 # took under three minutes and brought setup from -1.65 to -0.01 ns.
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
+repair_clock_slew
 repair_timing -setup -repair_tns 100 -max_passes 50
+leave_switched_clocks_out_of_hold
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 join_regions
 detailed_placement -max_displacement {1500 300}
-global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
+set congestion [file join $reports route_congestion_repair.rpt]
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [overflow_in $congestion]
+puts "route: global route overflow after repair $overflow"
 estimate_parasitics -global_routing
 report_corners "global route, repaired"
+set repaired_wns [expr {[sta::worst_slack_scene slow max] * 1e9}]
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {cap slew fanout} \
     > [file join $reports grt_setup.txt]
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 > [file join $reports grt_hold.txt]
@@ -71,3 +69,13 @@ check_placement -verbose
 connect_supplies
 write_db [file join $build 6_grt.odb]
 
+# Detailed routing takes most of the run, so it starts only from global routes with no overflow and
+# repaired setup within 5% of the clk_core period.
+set wns_limit [expr {-0.05 * 7.353}]
+if {$overflow > 0 || $repaired_wns < $wns_limit} {
+    set message [format "route: overflow %d, repaired setup WNS %.3f ns against %.3f ns, detailed route not started" \
+        $overflow $repaired_wns $wns_limit]
+    file rename -force [file join $build 6_grt.odb] [file join $build 6_grt_stopped.odb]
+    puts $message
+    error $message
+}

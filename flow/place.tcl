@@ -24,7 +24,7 @@ buffer_ports -inputs -outputs
 # are buffered on the first placement and left alone by the placer.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_scan_en]
 set reset_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_reset_*] -filter "direction == output"]]
 set_dont_touch $reset_nets
@@ -37,7 +37,7 @@ unset_dont_touch $reset_nets
 # case is lifted while repair buffers its tree to every scan flop.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_scan_en]
 repair_timing -setup
 

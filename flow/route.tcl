@@ -12,14 +12,18 @@ detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
 
 # antennas
 # Antennas are repaired on the global routes. A net still over the ratio after detailed routing gets a
-# diode beside the gate, and the router then runs again over the changed nets. The diodes need free
-# sites, so the fill comes out for the repair and goes back after it.
-set antennas [check_antennas]
-puts "route: $antennas antenna violations after the first routing"
-if {$antennas > 0} {
-    set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# diode beside the gate, and the router then runs again over the changed nets. Rerouted nets can break
+# the rule again (two nets on Metal3 in r43 after one round), so this repeats up to three times. The
+# diodes need free sites, so the fill comes out for the repair and goes back after it.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+source [file join [file dirname [info script]] routing.tcl]
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    puts "route: $antennas antenna violations before repair round $round"
+    if {$antennas == 0} {
+        break
+    }
     remove_fillers
-    source [file join [file dirname [info script]] routing.tcl]
     repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
     filler_placement $fillers
     check_placement -verbose
@@ -34,7 +38,11 @@ puts "route: $markers DRC markers, $antennas antenna violations"
 write_db [file join $build 6_route.odb]
 
 # timing on extracted parasitics
-# The extraction comes after the database is written, because it drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Each corner is timed on its own SPEF, read the way sign-off reads its parasitics. The extraction
+# comes after the database is written, because it drops the router's patches.
+source [file join [file dirname [info script]] extracted.tcl]
+read_extracted route
 report_corners "detailed route, extracted"
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {cap slew fanout} \
+    > [file join $reports route_setup.txt]
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 > [file join $reports route_hold.txt]

@@ -14,10 +14,17 @@ set scan_twin {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 
+# The local release registers of the core reset stay plain flops. In a chain, a shifted 0 would clear
+# their unit in mid-shift, and test_mode bypasses them anyway.
 set replaced 0
+set released 0
 set kept {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[string match u_release_* [$inst getName]] && [dict exists $scan_twin $master_name]} {
+        incr released
+        continue
+    }
     if {![dict exists $scan_twin $master_name]} {
         if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match sg13g2_*gcp* $master_name]} {
             lappend kept "[$inst getName] ($master_name)"
@@ -42,7 +49,7 @@ foreach inst [$block getInsts] {
     incr replaced
 }
 
-puts "scan: $replaced flops replaced"
+puts "scan: $replaced flops replaced, $released release registers left out"
 if {[llength $kept] > 0} {
     puts "scan: sequential cells without a scan twin: [join $kept {, }]"
     error "scan: [llength $kept] sequential cells have no scan twin"

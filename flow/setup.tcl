@@ -5,6 +5,11 @@ set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_I
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
+# Repair splits every net longer than this, so that no long net hangs on the wire estimate. At the
+# slow corner a buffered wire is within 8% of its best delay per mm at this spacing, and its wire
+# stays under 210 fF (the specification, Timing plan).
+set max_wire_length 1000
+
 # slow corner
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
@@ -16,6 +21,10 @@ proc read_stage {file} {
     read_db [file join $build $file]
     read_sdc constraints/func.sdc
     source $platform/setRC.tcl
+    # The platform's estimate took long Metal5 nets at 0.43 times their extracted capacitance (r43),
+    # so the wire values fitted to sign-off's extraction replace it. Placement times the slow corner.
+    source flow/layer_rc.tcl
+    apply_wire_rc slow
     set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_dlygate4sd*}
     set_global_routing_layer_adjustment Metal1 0.8

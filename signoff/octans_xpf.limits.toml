@@ -72,3 +72,8 @@ min = 645.0
 [[goal]]
 figure = "macro_area_um2"
 min = 1036900.0
+
+# outline fixed at RTL freeze: 56% utilization at 1.6:1 gives a die of 2065.44 x 1300.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 2690000.0
