@@ -5,7 +5,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
-.PHONY: all ci bench unit slip fourstate model early check-floorplan eco-parasitics signoff clean
+.PHONY: all ci bench unit slip fourstate model early check-floorplan signoff clean
 
 all: ci
 
@@ -36,10 +36,6 @@ check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 ci: bench unit fourstate early check-floorplan
-
-# sign-off's parasitics of the routed layout, for the last timing repair (FLOW_ECO_PARASITICS)
-eco-parasitics: finish
-	signoff run $(CONFIG) --only lock,design,parasitics --out build/signoff/eco -j $(THREADS)
 
 # full sign-off from the built layout, then the project's own checks
 # Every step runs even when an earlier one fails, and the target fails if any of them did.

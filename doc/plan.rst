@@ -1032,6 +1032,60 @@ Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and uncer
 within 5% of the period before routing starts, so the placed setup WNS must be no worse than
 -0.37 ns.
 
+Wire estimate and repair limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before routing, every stage estimates wires with a resistance and capacitance per layer fitted to the
+sign-off extraction of a routed layout (``scripts/fit_wire_rc.py``, which writes ``flow/layer_rc.tcl``).
+The capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast corner, as sign-off scales
+its extraction. The platform's own values took long Metal5 nets at 0.43 to 0.64 times their extracted
+capacitance, so repair left them behind single-strength cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacitance, typical (fF/um)
+     - resistance (ohm/um)
+   * - Metal1
+     - 0.140
+     - 0.69
+   * - Metal2
+     - 0.158
+     - 0.44
+   * - Metal3
+     - 0.195
+     - 0.44
+   * - Metal4
+     - 0.161
+     - 0.44
+   * - Metal5
+     - 0.202
+     - 0.44
+   * - unrouted nets (all layers)
+     - 0.185
+     - 0.44
+
+Each via adds 20 ohm. The values come from run r43, whose 22,716 nets over 20 um fit them with a
+ratio of fitted to extracted capacitance of 0.99 on the nets over 500 um.
+
+At the slow corner these wires are driver-limited. The delay per mm of a wire repeated every L um is
+(d0 + R Cin) / L + R c + r Cin + r c L / 2, with the buffer's intrinsic delay d0, drive resistance R
+and input capacitance Cin, and the wire's r and c. For ``sg13g2_buf_8`` (d0 0.128 ns, R 0.55 kohm,
+Cin 8 fF) with r = 0.44 ohm/um and c = 0.207 fF/um the best spacing is about 1.7 mm, at 0.27 ns/mm.
+Repair therefore splits every net longer than 1 mm (``repair_design -max_wire_length 1000``), which
+costs at most 8% over that best delay and keeps every wire under 210 fF, so that no net depends on the
+estimate for more than that.
+
+Sign-off limits the slew at register clock pins to 150 ps at the typical corner. The tree's buffers
+slew 1.54 times as slowly at the slow corner as at the typical one (``sg13g2_buf_8``, 97 ps input,
+187 fF load: 162 ps against 105 ps), so after the tree and again on global routes every clock driver
+whose pins see more than 0.20 ns at the slow corner is replaced by the next larger buffer. The tree
+keeps the kit's fanout limit of 8 with clusters of 8 sinks and avoids the macros.
+
+Detailed routing starts only from global routes with no overflow and a repaired setup WNS no worse
+than 5% of the ``clk_core`` period (-0.368 ns).
+
 Floorplan
 ---------
 

@@ -37,11 +37,9 @@ $(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/routing.tcl f
 $(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/6_grt.odb flow/route.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-# The last timing repair reads sign-off's own parasitics of the routed layout, which 'make
-# eco-parasitics' writes, because the flow's extraction disagreed with them. With FLOW_ECO_PARASITICS
-# naming that folder, the final layout is taken from the repaired database.
-FLOW_ECO_PARASITICS ?=
-FINAL_SOURCE = $(if $(FLOW_ECO_PARASITICS),6_eco.odb,6_route.odb)
+# The final layout comes from the ECO stage, which keeps the routed database unchanged when its
+# repair is not better on every figure.
+FINAL_SOURCE = 6_eco.odb
 
 $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/stream.py flow/picture.py \
 		flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
@@ -50,8 +48,7 @@ $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/st
 $(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) \
-		$(FLOW_ECO_EDITS) $(wildcard $(FLOW_ECO_PARASITICS)/*.spef) FORCE
+$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 # stages
@@ -79,6 +76,6 @@ $(FLOW_HANDOFF)/octans_xpf_fast.lib: $(FLOW_BUILD)/8_views.md5
 			> /dev/null || exit 1; \
 	done
 
-# timing repair on the routed, extracted database, or the change that FLOW_ECO_EDITS names (a Tcl file)
+# the last timing repair, on the routed database timed on its own extraction
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
-	FLOW_ECO_EDITS=$(FLOW_ECO_EDITS) FLOW_ECO_PARASITICS=$(FLOW_ECO_PARASITICS) $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null
+	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null

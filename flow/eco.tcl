@@ -2,24 +2,31 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] backend_setup.tcl]
 source [file join [file dirname [info script]] extracted.tcl]
 load_stage 6_route.odb
-# Open: on r43 the slew repair here put an sg13g2_buf_1 on a net that extracted at 610 fF, and setup
-# came out worse after routing than before the change (run r43e1). The session underestimates the
-# nets that the change makes, by the platform's low Metal5 capacitance or by giving them no estimate
-# at all; which of the two has not been settled.
 free_scan_enable
+leave_switched_clocks_out_of_hold
 set block [ord::get_db_block]
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# parasitics
-# Sign-off's own SPEF of the routed layout, when FLOW_ECO_PARASITICS names its folder, otherwise the
-# flow's extraction read the same way (extracted.tcl).
-set parasitics [expr {[info exists ::env(FLOW_ECO_PARASITICS)] ? $::env(FLOW_ECO_PARASITICS) : ""}]
-if {$parasitics ne ""} {
-    read_spef -corner slow [file join $parasitics slow_1p08V_125C.spef]
-    read_spef -corner fast [file join $parasitics fast_1p32V_m40C.spef]
-} else {
-    read_extracted eco_before
+# The ECO of r43 (r43e1, r43e2) put buffers on nets that extracted at over 600 fF, because nets that
+# it made had no estimate at all. Every net that repair makes or changes here is estimated from its
+# placement with the fitted wire values of the other stages, and every other net keeps its extracted
+# parasitics.
+estimate_parasitics -placement
+read_extracted eco_before
+
+proc eco_figures {} {
+    set figures [dict create]
+    dict set figures "setup WNS slow (ns)" [format %.3f [expr {[sta::worst_slack_scene slow max] * 1e9}]]
+    dict set figures "setup TNS slow (ns)" [format %.3f [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
+    dict set figures "setup endpoints missed" [sta::endpoint_violation_count max]
+    dict set figures "hold WNS slow (ns)" [format %.3f [expr {[sta::worst_slack_scene slow min] * 1e9}]]
+    dict set figures "hold WNS fast (ns)" [format %.3f [expr {[sta::worst_slack_scene fast min] * 1e9}]]
+    dict set figures "hold endpoints missed" [sta::endpoint_violation_count min]
+    dict set figures "slew pins over" [sta::max_slew_violation_count]
+    dict set figures "capacitance pins over" [sta::max_capacitance_violation_count]
+    dict set figures "fanout pins over" [sta::max_fanout_violation_count]
+    return $figures
 }
-report_corners "before the change"
 
 proc net_pins {} {
     set pins [dict create]
@@ -37,75 +44,31 @@ proc net_pins {} {
     return $pins
 }
 
-# change
-# FLOW_ECO_EDITS names the change as a Tcl file run on this session. Without it the change is one
-# more round of timing repair, made only where setup at the slow or hold at the fast corner is
-# missed. A routed database with neither miss passes through unchanged.
-set edits [expr {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""}]
-set missed [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] < 0}]
-if {!$edits && !$missed} {
-    puts "eco: no slack missed, database unchanged"
-    write_db [file join $build 6_eco.odb]
+set before_figures [eco_figures]
+report_corners "before the change"
+set missed 0
+dict for {name value} $before_figures {
+    if {([string match *WNS* $name] && $value < 0) || ([string match *over $name] && $value > 0)} {
+        set missed 1
+    }
+}
+if {!$missed} {
+    puts "eco: nothing missed, database unchanged"
+    file copy -force [file join $build 6_route.odb] [file join $build 6_eco.odb]
     exit
 }
-# Clock-pin slew
-# Sign-off read up to 180 ps at the typical corner (limit 150 ps) on register
-# clock pins of a net of 219 fF behind an sg13g2_buf_8, where the slow corner reads 249 ps (r43).
-# Each buffer that drives a register clock pin with more than 150 / 0.72 = 208 ps at the slow
-# corner takes the next drive strength.
-proc upsize_clock_drivers {} {
-    set next [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
-        sg13g2_buf_8 sg13g2_buf_16]
-    set drivers [dict create]
-    foreach pin [all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= 0.208} {
-            continue
-        }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $next $master]} {
-            dict set drivers [$inst getName] [dict get $next $master]
-        }
-    }
-    dict for {name master} $drivers {
-        replace_cell [get_cells $name] $master
-        puts "eco: clock driver $name to $master"
-    }
-    puts "eco: [dict size $drivers] clock drivers upsized"
-}
 
+# change
+# Electrical repair first, since on r43 the long nets behind single-strength cells caused most of the
+# setup and recovery misses, then setup, then hold with the same margin as the earlier stages.
 set before [net_pins]
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 source [file join [file dirname [info script]] routing.tcl]
 global_route -start_incremental
-if {$edits} {
-    source $::env(FLOW_ECO_EDITS)
-} else {
-    # On sign-off's parasitics of r43, nets of 200 to 640 fF behind single-strength cells (slews up to
-    # 3.5 ns) made most of the setup and recovery miss, so slew and capacitance come first.
-    repair_design
-    upsize_clock_drivers
-    repair_timing -setup -repair_tns 100 -max_passes 50
-    # The switched clocks of the egress port B are generated clocks, and with two corners loaded
-    # their latency mixes the corners: on r43 this session read -0.44 ns of hold at the fast corner on
-    # their paths, where sign-off, one corner at a time, read none, and the delay cells that the first
-    # round put there broke a max_delay path by 0.90 ns. Hold repair leaves their paths out; sign-off
-    # judges them.
-    set switched [get_clocks -quiet {clk_core_b_hi clk_core_b_lo clk_egr_b_hi clk_egr_b_lo}]
-    if {[llength $switched] != 4} {
-        error "eco: [llength $switched] of the four switched port B clocks found"
-    }
-    set_false_path -hold -from $switched
-    set_false_path -hold -to $switched
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-}
+repair_design -max_wire_length $max_wire_length
+repair_clock_slew
+repair_timing -setup -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 join_regions
 detailed_placement -max_displacement {1500 300}
 filler_placement $fillers
@@ -129,21 +92,57 @@ puts "eco: $touched nets routed again"
 global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
 
 set drc_report [file join $reports eco_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
-# Antennas as in the route stage: a diode beside each gate still over the ratio, and the router again.
-set antennas [check_antennas]
-puts "eco: $antennas antenna violations after the first routing"
-if {$antennas > 0} {
+set route_rounds 16
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    puts "eco: $antennas antenna violations before repair round $round"
+    if {$antennas == 0} {
+        break
+    }
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
     filler_placement $fillers
     check_placement -verbose
     connect_supplies
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
 }
+set markers [drc_markers $drc_report]
 set antennas [check_antennas -report_file [file join $reports eco_antennas.rpt]]
-puts "eco: [drc_markers $drc_report] DRC markers, $antennas antenna violations"
-write_db [file join $build 6_eco.odb]
+write_db [file join $build 6_eco_trial.odb]
 
+# acceptance
+# The change is kept only when, on the same extraction, no figure is worse than before, at least one
+# is better, and the router left no marker and no antenna.
 read_extracted eco_after
-report_corners "after the change (hold without the switched port B clocks)"
+set after_figures [eco_figures]
+report_corners "after the change"
+set table [open [file join $reports eco_table.txt] w]
+puts $table [format "%-26s %12s %12s" figure before after]
+set worse {}
+set better 0
+dict for {name value} $before_figures {
+    set new [dict get $after_figures $name]
+    puts $table [format "%-26s %12s %12s" $name $value $new]
+    set larger_is_better [string match *WNS* $name]
+    if {[string match *TNS* $name]} {
+        set larger_is_better 1
+    }
+    if {($larger_is_better && $new < $value) || (!$larger_is_better && $new > $value)} {
+        lappend worse $name
+    } elseif {$new != $value} {
+        incr better
+    }
+}
+puts $table [format "%-26s %12s %12s" "DRC markers" - $markers]
+puts $table [format "%-26s %12s %12s" "antenna nets" - $antennas]
+close $table
+puts [read [open [file join $reports eco_table.txt]]]
+
+if {[llength $worse] == 0 && $better > 0 && $markers == 0 && $antennas == 0} {
+    puts "eco: change accepted"
+    file copy -force [file join $build 6_eco_trial.odb] [file join $build 6_eco.odb]
+} else {
+    puts "eco: change rejected (worse: [join $worse {, }]; $markers DRC markers, $antennas antenna nets), routed database kept"
+    file copy -force [file join $build 6_route.odb] [file join $build 6_eco.odb]
+}
