@@ -16,7 +16,7 @@ bench:
 unit:
 	bash tests/run_unit.sh
 
-# rotation slips in lock at 64-QAM and above, a top-level bench run outside the sign-off runs
+# rotation slips in lock at 64-QAM and above, a top-level bench run outside the sign-off command's runs
 slip:
 	bash tests/run_slip.sh
 
@@ -47,6 +47,7 @@ signoff: finish
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	bash scripts/scan_shift_sim.sh build/flow/final.v || failed="$$failed scan_shift"; \
 	bash scripts/fourstate.sh || failed="$$failed fourstate"; \
+	bash tests/run_slip.sh || failed="$$failed slip"; \
 	openroad -exit -no_init scripts/check_utilization.tcl || failed="$$failed utilization"; \
 	openroad -exit -no_init scripts/check_supply_taps.tcl || failed="$$failed supply_taps"; \
 	python3 scripts/check_power_grid.py $(SIGNOFF_OUT)/ir || failed="$$failed power_grid"; \

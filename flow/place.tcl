@@ -26,7 +26,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_scan_en]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_scan_en]
-set reset_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_reset_*] -filter "direction == output"]]
+set reset_nets [get_nets -of_objects [get_pins -of_objects [get_cells {u_reset_* u_release_*}] -filter "direction == output"]]
 set_dont_touch $reset_nets
 # Buffers are left to the repair below, which sizes the trees better than the placer's own passes.
 global_placement -density $density -routability_driven -timing_driven -keep_resize_below_overflow 0
