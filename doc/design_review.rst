@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan alone. Each row below is a fault that they showed with a concrete case, the
 change made to the plan, and the test or run that covers it. Rows R-1 to R-12 come from the first
 review of the plan, rows S-1 to S-6 from a second review of the plan and the requirements, in which
-nothing was run. Rows D-1 to D-7 are faults found later, by the reassembly models, by simulation of
-the RTL and by reading it. Whether each covering run exists and passes is stated in the run table.
+nothing was run. Rows D-1 to D-8 are faults found later, by the reassembly models, by simulation of
+the RTL and by reading it. Rows R-13 to R-15 come from a review of two changes made after the first
+routed passes, the distributed memory test and the tree of core reset release registers. Whether each
+covering run exists and passes is stated in the run table.
 
 First review
 ------------
@@ -255,3 +257,39 @@ Found during design
        channel each that is open at its east end. The deframe buffers and the egress pair moved so
        that no macro closes a channel mouth.
      - run table, first full pass (global route without overflow)
+
+Review of the changes after routing
+-----------------------------------
+
+The first routed passes missed setup by 2.7 ns on the memory test's central compare and recovery by
+about 1 ns on the core reset release. The memory test now compares in each macro wrapper and returns
+one fail bit, and the core reset is released by one register per unit. One reviewer who had no part
+in the change worked cases through the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-14
+     - The port B clock switch of an egress macro follows an ownership register that takes chain data
+       in ``shift``, so each change would start a handover in which the port B read registers miss
+       shift pulses or take them from both clocks.
+     - medium
+     - None needed: the switch forces the port B gate open and holds the ``clk_core`` gate closed
+       while ``test_scan_en`` is high. The distributed memory test leaves the switch as it was and
+       adds only registers on ``clk_alt`` beside it.
+     - scan shift simulation through every chain of the final netlist, pending the routed pass
+   * - R-15
+     - A memory test started from a register in mid-traffic rewrites every word of the 12 macros. If
+       no pointer, length entry or descriptor were cleared, the queued words and held halves would
+       leave afterwards as good frames made of test patterns.
+     - medium
+     - None needed: the datapath is held cleared while the test owns the macros and restarts from its
+       reset state. The distributed memory test keeps ``dp_clear`` as it was.
+     - bench run ``mbist`` (register-started test in mid-traffic, then traffic checked frame by
+       frame), pending the routed pass

@@ -764,9 +764,10 @@ Memories
 
 The instance path of each macro is the wrapper instance followed by ``u_macro``. Byte masks are
 tied to all ones, ``A_DLY`` and ``B_DLY`` to 1, and both BIST clock pins of every macro to
-``clk_core``. The read data of each macro is registered in its wrapper next to the macro pins,
-before any other logic, because the clock to output is 5.2 ns at the slow corner against a
-7.353 ns period. A read at one edge is therefore available after the next edge.
+``clk_core``. The BIST pins are driven from registers in the wrapper (see Memory test). The read
+data of each macro is registered in its wrapper next to the macro pins, before any other logic,
+because the clock to output is 5.2 ns at the slow corner against a 7.353 ns period. A read at one
+edge is therefore available after the next edge.
 
 Port B of a two-port macro runs on ``clk_egr`` in traffic and on ``clk_core`` while the memory test
 owns it, because the Liberty arc to ``B_DOUT`` starts only at ``B_CLK``. The switch in
@@ -922,10 +923,53 @@ up (r1, w0); down (r0, w1); down (r1, w0); up r0. It runs twice, first with the 
 (all zeros) and then with the checkerboard (0x5555... at even addresses and its inverse at odd
 addresses), one operation per cycle. The 32-bit macros use the low half of the pattern. Two-port
 macros are written on port A and read on port B, both through their BIST ports, with port B on
-``clk_core``. Read data is compared when it reaches the wrapper read register, and each mismatch
-sets the fail bit of its macro.
+``clk_core``.
 
-A test takes 2 x 2560 = 5120 operations plus about 15 cycles of claim, flush and release, about
+The test is distributed over the macro wrappers, so no wide bus crosses the core. ``u_mbist``
+registers one operation per cycle and sends it to all 12 wrappers. Each wrapper registers it again
+next to its macro, on ``clk_core`` and reset by the core reset, and drives the macro's BIST pins from
+these registers, with the data word built from the pattern code and the address parity. A read's
+code and parity travel two more stages beside it, and when its data is in the wrapper read register
+the wrapper compares the two and registers the result as its fail bit. ``u_mbist`` ORs the 12 fail
+bits into its result, which holds each bit once set. In the two-port wrappers these registers run on
+``clk_alt`` (``clk_core``) and the compare reads the port B read register, which is on ``clk_core``
+while the test owns the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - signal
+     - bits
+     - meaning
+   * - ``bist_en``
+     - 1
+     - the test owns the macro's BIST port, high from the first operation to the end of the flush
+   * - ``bist_men``
+     - 1
+     - an operation this cycle (single-port wrappers)
+   * - ``bist_wen``
+     - 1
+     - a write, on port A of a two-port macro
+   * - ``bist_ren``
+     - 1
+     - a read, on port B of a two-port macro
+   * - ``bist_addr``
+     - 8
+     - address
+   * - ``bist_code``
+     - 2
+     - [1] checkerboard, [0] invert. The word is 0, or 0x5555... at even addresses and its inverse at
+       odd ones when [1] is set, and it is inverted when [0] is set. The 32-bit macros take the low half.
+   * - ``bist_fail``
+     - 12
+     - from the wrappers, one registered bit each, in the order of ``MBIST`` [27:16]
+
+The fail bit of a read reaches the result five cycles after the operation leaves ``u_mbist``: the
+wrapper's operation register, the macro, the read register, the compare register and the result.
+The flush after the last operation lasts six cycles, so the result is complete when done is set.
+
+A test takes 2 x 2560 = 5120 operations plus about 17 cycles of claim, flush and release, about
 37.8 us, plus the time for the egress clock switch.
 
 The test is started by ``CMD.mbist_start`` while ``test_mbist_mode`` is 0, or by a rising edge of

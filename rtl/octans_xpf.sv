@@ -139,10 +139,8 @@ module octans_xpf #(
   logic          bist_wen;
   logic          bist_ren;
   logic [7:0]    bist_addr;
-  logic [63:0]   bist_din;
-  logic [511:0]  bank_rdata;
-  logic [63:0]   buffer_rdata;
-  logic [63:0]   fifo_rdata;
+  logic [1:0]    bist_code;
+  logic [11:0]   bist_fail;
   logic          switch_ack;
 
   // input
@@ -340,8 +338,8 @@ module octans_xpf #(
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
-    .bist_din     (bist_din[31:0]),
-    .bist_rdata   (buffer_rdata[31:0])
+    .bist_code    (bist_code),
+    .bist_fail    (bist_fail[8])
   );
 
   // V polarization
@@ -455,8 +453,8 @@ module octans_xpf #(
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
-    .bist_din     (bist_din[31:0]),
-    .bist_rdata   (buffer_rdata[63:32])
+    .bist_code    (bist_code),
+    .bist_fail    (bist_fail[9])
   );
 
   // reassembly and egress
@@ -506,13 +504,13 @@ module octans_xpf #(
     .seq_skip       (seq_skip),
     .frames_out     (frames_out),
     .egr_drop       (egr_drop),
-    .bist_en        ({8{bist_en}}),
-    .bist_men       ({8{bist_men}}),
-    .bist_wen       ({8{bist_wen}}),
-    .bist_ren       ({8{bist_ren}}),
-    .bist_addr      ({8{bist_addr}}),
-    .bist_din       ({8{bist_din}}),
-    .bist_rdata     (bank_rdata)
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_code      (bist_code),
+    .bist_fail      (bist_fail[7:0])
   );
 
   xpf_egress u_egress (
@@ -539,15 +537,12 @@ module octans_xpf #(
     .test_mode       (test_mode),
     .test_scan_en    (test_scan_en),
     .test_mbist_mode (test_mbist_mode),
-    .bist_en         ({2{bist_en}}),
-    .bist_a_men      ({2{bist_wen}}),
-    .bist_a_wen      ({2{bist_wen}}),
-    .bist_a_addr     ({2{bist_addr}}),
-    .bist_a_din      ({2{bist_din[31:0]}}),
-    .bist_b_men      ({2{bist_ren}}),
-    .bist_b_ren      ({2{bist_ren}}),
-    .bist_b_addr     ({2{bist_addr}}),
-    .bist_rdata      (fifo_rdata)
+    .bist_en         (bist_en),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_code       (bist_code),
+    .bist_fail       (bist_fail[11:10])
   );
 
   // registers and memory test
@@ -640,10 +635,8 @@ module octans_xpf #(
     .bist_wen          (bist_wen),
     .bist_ren          (bist_ren),
     .bist_addr         (bist_addr),
-    .bist_din          (bist_din),
-    .bank_rdata        (bank_rdata),
-    .buffer_rdata      (buffer_rdata),
-    .fifo_rdata        (fifo_rdata)
+    .bist_code         (bist_code),
+    .bist_fail         (bist_fail)
   );
 
 endmodule

@@ -28,8 +28,8 @@ module xpf_deframer (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [7:0]  bist_addr,
-  input  logic [31:0] bist_din,
-  output logic [31:0] bist_rdata
+  input  logic [1:0]  bist_code,
+  output logic        bist_fail
 );
 
   localparam logic [1:0] CLASS_HEADER = 2'd2;
@@ -483,6 +483,7 @@ module xpf_deframer (
 
   xpf_sram_sp_256x32 u_buffer (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (mem_men),
     .wen       (mem_wen),
     .ren       (mem_ren),
@@ -494,10 +495,9 @@ module xpf_deframer (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_code (bist_code),
+    .bist_fail (bist_fail)
   );
-
-  assign bist_rdata = mem_rdata;
 
   // stream to reassembly
   always_ff @(posedge clk or negedge rst_n) begin

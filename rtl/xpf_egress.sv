@@ -25,15 +25,12 @@ module xpf_egress (
   input  logic        test_scan_en,
   input  logic        test_mbist_mode,
 
-  input  logic [1:0]  bist_en,
-  input  logic [1:0]  bist_a_men,
-  input  logic [1:0]  bist_a_wen,
-  input  logic [15:0] bist_a_addr,
-  input  logic [63:0] bist_a_din,
-  input  logic [1:0]  bist_b_men,
-  input  logic [1:0]  bist_b_ren,
-  input  logic [15:0] bist_b_addr,
-  output logic [63:0] bist_rdata
+  input  logic        bist_en,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [1:0]  bist_code,
+  output logic [1:0]  bist_fail
 );
 
   function automatic logic [8:0] to_gray9(input logic [8:0] value);
@@ -414,14 +411,12 @@ module xpf_egress (
     .b_ren           (b_ren_lo),
     .b_addr          (b_addr),
     .b_rdata         (b_rdata_lo),
-    .bist_en         (bist_en[0]),
-    .bist_a_men      (bist_a_men[0]),
-    .bist_a_wen      (bist_a_wen[0]),
-    .bist_a_addr     (bist_a_addr[7:0]),
-    .bist_a_din      (bist_a_din[31:0]),
-    .bist_b_men      (bist_b_men[0]),
-    .bist_b_ren      (bist_b_ren[0]),
-    .bist_b_addr     (bist_b_addr[7:0]),
+    .bist_en         (bist_en),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_code       (bist_code),
+    .bist_fail       (bist_fail[0]),
     .test_en         (test_scan_en),
     .test_mbist_mode (test_mbist_mode)
   );
@@ -442,19 +437,15 @@ module xpf_egress (
     .b_ren           (b_ren_hi),
     .b_addr          (b_addr),
     .b_rdata         (b_rdata_hi),
-    .bist_en         (bist_en[1]),
-    .bist_a_men      (bist_a_men[1]),
-    .bist_a_wen      (bist_a_wen[1]),
-    .bist_a_addr     (bist_a_addr[15:8]),
-    .bist_a_din      (bist_a_din[63:32]),
-    .bist_b_men      (bist_b_men[1]),
-    .bist_b_ren      (bist_b_ren[1]),
-    .bist_b_addr     (bist_b_addr[15:8]),
+    .bist_en         (bist_en),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_code       (bist_code),
+    .bist_fail       (bist_fail[1]),
     .test_en         (test_scan_en),
     .test_mbist_mode (test_mbist_mode)
   );
-
-  assign bist_rdata = {b_rdata_hi, b_rdata_lo};
 
   // landing fifo behind the read latency
   logic [31:0] landing_data [LANDING_DEPTH];

@@ -17,15 +17,14 @@ module xpf_mbist (
   output logic         bist_wen,
   output logic         bist_ren,
   output logic [7:0]   bist_addr,
-  output logic [63:0]  bist_din,
-
-  input  logic [511:0] bank_rdata,
-  input  logic [63:0]  buffer_rdata,
-  input  logic [63:0]  fifo_rdata
+  output logic [1:0]   bist_code,
+  input  logic [11:0]  bist_fail
 );
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
-  localparam logic [63:0] CHECKERBOARD = 64'h5555_5555_5555_5555;
+  // The last read reaches fail five cycles after it leaves here: the wrapper's operation register, the
+  // macro, its read register, the wrapper's compare register and fail.
+  localparam logic [2:0] FLUSH_LAST = 3'd5;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -125,7 +124,7 @@ module xpf_mbist (
         end
         STATE_FLUSH: begin
           wait_count <= wait_count + 3'd1;
-          if (wait_count == 3'd4) begin
+          if (wait_count == FLUSH_LAST) begin
             state <= STATE_RELEASE;
           end
         end
@@ -151,11 +150,11 @@ module xpf_mbist (
   assign busy = state != STATE_IDLE;
 
   // operation registers
-  logic [63:0] background;
-  logic        running;
+  // Each macro wrapper registers the operation, builds the word from the code and checks its own
+  // read data.
+  logic running;
 
   assign running = state == STATE_RUN;
-  assign background = checkerboard ? (address[0] ? ~CHECKERBOARD : CHECKERBOARD) : 64'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,73 +163,25 @@ module xpf_mbist (
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_addr <= 8'd0;
-      bist_din <= 64'd0;
+      bist_code <= 2'd0;
     end else begin
       bist_en <= running || state == STATE_FLUSH;
       bist_men <= running;
       bist_wen <= running && op_write;
       bist_ren <= running && !op_write;
       bist_addr <= address;
-      bist_din <= op_value ? ~background : background;
+      bist_code <= {checkerboard, op_value};
     end
   end
 
-  // read check
-  // Read data is in the wrappers' registers two cycles after the operation registers, so the
-  // expected word is carried as a pattern code and rebuilt there.
-  logic [2:0] read_pipe;
-  logic [2:0] value_pipe;
-  logic [2:0] odd_pipe;
-  logic [2:0] checker_pipe;
-  logic [63:0] expected;
-  logic [11:0] mismatch;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pipe <= 3'd0;
-      value_pipe <= 3'd0;
-      odd_pipe <= 3'd0;
-      checker_pipe <= 3'd0;
-    end else begin
-      read_pipe <= {read_pipe[1:0], running && !op_write};
-      value_pipe <= {value_pipe[1:0], op_value};
-      odd_pipe <= {odd_pipe[1:0], address[0]};
-      checker_pipe <= {checker_pipe[1:0], checkerboard};
-    end
-  end
-
-  always_comb begin
-    if (checker_pipe[2]) begin
-      expected = odd_pipe[2] ? ~CHECKERBOARD : CHECKERBOARD;
-    end else begin
-      expected = 64'd0;
-    end
-    if (value_pipe[2]) begin
-      expected = ~expected;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mismatch <= 12'd0;
-    end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        mismatch[bank] <= read_pipe[2] && bank_rdata[64 * bank +: 64] != expected;
-      end
-      mismatch[8] <= read_pipe[2] && buffer_rdata[31:0] != expected[31:0];
-      mismatch[9] <= read_pipe[2] && buffer_rdata[63:32] != expected[31:0];
-      mismatch[10] <= read_pipe[2] && fifo_rdata[31:0] != expected[31:0];
-      mismatch[11] <= read_pipe[2] && fifo_rdata[63:32] != expected[31:0];
-    end
-  end
-
+  // results
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 12'd0;
     end else if (state == STATE_IDLE && go) begin
       fail <= 12'd0;
     end else begin
-      fail <= fail | mismatch;
+      fail <= fail | bist_fail;
     end
   end
 

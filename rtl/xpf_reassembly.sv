@@ -34,13 +34,13 @@ module xpf_reassembly (
   output logic         frames_out,
   output logic         egr_drop,
 
-  input  logic [7:0]   bist_en,
-  input  logic [7:0]   bist_men,
-  input  logic [7:0]   bist_wen,
-  input  logic [7:0]   bist_ren,
-  input  logic [63:0]  bist_addr,
-  input  logic [511:0] bist_din,
-  output logic [511:0] bist_rdata
+  input  logic         bist_en,
+  input  logic         bist_men,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [7:0]   bist_addr,
+  input  logic [1:0]   bist_code,
+  output logic [7:0]   bist_fail
 );
 
   // flush on loss of history or lock
@@ -418,136 +418,150 @@ module xpf_reassembly (
         bank_addr[bank] <= write_hit ? write_addr[SIDE][7:0] : read_addr[7:0];
       end
     end
-
-    assign bist_rdata[64*bank +: 64] = bank_rdata[bank];
   end
 
   xpf_sram_sp_256x64 u_bank_h0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (bank_men[0]),
     .wen       (bank_wen[0]),
     .ren       (bank_ren[0]),
     .addr      (bank_addr[0]),
     .din       (write_data[0]),
     .rdata     (bank_rdata[0]),
-    .bist_en   (bist_en[0]),
-    .bist_men  (bist_men[0]),
-    .bist_wen  (bist_wen[0]),
-    .bist_ren  (bist_ren[0]),
-    .bist_addr (bist_addr[7:0]),
-    .bist_din  (bist_din[63:0])
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_code (bist_code),
+    .bist_fail (bist_fail[0])
   );
 
   xpf_sram_sp_256x64 u_bank_h1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (bank_men[1]),
     .wen       (bank_wen[1]),
     .ren       (bank_ren[1]),
     .addr      (bank_addr[1]),
     .din       (write_data[0]),
     .rdata     (bank_rdata[1]),
-    .bist_en   (bist_en[1]),
-    .bist_men  (bist_men[1]),
-    .bist_wen  (bist_wen[1]),
-    .bist_ren  (bist_ren[1]),
-    .bist_addr (bist_addr[15:8]),
-    .bist_din  (bist_din[127:64])
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_code (bist_code),
+    .bist_fail (bist_fail[1])
   );
 
   xpf_sram_sp_256x64 u_bank_h2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (bank_men[2]),
     .wen       (bank_wen[2]),
     .ren       (bank_ren[2]),
     .addr      (bank_addr[2]),
     .din       (write_data[0]),
     .rdata     (bank_rdata[2]),
-    .bist_en   (bist_en[2]),
-    .bist_men  (bist_men[2]),
-    .bist_wen  (bist_wen[2]),
-    .bist_ren  (bist_ren[2]),
-    .bist_addr (bist_addr[23:16]),
-    .bist_din  (bist_din[191:128])
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_code (bist_code),
+    .bist_fail (bist_fail[2])
   );
 
   xpf_sram_sp_256x64 u_bank_h3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (bank_men[3]),
     .wen       (bank_wen[3]),
     .ren       (bank_ren[3]),
     .addr      (bank_addr[3]),
     .din       (write_data[0]),
     .rdata     (bank_rdata[3]),
-    .bist_en   (bist_en[3]),
-    .bist_men  (bist_men[3]),
-    .bist_wen  (bist_wen[3]),
-    .bist_ren  (bist_ren[3]),
-    .bist_addr (bist_addr[31:24]),
-    .bist_din  (bist_din[255:192])
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_code (bist_code),
+    .bist_fail (bist_fail[3])
   );
 
   xpf_sram_sp_256x64 u_bank_v0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (bank_men[4]),
     .wen       (bank_wen[4]),
     .ren       (bank_ren[4]),
     .addr      (bank_addr[4]),
     .din       (write_data[1]),
     .rdata     (bank_rdata[4]),
-    .bist_en   (bist_en[4]),
-    .bist_men  (bist_men[4]),
-    .bist_wen  (bist_wen[4]),
-    .bist_ren  (bist_ren[4]),
-    .bist_addr (bist_addr[39:32]),
-    .bist_din  (bist_din[319:256])
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_code (bist_code),
+    .bist_fail (bist_fail[4])
   );
 
   xpf_sram_sp_256x64 u_bank_v1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (bank_men[5]),
     .wen       (bank_wen[5]),
     .ren       (bank_ren[5]),
     .addr      (bank_addr[5]),
     .din       (write_data[1]),
     .rdata     (bank_rdata[5]),
-    .bist_en   (bist_en[5]),
-    .bist_men  (bist_men[5]),
-    .bist_wen  (bist_wen[5]),
-    .bist_ren  (bist_ren[5]),
-    .bist_addr (bist_addr[47:40]),
-    .bist_din  (bist_din[383:320])
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_code (bist_code),
+    .bist_fail (bist_fail[5])
   );
 
   xpf_sram_sp_256x64 u_bank_v2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (bank_men[6]),
     .wen       (bank_wen[6]),
     .ren       (bank_ren[6]),
     .addr      (bank_addr[6]),
     .din       (write_data[1]),
     .rdata     (bank_rdata[6]),
-    .bist_en   (bist_en[6]),
-    .bist_men  (bist_men[6]),
-    .bist_wen  (bist_wen[6]),
-    .bist_ren  (bist_ren[6]),
-    .bist_addr (bist_addr[55:48]),
-    .bist_din  (bist_din[447:384])
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_code (bist_code),
+    .bist_fail (bist_fail[6])
   );
 
   xpf_sram_sp_256x64 u_bank_v3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (bank_men[7]),
     .wen       (bank_wen[7]),
     .ren       (bank_ren[7]),
     .addr      (bank_addr[7]),
     .din       (write_data[1]),
     .rdata     (bank_rdata[7]),
-    .bist_en   (bist_en[7]),
-    .bist_men  (bist_men[7]),
-    .bist_wen  (bist_wen[7]),
-    .bist_ren  (bist_ren[7]),
-    .bist_addr (bist_addr[63:56]),
-    .bist_din  (bist_din[511:448])
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_code (bist_code),
+    .bist_fail (bist_fail[7])
   );
 
   // read path: wrapper register, side select, egress word

@@ -1,3 +1,6 @@
+// Kept apart in synthesis, because the memory-test registers of both wrappers take the same inputs and
+// would otherwise be merged.
+(* keep_hierarchy *)
 module xpf_sram_tp_256x32 (
   input  logic        clk_a,
   input  logic        rst_a_n,
@@ -17,13 +20,11 @@ module xpf_sram_tp_256x32 (
   output logic [31:0] b_rdata,
 
   input  logic        bist_en,
-  input  logic        bist_a_men,
-  input  logic        bist_a_wen,
-  input  logic [7:0]  bist_a_addr,
-  input  logic [31:0] bist_a_din,
-  input  logic        bist_b_men,
-  input  logic        bist_b_ren,
-  input  logic [7:0]  bist_b_addr,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [1:0]  bist_code,
+  output logic        bist_fail,
 
   input  logic        test_en,
   input  logic        test_mbist_mode
@@ -43,6 +44,41 @@ module xpf_sram_tp_256x32 (
   logic        switched_clock;
   logic        b_clock;
   logic [31:0] b_dout;
+
+  localparam logic [31:0] CHECKERBOARD = {16{2'b01}};
+
+  // memory-test word from {checkerboard, invert} and the address parity
+  function automatic logic [31:0] test_word(input logic [1:0] code, input logic odd);
+    logic [31:0] word;
+    word = code[1] ? (odd ? ~CHECKERBOARD : CHECKERBOARD) : '0;
+    return code[0] ? ~word : word;
+  endfunction
+
+  // memory-test operation, port A writes and port B reads
+  logic        op_en;
+  logic        op_wen;
+  logic        op_ren;
+  logic [7:0]  op_addr;
+  logic [1:0]  op_code;
+  logic [31:0] op_din;
+
+  always_ff @(posedge clk_alt or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      op_en <= 1'b0;
+      op_wen <= 1'b0;
+      op_ren <= 1'b0;
+      op_addr <= 8'd0;
+      op_code <= 2'd0;
+    end else begin
+      op_en <= bist_en;
+      op_wen <= bist_wen;
+      op_ren <= bist_ren;
+      op_addr <= bist_addr;
+      op_code <= bist_code;
+    end
+  end
+
+  assign op_din = test_word(op_code, op_addr[0]);
 
   // clk_alt side (clk_alt and clk_a are one clock)
   xpf_sync u_grant_sync (
@@ -152,12 +188,12 @@ module xpf_sram_tp_256x32 (
     .A_DOUT      (),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk_a),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_a_men),
-    .A_BIST_WEN  (bist_a_wen),
+    .A_BIST_EN   (op_en),
+    .A_BIST_MEN  (op_wen),
+    .A_BIST_WEN  (op_wen),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (bist_a_addr),
-    .A_BIST_DIN  (bist_a_din),
+    .A_BIST_ADDR (op_addr),
+    .A_BIST_DIN  (op_din),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (b_clock),
     .B_MEN       (b_men),
@@ -169,17 +205,43 @@ module xpf_sram_tp_256x32 (
     .B_DOUT      (b_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk_alt),
-    .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_EN   (op_en),
+    .B_BIST_MEN  (op_ren),
     .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (bist_b_ren),
-    .B_BIST_ADDR (bist_b_addr),
+    .B_BIST_REN  (op_ren),
+    .B_BIST_ADDR (op_addr),
     .B_BIST_DIN  ({32{1'b0}}),
     .B_BIST_BM   ({32{1'b1}})
   );
 
   always_ff @(posedge b_clock) begin
     b_rdata <= b_dout;
+  end
+
+  // read check
+  // The compare register runs on clk_alt and reads b_rdata only after a memory-test read, which runs
+  // while the switch gives port B clk_alt.
+  logic [1:0]  check_read;
+  logic [1:0]  check_odd;
+  logic [1:0]  check_code [2];
+  logic [31:0] expected;
+
+  assign expected = test_word(check_code[1], check_odd[1]);
+
+  always_ff @(posedge clk_alt or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      check_read <= 2'd0;
+      check_odd <= 2'd0;
+      check_code[0] <= 2'd0;
+      check_code[1] <= 2'd0;
+      bist_fail <= 1'b0;
+    end else begin
+      check_read <= {check_read[0], op_ren};
+      check_odd <= {check_odd[0], op_addr[0]};
+      check_code[0] <= op_code;
+      check_code[1] <= check_code[0];
+      bist_fail <= check_read[1] && b_rdata != expected;
+    end
   end
 
 endmodule

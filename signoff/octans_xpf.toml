@@ -112,7 +112,7 @@ reason = "port B commands of the egress reader; they change only while the switc
 [[crossing]]
 scheme = "other"
 from = ["u_egress.u_fifo_lo.b_rdata", "u_egress.u_fifo_hi.b_rdata"]
-reason = "port B read data; the landing buffer takes it three clk_egr cycles after a read that the reader issued while the switch gave port B clk_egr, and the reader issues none from the stop request until the switch has returned"
+reason = "port B read data; the landing buffer takes it three clk_egr cycles after a read that the reader issued while the switch gave port B clk_egr, and the reader issues none from the stop request until the switch has returned; the memory-test compare register of each wrapper, on clk_core, takes it only two cycles after a memory-test read, and those run only while the switch gives port B clk_core"
 
 # the four-state reset check, with one register's reset taken out
 [[fault]]
