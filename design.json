@@ -3,6 +3,7 @@
   "files": [
     "rtl/xpf_sync.sv",
     "rtl/xpf_reset_sync.sv",
+    "rtl/xpf_reset_release.sv",
     "rtl/xpf_clock_gate.sv",
     "rtl/xpf_sram_sp_256x64.sv",
     "rtl/xpf_sram_sp_256x32.sv",

@@ -275,6 +275,17 @@ in the change worked cases through the changed plan.
      - severity
      - fix
      - covered by
+   * - R-13
+     - In ``shift``, the release registers of the core reset tree are ordinary ``clk_core`` flops and
+       so would sit in the scan chains. A 0 shifted through the release register of a canceller
+       asserts the asynchronous reset of that unit for one shift cycle and clears its scan cells in
+       mid-shift.
+     - high
+     - The ``test_mode`` bypass sits at the output of every release register, and the release
+       registers ``u_release_*`` are left out of the chains, so every core reset pin follows
+       ``rst_core_n`` in ``shift``.
+     - scan shift simulation through all eight chains of the final netlist and the four-state
+       simulation, pending the routed pass
    * - R-14
      - The port B clock switch of an egress macro follows an ownership register that takes chain data
        in ``shift``, so each change would start a handover in which the port B read registers miss

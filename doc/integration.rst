@@ -95,7 +95,8 @@ The block is full scan with eight chains, driven from the chip's test controller
 
 Scan needs ``test_mode`` and ``test_scan_en`` high and ``test_mbist_mode`` low, with all three clocks
 at 40 ns. ``test_mode`` passes the reset pins straight to all flops, so the resets must be held
-inactive during shift. The chain lengths are given by the scan report of the final netlist.
+inactive during shift. The chain lengths are given by the scan report of the final netlist. The 12
+release registers of the core reset (``u_release_*``) are plain flops outside the chains.
 
 The memory test is reached from the chip's TAP through ``test_mbist_mode``, ``test_mbist_start``,
 ``test_mbist_done`` and ``test_mbist_fail``, all in ``clk_axi``. With ``test_mbist_mode`` held high,

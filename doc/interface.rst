@@ -575,8 +575,8 @@ Resets alone
    * - ``rst_core_n``
      - Symbols ignored. An open egress frame is closed with ``egr_err`` and no further beat is sent.
        Core-owned registers answer SLVERR, configuration registers answer OKAY.
-     - Symbols are taken from the first ``clk_core`` edge after the synchronized reset releases, the
-       third edge after ``rst_core_n`` rises (the fourth when the synchronizer resolves late).
+     - Symbols are taken from the first ``clk_core`` edge after the core registers leave reset, the
+       fourth edge after ``rst_core_n`` rises (the fifth when the synchronizer resolves late).
        Core-owned registers answer SLVERR until the flag in ``clk_axi`` falls, four to five
        ``clk_axi`` edges after ``rst_core_n`` rises. All counters, ``STATUS``, ``MERGE`` and
        ``MBIST`` read 0.

@@ -70,9 +70,9 @@ from the south edge.
      - ``u_mbist``
      - March C- on all 12 macros
    * - resets
-     - ``xpf_reset_sync``, ``xpf_sync``
-     - ``u_reset_core``, ``u_reset_axi``, ``u_reset_egr``, flag synchronizers
-     - reset release per domain, foreign-reset flags
+     - ``xpf_reset_sync``, ``xpf_reset_release``, ``xpf_sync``
+     - ``u_reset_core``, ``u_reset_axi``, ``u_reset_egr``, ``u_release_*``, flag synchronizers
+     - reset release per domain and per core unit, foreign-reset flags
 
 Every SRAM macro, clock gate and synchronizer cell sits behind a wrapper: ``xpf_sram_sp_256x64``,
 ``xpf_sram_sp_256x32``, ``xpf_sram_tp_256x32``, ``xpf_clock_gate``, ``xpf_sync`` and
@@ -833,6 +833,42 @@ through an ``xpf_reset_sync`` in their own domain. The synchronized reset rises 
 its clock after the port rises (the third when the first stage resolves late). ``test_mode`` passes
 the port straight through for scan.
 
+The core reset is released in two levels, because one register cannot reach the 6,000 reset pins of
+the core within a period. ``u_reset_core`` synchronizes ``rst_core_n``, and a release register per
+unit (``xpf_reset_release``) takes its output at the next ``clk_core`` edge and drives the reset pins
+of that unit alone. Each release register is cleared asynchronously by ``rst_core_n`` itself, and
+all stand at the same depth, so every core register leaves reset on the same edge, the third after
+``rst_core_n`` rises (the fourth when the first stage resolves late), and recovery is timed from a
+driver next to its unit. ``test_mode`` passes ``rst_core_n`` straight through at the output of each
+release register. The release registers are plain flops outside the scan chains, so in shift every
+core reset pin follows ``rst_core_n`` and no shifted value clears a unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - release register
+     - registers released
+   * - ``u_release_input``
+     - ``u_input``
+   * - ``u_release_sync``
+     - ``u_sync``
+   * - ``u_release_canceller_h``, ``u_release_canceller_v``
+     - ``u_xpic_h``, ``u_xpic_v``
+   * - ``u_release_slicer_h``, ``u_release_slicer_v``
+     - ``u_slicer_h``, ``u_slicer_v``
+   * - ``u_release_deframe_h``, ``u_release_deframe_v``
+     - ``u_deframe_h``, ``u_deframe_v``, with the memory-test registers of their buffers
+   * - ``u_release_reasm``
+     - ``u_reasm``, with the memory-test registers of the eight banks
+   * - ``u_release_egress``
+     - the ``clk_core`` side of ``u_egress``, with the port switch and memory-test registers of the
+       egress macros
+   * - ``u_release_regs``
+     - the ``clk_core`` side of ``u_regs`` and the ``clk_core`` synchronizer of the AXI reset flag
+   * - ``u_release_mbist``
+     - ``u_mbist``
+
 No register is cleared asynchronously by another domain's reset. Each foreign reset enters a running
 domain as a flag, made by an ``xpf_reset_sync`` of the raw foreign reset on the running clock and an
 ``xpf_sync`` reset by the running domain. A flag rises two edges after the foreign reset asserts and
@@ -999,8 +1035,9 @@ crosses a clock domain and no chain ends on the first stage of a synchronizer. F
 scan flops in place and the chains are stitched in placement order. The RTL ties
 ``test_scan_out`` low until stitching.
 
-With ``test_mode`` high each reset synchronizer passes its port straight through, so the resets are
-controlled from the pins. With ``test_scan_en`` high all clock gates are open.
+With ``test_mode`` high each reset synchronizer and each core release register passes its port
+straight through, so the resets are controlled from the pins. The 12 release registers
+``u_release_*`` are left out of the chains. With ``test_scan_en`` high all clock gates are open.
 
 Throughput and storage
 ----------------------

@@ -54,7 +54,7 @@ module octans_xpf #(
   assign test_scan_out = 8'd0;
 
   // resets
-  logic core_reset_n;
+  logic core_root_n;
   logic axi_reset_n;
   logic egr_reset_n;
 
@@ -62,7 +62,7 @@ module octans_xpf #(
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_reset_n)
+    .rst_sync_n (core_root_n)
   );
 
   xpf_reset_sync u_reset_axi (
@@ -77,6 +77,118 @@ module octans_xpf #(
     .rst_n      (rst_egr_n),
     .test_mode  (test_mode),
     .rst_sync_n (egr_reset_n)
+  );
+
+  // core reset release
+  // One register per unit takes the root's release, so every core register leaves reset on the
+  // same edge and recovery is timed from a nearby driver.
+  logic input_reset_n;
+  logic sync_reset_n;
+  logic canceller_h_reset_n;
+  logic canceller_v_reset_n;
+  logic slicer_h_reset_n;
+  logic slicer_v_reset_n;
+  logic deframe_h_reset_n;
+  logic deframe_v_reset_n;
+  logic reasm_reset_n;
+  logic egress_reset_n;
+  logic regs_reset_n;
+  logic mbist_reset_n;
+
+  xpf_reset_release u_release_input (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (input_reset_n)
+  );
+
+  xpf_reset_release u_release_sync (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (sync_reset_n)
+  );
+
+  xpf_reset_release u_release_canceller_h (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (canceller_h_reset_n)
+  );
+
+  xpf_reset_release u_release_canceller_v (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (canceller_v_reset_n)
+  );
+
+  xpf_reset_release u_release_slicer_h (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (slicer_h_reset_n)
+  );
+
+  xpf_reset_release u_release_slicer_v (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (slicer_v_reset_n)
+  );
+
+  xpf_reset_release u_release_deframe_h (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (deframe_h_reset_n)
+  );
+
+  xpf_reset_release u_release_deframe_v (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (deframe_v_reset_n)
+  );
+
+  xpf_reset_release u_release_reasm (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (reasm_reset_n)
+  );
+
+  xpf_reset_release u_release_egress (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (egress_reset_n)
+  );
+
+  xpf_reset_release u_release_regs (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (regs_reset_n)
+  );
+
+  xpf_reset_release u_release_mbist (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (mbist_reset_n)
   );
 
   // foreign reset flags between clk_core and clk_axi
@@ -108,7 +220,7 @@ module octans_xpf #(
 
   xpf_sync u_axi_flag_sync (
     .clk   (clk_core),
-    .rst_n (core_reset_n),
+    .rst_n (regs_reset_n),
     .d     (!axi_seen_n),
     .q     (axi_in_reset)
   );
@@ -168,7 +280,7 @@ module octans_xpf #(
 
   xpf_input u_input (
     .clk         (clk_core),
-    .rst_n       (core_reset_n),
+    .rst_n       (input_reset_n),
     .clear       (dp_clear),
     .sym_h_valid (sym_h_valid),
     .sym_h_i     (sym_h_i),
@@ -195,7 +307,7 @@ module octans_xpf #(
 
   xpf_frame_sync u_sync (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (sync_reset_n),
     .clear          (dp_clear),
     .pair_valid     (pair_valid),
     .raw_h_i        (raw_h_i),
@@ -258,7 +370,7 @@ module octans_xpf #(
     .N_TAPS (N_TAPS)
   ) u_xpic_h (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (canceller_h_reset_n),
     .clear          (dp_clear),
     .test_scan_en   (test_scan_en),
     .pair_valid     (pair_valid),
@@ -291,7 +403,7 @@ module octans_xpf #(
   // the deframer sizes each symbol from its own profile, so dec_nbits is not used
   xpf_slicer u_slicer_h (
     .clk       (clk_core),
-    .rst_n     (core_reset_n),
+    .rst_n     (slicer_h_reset_n),
     .clear     (dp_clear),
     .y_valid   (y_h_valid),
     .y_i       (y_h_i),
@@ -314,7 +426,7 @@ module octans_xpf #(
 
   xpf_deframer u_deframe_h (
     .clk          (clk_core),
-    .rst_n        (core_reset_n),
+    .rst_n        (deframe_h_reset_n),
     .clear        (dp_clear),
     .locked       (locked),
     .dec_valid    (dec_h_valid),
@@ -374,7 +486,7 @@ module octans_xpf #(
     .N_TAPS (N_TAPS)
   ) u_xpic_v (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (canceller_v_reset_n),
     .clear          (dp_clear),
     .test_scan_en   (test_scan_en),
     .pair_valid     (pair_valid),
@@ -406,7 +518,7 @@ module octans_xpf #(
 
   xpf_slicer u_slicer_v (
     .clk       (clk_core),
-    .rst_n     (core_reset_n),
+    .rst_n     (slicer_v_reset_n),
     .clear     (dp_clear),
     .y_valid   (y_v_valid),
     .y_i       (y_v_i),
@@ -429,7 +541,7 @@ module octans_xpf #(
 
   xpf_deframer u_deframe_v (
     .clk          (clk_core),
-    .rst_n        (core_reset_n),
+    .rst_n        (deframe_v_reset_n),
     .clear        (dp_clear),
     .locked       (locked),
     .dec_valid    (dec_v_valid),
@@ -474,7 +586,7 @@ module octans_xpf #(
 
   xpf_reassembly u_reasm (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (reasm_reset_n),
     .clear          (dp_clear),
     .locked         (locked),
     .df_h_valid     (df_h_valid),
@@ -515,7 +627,7 @@ module octans_xpf #(
 
   xpf_egress u_egress (
     .clk_core        (clk_core),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (egress_reset_n),
     .rst_core_raw_n  (rst_core_n),
     .wr_valid        (wr_valid),
     .wr_data         (wr_data),
@@ -581,7 +693,7 @@ module octans_xpf #(
     .cfg_uw_i           (cfg_uw_i),
     .cfg_uw_q           (cfg_uw_q),
     .clk_core           (clk_core),
-    .rst_core_n         (core_reset_n),
+    .rst_core_n         (regs_reset_n),
     .axi_in_reset       (axi_in_reset),
     .cmd_mbist_start    (cmd_mbist_start),
     .cmd_relock         (cmd_relock),
@@ -620,7 +732,7 @@ module octans_xpf #(
 
   xpf_mbist u_mbist (
     .clk               (clk_core),
-    .rst_n             (core_reset_n),
+    .rst_n             (mbist_reset_n),
     .start             (cmd_mbist_start),
     .test_mbist_mode   (test_mbist_mode),
     .test_mbist_start  (mbist_test_start),

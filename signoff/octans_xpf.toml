@@ -77,7 +77,7 @@ sources.VSS = [["TopMetal2", 344.310, 1281.990], ["TopMetal2", 1032.720, 1281.99
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_egr_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears; in clk_core the synchronizer output then passes one release register per unit, all at the same depth, each cleared by rst_core_n itself"
 
 [[crossing]]
 scheme = "synchroniser"
