@@ -70,9 +70,9 @@ from the south edge.
      - ``u_mbist``
      - March C- on all 12 macros
    * - resets
-     - ``xpf_reset_sync``, ``xpf_sync``
-     - ``u_reset_core``, ``u_reset_axi``, ``u_reset_egr``, flag synchronizers
-     - reset release per domain, foreign-reset flags
+     - ``xpf_reset_sync``, ``xpf_reset_release``, ``xpf_sync``
+     - ``u_reset_core``, ``u_reset_axi``, ``u_reset_egr``, ``u_release_*``, flag synchronizers
+     - reset release per domain and per core unit, foreign-reset flags
 
 Every SRAM macro, clock gate and synchronizer cell sits behind a wrapper: ``xpf_sram_sp_256x64``,
 ``xpf_sram_sp_256x32``, ``xpf_sram_tp_256x32``, ``xpf_clock_gate``, ``xpf_sync`` and
@@ -764,9 +764,10 @@ Memories
 
 The instance path of each macro is the wrapper instance followed by ``u_macro``. Byte masks are
 tied to all ones, ``A_DLY`` and ``B_DLY`` to 1, and both BIST clock pins of every macro to
-``clk_core``. The read data of each macro is registered in its wrapper next to the macro pins,
-before any other logic, because the clock to output is 5.2 ns at the slow corner against a
-7.353 ns period. A read at one edge is therefore available after the next edge.
+``clk_core``. The BIST pins are driven from registers in the wrapper (see Memory test). The read
+data of each macro is registered in its wrapper next to the macro pins, before any other logic,
+because the clock to output is 5.2 ns at the slow corner against a 7.353 ns period. A read at one
+edge is therefore available after the next edge.
 
 Port B of a two-port macro runs on ``clk_egr`` in traffic and on ``clk_core`` while the memory test
 owns it, because the Liberty arc to ``B_DOUT`` starts only at ``B_CLK``. The switch in
@@ -831,6 +832,42 @@ Resets
 through an ``xpf_reset_sync`` in their own domain. The synchronized reset rises at the second edge of
 its clock after the port rises (the third when the first stage resolves late). ``test_mode`` passes
 the port straight through for scan.
+
+The core reset is released in two levels, because one register cannot reach the 6,000 reset pins of
+the core within a period. ``u_reset_core`` synchronizes ``rst_core_n``, and a release register per
+unit (``xpf_reset_release``) takes its output at the next ``clk_core`` edge and drives the reset pins
+of that unit alone. Each release register is cleared asynchronously by ``rst_core_n`` itself, and
+all stand at the same depth, so every core register leaves reset on the same edge, the third after
+``rst_core_n`` rises (the fourth when the first stage resolves late), and recovery is timed from a
+driver next to its unit. ``test_mode`` passes ``rst_core_n`` straight through at the output of each
+release register. The release registers are plain flops outside the scan chains, so in shift every
+core reset pin follows ``rst_core_n`` and no shifted value clears a unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - release register
+     - registers released
+   * - ``u_release_input``
+     - ``u_input``
+   * - ``u_release_sync``
+     - ``u_sync``
+   * - ``u_release_canceller_h``, ``u_release_canceller_v``
+     - ``u_xpic_h``, ``u_xpic_v``
+   * - ``u_release_slicer_h``, ``u_release_slicer_v``
+     - ``u_slicer_h``, ``u_slicer_v``
+   * - ``u_release_deframe_h``, ``u_release_deframe_v``
+     - ``u_deframe_h``, ``u_deframe_v``, with the memory-test registers of their buffers
+   * - ``u_release_reasm``
+     - ``u_reasm``, with the memory-test registers of the eight banks
+   * - ``u_release_egress``
+     - the ``clk_core`` side of ``u_egress``, with the port switch and memory-test registers of the
+       egress macros
+   * - ``u_release_regs``
+     - the ``clk_core`` side of ``u_regs`` and the ``clk_core`` synchronizer of the AXI reset flag
+   * - ``u_release_mbist``
+     - ``u_mbist``
 
 No register is cleared asynchronously by another domain's reset. Each foreign reset enters a running
 domain as a flag, made by an ``xpf_reset_sync`` of the raw foreign reset on the running clock and an
@@ -922,10 +959,53 @@ up (r1, w0); down (r0, w1); down (r1, w0); up r0. It runs twice, first with the 
 (all zeros) and then with the checkerboard (0x5555... at even addresses and its inverse at odd
 addresses), one operation per cycle. The 32-bit macros use the low half of the pattern. Two-port
 macros are written on port A and read on port B, both through their BIST ports, with port B on
-``clk_core``. Read data is compared when it reaches the wrapper read register, and each mismatch
-sets the fail bit of its macro.
+``clk_core``.
 
-A test takes 2 x 2560 = 5120 operations plus about 15 cycles of claim, flush and release, about
+The test is distributed over the macro wrappers, so no wide bus crosses the core. ``u_mbist``
+registers one operation per cycle and sends it to all 12 wrappers. Each wrapper registers it again
+next to its macro, on ``clk_core`` and reset by the core reset, and drives the macro's BIST pins from
+these registers, with the data word built from the pattern code and the address parity. A read's
+code and parity travel two more stages beside it, and when its data is in the wrapper read register
+the wrapper compares the two and registers the result as its fail bit. ``u_mbist`` ORs the 12 fail
+bits into its result, which holds each bit once set. In the two-port wrappers these registers run on
+``clk_alt`` (``clk_core``) and the compare reads the port B read register, which is on ``clk_core``
+while the test owns the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - signal
+     - bits
+     - meaning
+   * - ``bist_en``
+     - 1
+     - the test owns the macro's BIST port, high from the first operation to the end of the flush
+   * - ``bist_men``
+     - 1
+     - an operation this cycle (single-port wrappers)
+   * - ``bist_wen``
+     - 1
+     - a write, on port A of a two-port macro
+   * - ``bist_ren``
+     - 1
+     - a read, on port B of a two-port macro
+   * - ``bist_addr``
+     - 8
+     - address
+   * - ``bist_code``
+     - 2
+     - [1] checkerboard, [0] invert. The word is 0, or 0x5555... at even addresses and its inverse at
+       odd ones when [1] is set, and it is inverted when [0] is set. The 32-bit macros take the low half.
+   * - ``bist_fail``
+     - 12
+     - from the wrappers, one registered bit each, in the order of ``MBIST`` [27:16]
+
+The fail bit of a read reaches the result five cycles after the operation leaves ``u_mbist``: the
+wrapper's operation register, the macro, the read register, the compare register and the result.
+The flush after the last operation lasts six cycles, so the result is complete when done is set.
+
+A test takes 2 x 2560 = 5120 operations plus about 17 cycles of claim, flush and release, about
 37.8 us, plus the time for the egress clock switch.
 
 The test is started by ``CMD.mbist_start`` while ``test_mbist_mode`` is 0, or by a rising edge of
@@ -955,8 +1035,9 @@ crosses a clock domain and no chain ends on the first stage of a synchronizer. F
 scan flops in place and the chains are stitched in placement order. The RTL ties
 ``test_scan_out`` low until stitching.
 
-With ``test_mode`` high each reset synchronizer passes its port straight through, so the resets are
-controlled from the pins. With ``test_scan_en`` high all clock gates are open.
+With ``test_mode`` high each reset synchronizer and each core release register passes its port
+straight through, so the resets are controlled from the pins. The 12 release registers
+``u_release_*`` are left out of the chains. With ``test_scan_en`` high all clock gates are open.
 
 Throughput and storage
 ----------------------

@@ -54,7 +54,7 @@ module octans_xpf #(
   assign test_scan_out = 8'd0;
 
   // resets
-  logic core_reset_n;
+  logic core_root_n;
   logic axi_reset_n;
   logic egr_reset_n;
 
@@ -62,7 +62,7 @@ module octans_xpf #(
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_reset_n)
+    .rst_sync_n (core_root_n)
   );
 
   xpf_reset_sync u_reset_axi (
@@ -77,6 +77,118 @@ module octans_xpf #(
     .rst_n      (rst_egr_n),
     .test_mode  (test_mode),
     .rst_sync_n (egr_reset_n)
+  );
+
+  // core reset release
+  // One register per unit takes the root's release, so every core register leaves reset on the
+  // same edge and recovery is timed from a nearby driver.
+  logic input_reset_n;
+  logic sync_reset_n;
+  logic canceller_h_reset_n;
+  logic canceller_v_reset_n;
+  logic slicer_h_reset_n;
+  logic slicer_v_reset_n;
+  logic deframe_h_reset_n;
+  logic deframe_v_reset_n;
+  logic reasm_reset_n;
+  logic egress_reset_n;
+  logic regs_reset_n;
+  logic mbist_reset_n;
+
+  xpf_reset_release u_release_input (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (input_reset_n)
+  );
+
+  xpf_reset_release u_release_sync (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (sync_reset_n)
+  );
+
+  xpf_reset_release u_release_canceller_h (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (canceller_h_reset_n)
+  );
+
+  xpf_reset_release u_release_canceller_v (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (canceller_v_reset_n)
+  );
+
+  xpf_reset_release u_release_slicer_h (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (slicer_h_reset_n)
+  );
+
+  xpf_reset_release u_release_slicer_v (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (slicer_v_reset_n)
+  );
+
+  xpf_reset_release u_release_deframe_h (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (deframe_h_reset_n)
+  );
+
+  xpf_reset_release u_release_deframe_v (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (deframe_v_reset_n)
+  );
+
+  xpf_reset_release u_release_reasm (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (reasm_reset_n)
+  );
+
+  xpf_reset_release u_release_egress (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (egress_reset_n)
+  );
+
+  xpf_reset_release u_release_regs (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (regs_reset_n)
+  );
+
+  xpf_reset_release u_release_mbist (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .root_n     (core_root_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (mbist_reset_n)
   );
 
   // foreign reset flags between clk_core and clk_axi
@@ -108,7 +220,7 @@ module octans_xpf #(
 
   xpf_sync u_axi_flag_sync (
     .clk   (clk_core),
-    .rst_n (core_reset_n),
+    .rst_n (regs_reset_n),
     .d     (!axi_seen_n),
     .q     (axi_in_reset)
   );
@@ -139,10 +251,8 @@ module octans_xpf #(
   logic          bist_wen;
   logic          bist_ren;
   logic [7:0]    bist_addr;
-  logic [63:0]   bist_din;
-  logic [511:0]  bank_rdata;
-  logic [63:0]   buffer_rdata;
-  logic [63:0]   fifo_rdata;
+  logic [1:0]    bist_code;
+  logic [11:0]   bist_fail;
   logic          switch_ack;
 
   // input
@@ -170,7 +280,7 @@ module octans_xpf #(
 
   xpf_input u_input (
     .clk         (clk_core),
-    .rst_n       (core_reset_n),
+    .rst_n       (input_reset_n),
     .clear       (dp_clear),
     .sym_h_valid (sym_h_valid),
     .sym_h_i     (sym_h_i),
@@ -197,7 +307,7 @@ module octans_xpf #(
 
   xpf_frame_sync u_sync (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (sync_reset_n),
     .clear          (dp_clear),
     .pair_valid     (pair_valid),
     .raw_h_i        (raw_h_i),
@@ -260,7 +370,7 @@ module octans_xpf #(
     .N_TAPS (N_TAPS)
   ) u_xpic_h (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (canceller_h_reset_n),
     .clear          (dp_clear),
     .test_scan_en   (test_scan_en),
     .pair_valid     (pair_valid),
@@ -293,7 +403,7 @@ module octans_xpf #(
   // the deframer sizes each symbol from its own profile, so dec_nbits is not used
   xpf_slicer u_slicer_h (
     .clk       (clk_core),
-    .rst_n     (core_reset_n),
+    .rst_n     (slicer_h_reset_n),
     .clear     (dp_clear),
     .y_valid   (y_h_valid),
     .y_i       (y_h_i),
@@ -316,7 +426,7 @@ module octans_xpf #(
 
   xpf_deframer u_deframe_h (
     .clk          (clk_core),
-    .rst_n        (core_reset_n),
+    .rst_n        (deframe_h_reset_n),
     .clear        (dp_clear),
     .locked       (locked),
     .dec_valid    (dec_h_valid),
@@ -340,8 +450,8 @@ module octans_xpf #(
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
-    .bist_din     (bist_din[31:0]),
-    .bist_rdata   (buffer_rdata[31:0])
+    .bist_code    (bist_code),
+    .bist_fail    (bist_fail[8])
   );
 
   // V polarization
@@ -376,7 +486,7 @@ module octans_xpf #(
     .N_TAPS (N_TAPS)
   ) u_xpic_v (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (canceller_v_reset_n),
     .clear          (dp_clear),
     .test_scan_en   (test_scan_en),
     .pair_valid     (pair_valid),
@@ -408,7 +518,7 @@ module octans_xpf #(
 
   xpf_slicer u_slicer_v (
     .clk       (clk_core),
-    .rst_n     (core_reset_n),
+    .rst_n     (slicer_v_reset_n),
     .clear     (dp_clear),
     .y_valid   (y_v_valid),
     .y_i       (y_v_i),
@@ -431,7 +541,7 @@ module octans_xpf #(
 
   xpf_deframer u_deframe_v (
     .clk          (clk_core),
-    .rst_n        (core_reset_n),
+    .rst_n        (deframe_v_reset_n),
     .clear        (dp_clear),
     .locked       (locked),
     .dec_valid    (dec_v_valid),
@@ -455,8 +565,8 @@ module octans_xpf #(
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
-    .bist_din     (bist_din[31:0]),
-    .bist_rdata   (buffer_rdata[63:32])
+    .bist_code    (bist_code),
+    .bist_fail    (bist_fail[9])
   );
 
   // reassembly and egress
@@ -476,7 +586,7 @@ module octans_xpf #(
 
   xpf_reassembly u_reasm (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (reasm_reset_n),
     .clear          (dp_clear),
     .locked         (locked),
     .df_h_valid     (df_h_valid),
@@ -506,18 +616,18 @@ module octans_xpf #(
     .seq_skip       (seq_skip),
     .frames_out     (frames_out),
     .egr_drop       (egr_drop),
-    .bist_en        ({8{bist_en}}),
-    .bist_men       ({8{bist_men}}),
-    .bist_wen       ({8{bist_wen}}),
-    .bist_ren       ({8{bist_ren}}),
-    .bist_addr      ({8{bist_addr}}),
-    .bist_din       ({8{bist_din}}),
-    .bist_rdata     (bank_rdata)
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_code      (bist_code),
+    .bist_fail      (bist_fail[7:0])
   );
 
   xpf_egress u_egress (
     .clk_core        (clk_core),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (egress_reset_n),
     .rst_core_raw_n  (rst_core_n),
     .wr_valid        (wr_valid),
     .wr_data         (wr_data),
@@ -539,15 +649,12 @@ module octans_xpf #(
     .test_mode       (test_mode),
     .test_scan_en    (test_scan_en),
     .test_mbist_mode (test_mbist_mode),
-    .bist_en         ({2{bist_en}}),
-    .bist_a_men      ({2{bist_wen}}),
-    .bist_a_wen      ({2{bist_wen}}),
-    .bist_a_addr     ({2{bist_addr}}),
-    .bist_a_din      ({2{bist_din[31:0]}}),
-    .bist_b_men      ({2{bist_ren}}),
-    .bist_b_ren      ({2{bist_ren}}),
-    .bist_b_addr     ({2{bist_addr}}),
-    .bist_rdata      (fifo_rdata)
+    .bist_en         (bist_en),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_code       (bist_code),
+    .bist_fail       (bist_fail[11:10])
   );
 
   // registers and memory test
@@ -586,7 +693,7 @@ module octans_xpf #(
     .cfg_uw_i           (cfg_uw_i),
     .cfg_uw_q           (cfg_uw_q),
     .clk_core           (clk_core),
-    .rst_core_n         (core_reset_n),
+    .rst_core_n         (regs_reset_n),
     .axi_in_reset       (axi_in_reset),
     .cmd_mbist_start    (cmd_mbist_start),
     .cmd_relock         (cmd_relock),
@@ -625,7 +732,7 @@ module octans_xpf #(
 
   xpf_mbist u_mbist (
     .clk               (clk_core),
-    .rst_n             (core_reset_n),
+    .rst_n             (mbist_reset_n),
     .start             (cmd_mbist_start),
     .test_mbist_mode   (test_mbist_mode),
     .test_mbist_start  (mbist_test_start),
@@ -640,10 +747,8 @@ module octans_xpf #(
     .bist_wen          (bist_wen),
     .bist_ren          (bist_ren),
     .bist_addr         (bist_addr),
-    .bist_din          (bist_din),
-    .bank_rdata        (bank_rdata),
-    .buffer_rdata      (buffer_rdata),
-    .fifo_rdata        (fifo_rdata)
+    .bist_code         (bist_code),
+    .bist_fail         (bist_fail)
   );
 
 endmodule

@@ -77,7 +77,7 @@ sources.VSS = [["TopMetal2", 344.310, 1281.990], ["TopMetal2", 1032.720, 1281.99
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_egr_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears; in clk_core the synchronizer output then passes one release register per unit, all at the same depth, each cleared by rst_core_n itself"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,7 +112,7 @@ reason = "port B commands of the egress reader; they change only while the switc
 [[crossing]]
 scheme = "other"
 from = ["u_egress.u_fifo_lo.b_rdata", "u_egress.u_fifo_hi.b_rdata"]
-reason = "port B read data; the landing buffer takes it three clk_egr cycles after a read that the reader issued while the switch gave port B clk_egr, and the reader issues none from the stop request until the switch has returned"
+reason = "port B read data; the landing buffer takes it three clk_egr cycles after a read that the reader issued while the switch gave port B clk_egr, and the reader issues none from the stop request until the switch has returned; the memory-test compare register of each wrapper, on clk_core, takes it only two cycles after a memory-test read, and those run only while the switch gives port B clk_core"
 
 # the four-state reset check, with one register's reset taken out
 [[fault]]
