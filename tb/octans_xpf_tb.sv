@@ -483,9 +483,10 @@ module octans_xpf_tb;
       entry.v_i = c == tx_offset[1] ? v_i : 10'(next_random(tx_random));
       entry.v_q = c == tx_offset[1] ? v_q : 10'(next_random(tx_random));
 
-      // core reset released between the H and V strobes of one pair
+      // core reset released at the H strobe of one pair, so that the core leaves reset (three edges
+      // later) between the H and V strobes
       entry.release_core = release_core_at >= 0 && tx_build_slot == -1 && n == release_core_at &&
-                           c == tx_offset[0] + 1;
+                           c == tx_offset[0];
       tx_queue.push_back(entry);
     end
 
