@@ -16,7 +16,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 finish: $(FLOW_BUILD)/7_final.odb
-views: $(FLOW_HANDOFF)/octans_xpf_fast.lib
+views: $(FLOW_HANDOFF)/manifest.txt
 eco: $(FLOW_BUILD)/6_eco.odb
 
 # content stamps
@@ -47,7 +47,11 @@ $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/st
 		flow/backend_setup.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/backend_setup.tcl $(BACKEND_SDC) FORCE
+# The views take sign-off's parasitics when its report names the same database, so a new sign-off
+# run builds them again.
+VIEWS_SIGNOFF_OUT ?= build/signoff/octans_xpf
+$(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/check_views.py flow/extracted.tcl \
+		flow/backend_setup.tcl $(BACKEND_SDC) $(wildcard $(VIEWS_SIGNOFF_OUT)/report.json) FORCE
 	$(backend_stamp)
 
 $(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl $(BACKEND_SDC) \
@@ -68,16 +72,24 @@ $(FLOW_BUILD)/7_final.odb: $(FLOW_BUILD)/7_final.md5
 	FLOW_FINAL_SOURCE=$(FINAL_SOURCE) $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/7_final.log flow/finish.tcl \
 		> /dev/null
 
-# hand-off views, one mode or one corner a session, the fast corner last
-$(FLOW_HANDOFF)/octans_xpf_fast.lib: $(FLOW_BUILD)/8_views.md5
+# hand-off views, one mode or one corner a session
+# The func session writes the constraints that the timing models read, so it comes first.
+VIEWS_THREADS ?= 4
+VIEWS_OPENROAD = $(BACKEND_ENV) FLOW_THREADS=$(VIEWS_THREADS) FLOW_SIGNOFF_OUT=$(VIEWS_SIGNOFF_OUT) \
+	openroad -no_init -exit -threads $(VIEWS_THREADS)
+$(FLOW_HANDOFF)/manifest.txt: $(FLOW_BUILD)/8_views.md5
+	rm -f $(FLOW_HANDOFF)/octans_xpf* $(FLOW_HANDOFF)/manifest.txt*
+	mkdir -p $(FLOW_HANDOFF) $(FLOW_BUILD)/logs
+	cp $(FLOW_BUILD)/final.gds $(FLOW_HANDOFF)/octans_xpf.gds
 	for mode in func bist shift; do \
-		FLOW_MODE=$$mode $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/8_views_$$mode.log flow/views.tcl > /dev/null \
-			|| exit 1; \
+		FLOW_MODE=$$mode $(VIEWS_OPENROAD) -log $(FLOW_BUILD)/logs/8_views_$$mode.log flow/views.tcl > /dev/null \
+			|| { tail -n 5 $(FLOW_BUILD)/logs/8_views_$$mode.log; exit 1; }; \
 	done
 	for corner in slow fast; do \
-		FLOW_CORNER=$$corner $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/8_views_$$corner.log flow/views.tcl \
-			> /dev/null || exit 1; \
+		FLOW_CORNER=$$corner $(VIEWS_OPENROAD) -log $(FLOW_BUILD)/logs/8_views_$$corner.log flow/views.tcl \
+			> /dev/null || { tail -n 5 $(FLOW_BUILD)/logs/8_views_$$corner.log; exit 1; }; \
 	done
+	python3 flow/check_views.py $(FLOW_HANDOFF) $(FLOW_BUILD) signoff/octans_xpf.toml
 
 # timing repair on the routed, extracted database, or the change that FLOW_ECO_EDITS names (a Tcl file)
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
