@@ -5,7 +5,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
-.PHONY: all ci bench unit slip fourstate model early check-floorplan eco-parasitics signoff clean
+.PHONY: all ci bench unit slip fourstate model early check-floorplan eco-parasitics signoff clock-report clean
 
 all: ci
 
@@ -56,6 +56,24 @@ signoff: finish
 	python3 scripts/check_power_grid.py $(SIGNOFF_OUT)/ir || failed="$$failed power_grid"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# clock insertion delay and skew per clock at each corner, on the parasitics of the last sign-off run
+CLOCK_OUT ?= build/clock_report
+CLOCK_THREADS ?= 4
+clock-report:
+	@mkdir -p $(CLOCK_OUT)
+	@for corner in slow fast; do \
+		rm -f $(CLOCK_OUT)/clock_arrival_$$corner.csv; \
+		CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_OUT) CLOCK_SIGNOFF_OUT=$(SIGNOFF_OUT) FLOW_BUILD=build/flow \
+			FLOW_THREADS=$(CLOCK_THREADS) TMPDIR=/tmp openroad -no_init -exit -threads $(CLOCK_THREADS) \
+			-log $(CLOCK_OUT)/clock_arrival_$$corner.log scripts/clock_arrival.tcl > /dev/null \
+			&& [ -s $(CLOCK_OUT)/clock_arrival_$$corner.csv ] \
+			|| { grep -h 'FAIL' $(CLOCK_OUT)/clock_arrival_$$corner.log || tail -n 5 $(CLOCK_OUT)/clock_arrival_$$corner.log; \
+				exit 1; }; \
+	done
+	@cat $(CLOCK_OUT)/clock_arrival_slow.csv > $(CLOCK_OUT)/clock_arrival.csv
+	@tail -n +2 $(CLOCK_OUT)/clock_arrival_fast.csv >> $(CLOCK_OUT)/clock_arrival.csv
+	@column -t -s , $(CLOCK_OUT)/clock_arrival.csv
 
 clean:
 	rm -rf build/flow build/signoff build/unit build/slip build/fourstate
