@@ -5,7 +5,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
-.PHONY: all ci bench unit slip fourstate model early check-floorplan eco-parasitics signoff clock-report clean
+.PHONY: all ci bench unit slip fourstate model early check-floorplan eco-parasitics signoff clock-report integration-tables clean
 
 all: ci
 
@@ -74,6 +74,18 @@ clock-report:
 	@cat $(CLOCK_OUT)/clock_arrival_slow.csv > $(CLOCK_OUT)/clock_arrival.csv
 	@tail -n +2 $(CLOCK_OUT)/clock_arrival_fast.csv >> $(CLOCK_OUT)/clock_arrival.csv
 	@column -t -s , $(CLOCK_OUT)/clock_arrival.csv
+
+# The tables of the integration notes, from the final database, the clock report and the sign-off
+# report, each titled with the run that RUN names.
+TABLES_OUT ?= build/integration
+integration-tables: clock-report
+	$(if $(RUN),,$(error name the run, as in make integration-tables RUN=r43))
+	@mkdir -p $(TABLES_OUT)
+	FLOW_BUILD=build/flow FLOW_THREADS=$(CLOCK_THREADS) TABLES_OUT=$(TABLES_OUT) TMPDIR=/tmp \
+		openroad -no_init -exit -threads $(CLOCK_THREADS) -log $(TABLES_OUT)/layout_tables.log \
+		scripts/layout_tables.tcl > /dev/null || { tail -n 5 $(TABLES_OUT)/layout_tables.log; exit 1; }
+	python3 scripts/integration_tables.py --run $(RUN) --tables $(TABLES_OUT) --clocks $(CLOCK_OUT)/clock_arrival.csv \
+		--signoff $(SIGNOFF_OUT)
 
 clean:
 	rm -rf build/flow build/signoff build/unit build/slip build/fourstate
