@@ -5,7 +5,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
-.PHONY: all ci bench unit slip fourstate model early check-floorplan eco-parasitics signoff clock-report integration-tables clean
+.PHONY: all ci bench unit slip fourstate model early check-floorplan eco-parasitics signoff clock-report integration-tables mbist-gatesim clean
 
 all: ci
 
@@ -75,6 +75,10 @@ clock-report:
 	@tail -n +2 $(CLOCK_OUT)/clock_arrival_fast.csv >> $(CLOCK_OUT)/clock_arrival.csv
 	@column -t -s , $(CLOCK_OUT)/clock_arrival.csv
 
+# the testbench's memory-test run on the final netlist
+mbist-gatesim:
+	bash scripts/mbist_gatesim.sh build/flow/final.v
+
 # The tables of the integration notes, from the final database, the clock report and the sign-off
 # report, each titled with the run that RUN names.
 TABLES_OUT ?= build/integration
@@ -88,4 +92,5 @@ integration-tables: clock-report
 		--signoff $(SIGNOFF_OUT)
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/slip build/fourstate
+	rm -rf build/flow build/signoff build/unit build/slip build/fourstate build/handoff build/clock_report \
+		build/integration build/mbist_gatesim

@@ -698,6 +698,14 @@ start while a test runs is ignored. It can be started in two ways.
 
 Both paths need ``clk_core``, ``clk_axi`` and ``rst_core_n`` released.
 
+``make mbist-gatesim`` (``scripts/mbist_gatesim.sh``) runs the testbench's memory-test run on the final
+netlist: a start from the test port, then one from the register over live traffic with ``clk_egr``
+running, on all 12 macros. The netlist runs in Verilator with cells built from the kit's Liberty and
+the kit's behavioural models of the macros, from a random start. It prints each ``MBIST`` word that
+the testbench read, decoded into done, busy and the fail bits. On r43 the port-started test was done
+after 2564 ``clk_axi`` cycles, and the register-started one ended with ``MBIST`` 0x0000_0001 (done,
+no macro failing).
+
 Scan test
 ---------
 
