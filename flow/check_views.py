@@ -112,8 +112,8 @@ for corner in ("slow", "fast"):
 lines = [f"database {database} sha256 {hashlib.sha256(database.read_bytes()).hexdigest()}"]
 for name, origin in sources.items():
     path = handoff / name
-    if not path.exists():
-        failures.append(f"{path} is missing")
+    if not path.exists() or path.is_symlink():
+        failures.append(f"{path} is missing or a link")
         continue
     digest = hashlib.sha256(path.read_bytes()).hexdigest()
     lines.append(f"{name} {path.stat().st_size} bytes sha256 {digest[:16]} from {origin}")

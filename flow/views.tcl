@@ -45,7 +45,8 @@ if {[llength $unannotated] > 0} {
 set model_sdc [file join $build views_model.sdc]
 if {$mode eq ""} {
     read_sdc $model_sdc
-    file copy -force $spef [file join $handoff octans_xpf_$corner.spef]
+    # a copy of the file itself, also where the sign-off folder holds links
+    exec cp --dereference $spef [file join $handoff octans_xpf_$corner.spef]
     write_timing_model -library_name octans_xpf_$corner -cell_name octans_xpf \
         [file join $handoff octans_xpf_$corner.lib]
     report_corners "timing model, $corner"
