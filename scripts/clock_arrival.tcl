@@ -30,7 +30,7 @@ set_timing_derate -late 1.0
 sta::worst_slack_cmd max
 
 # register clock pins by instance
-# The SRAM macros are left out, because their clock pins are placed ahead of the registers on purpose.
+# The SRAM macros are left out, because their clock pins are clocked ahead of the registers on purpose.
 set clock_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property [$pin instance] ref_name] ni $macros} {
