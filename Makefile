@@ -5,7 +5,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
-.PHONY: all ci bench unit slip fourstate model early check-floorplan signoff clean
+.PHONY: all ci bench unit slip fourstate model early check-floorplan signoff clock-report integration-tables mbist-gatesim clean
 
 all: ci
 
@@ -54,5 +54,40 @@ signoff: finish
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# clock insertion delay and skew per clock at each corner, on the parasitics of the last sign-off run
+CLOCK_OUT ?= build/clock_report
+CLOCK_THREADS ?= 4
+clock-report:
+	@mkdir -p $(CLOCK_OUT)
+	@for corner in slow fast; do \
+		rm -f $(CLOCK_OUT)/clock_arrival_$$corner.csv; \
+		CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_OUT) CLOCK_SIGNOFF_OUT=$(SIGNOFF_OUT) FLOW_BUILD=build/flow \
+			FLOW_THREADS=$(CLOCK_THREADS) TMPDIR=/tmp openroad -no_init -exit -threads $(CLOCK_THREADS) \
+			-log $(CLOCK_OUT)/clock_arrival_$$corner.log scripts/clock_arrival.tcl > /dev/null \
+			&& [ -s $(CLOCK_OUT)/clock_arrival_$$corner.csv ] \
+			|| { grep -h 'FAIL' $(CLOCK_OUT)/clock_arrival_$$corner.log || tail -n 5 $(CLOCK_OUT)/clock_arrival_$$corner.log; \
+				exit 1; }; \
+	done
+	@cat $(CLOCK_OUT)/clock_arrival_slow.csv > $(CLOCK_OUT)/clock_arrival.csv
+	@tail -n +2 $(CLOCK_OUT)/clock_arrival_fast.csv >> $(CLOCK_OUT)/clock_arrival.csv
+	@column -t -s , $(CLOCK_OUT)/clock_arrival.csv
+
+# the testbench's memory-test run on the final netlist
+mbist-gatesim:
+	bash scripts/mbist_gatesim.sh build/flow/final.v
+
+# The tables of the integration notes, from the final database, the clock report and the sign-off
+# report, each titled with the run that RUN names.
+TABLES_OUT ?= build/integration
+integration-tables: clock-report
+	$(if $(RUN),,$(error name the run, as in make integration-tables RUN=r43))
+	@mkdir -p $(TABLES_OUT)
+	FLOW_BUILD=build/flow FLOW_THREADS=$(CLOCK_THREADS) TABLES_OUT=$(TABLES_OUT) TMPDIR=/tmp \
+		openroad -no_init -exit -threads $(CLOCK_THREADS) -log $(TABLES_OUT)/layout_tables.log \
+		scripts/layout_tables.tcl > /dev/null || { tail -n 5 $(TABLES_OUT)/layout_tables.log; exit 1; }
+	python3 scripts/integration_tables.py --run $(RUN) --tables $(TABLES_OUT) --clocks $(CLOCK_OUT)/clock_arrival.csv \
+		--signoff $(SIGNOFF_OUT)
+
 clean:
-	rm -rf build/flow build/signoff build/unit build/slip build/fourstate
+	rm -rf build/flow build/signoff build/unit build/slip build/fourstate build/handoff build/clock_report \
+		build/integration build/mbist_gatesim
