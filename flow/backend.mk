@@ -48,7 +48,7 @@ $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/st
 # The views take sign-off's parasitics when its report names the same database, so a new sign-off
 # run builds them again.
 VIEWS_SIGNOFF_OUT ?= build/signoff/octans_xpf
-$(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/check_views.py flow/extracted.tcl \
+$(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/annotation.tcl flow/check_views.py flow/extracted.tcl \
 		flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) $(wildcard $(VIEWS_SIGNOFF_OUT)/report.json) FORCE
 	$(backend_stamp)
 

@@ -2,6 +2,7 @@ set corner $::env(CLOCK_CORNER)
 set corners [list $corner]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow backend_setup.tcl]
+source [file join [file dirname [info script]] .. flow annotation.tcl]
 set signoff_out [expr {[info exists ::env(CLOCK_SIGNOFF_OUT)] ? $::env(CLOCK_SIGNOFF_OUT) : "build/signoff/octans_xpf"}]
 set out [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : "build/clock_report"}]
 set clocks {clk_core clk_axi clk_egr}
