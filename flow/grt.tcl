@@ -37,7 +37,11 @@ report_corners "global route"
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_clock_slew
-repair_timing -setup -repair_tns 100 -max_passes 50
+# On r47 one pass of 50 stopped at -0.57 ns on a slicer decision path, so setup repair gets the same
+# rounds as after the tree: more passes, the rebuffer runs taken out, and a pass by sizing alone.
+repair_timing -setup -repair_tns 100 -max_passes 200
+remove_rebuffer_runs
+repair_timing -setup -repair_tns 100 -skip_buffering
 leave_switched_clocks_out_of_hold
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 join_regions
