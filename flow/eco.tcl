@@ -22,10 +22,22 @@ proc eco_figures {} {
     dict set figures "hold WNS slow (ns)" [format %.3f [expr {[sta::worst_slack_scene slow min] * 1e9}]]
     dict set figures "hold WNS fast (ns)" [format %.3f [expr {[sta::worst_slack_scene fast min] * 1e9}]]
     dict set figures "hold endpoints missed" [sta::endpoint_violation_count min]
-    dict set figures "slew pins over" [sta::max_slew_violation_count]
-    dict set figures "capacitance pins over" [sta::max_capacitance_violation_count]
-    dict set figures "fanout pins over" [sta::max_fanout_violation_count]
+    foreach {check name} {-max_slew "slew pins over" -max_capacitance "capacitance pins over" -max_fanout "fanout pins over"} {
+        dict set figures $name [violators $check]
+    }
     return $figures
+}
+
+# The violation counters of this release crash with two scenes loaded, so the violators are counted
+# from the report.
+proc violators {check} {
+    global reports
+    set file [file join $reports eco_violators.txt]
+    report_check_types $check -violators > $file
+    set channel [open $file]
+    set count [regexp -all -line {VIOLATED} [read $channel]]
+    close $channel
+    return $count
 }
 
 proc net_pins {} {
