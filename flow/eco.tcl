@@ -58,7 +58,26 @@ proc net_pins {} {
 
 set before_figures [eco_figures]
 report_corners "before the change"
-set missed 0
+
+# scan inputs
+# Sign-off measures hold at the scan inputs from the mean clock arrival, which it finds at each corner
+# in a session of its own. This session of two corners does not reproduce it: on r43's routed layout
+# it read +0.030 ns at the fast corner where sign-off read -0.032 ns at test_scan_in[0]. The scan
+# inputs have 31.5 ns of setup budget in shift and no setup check in the other modes, so the input
+# buffer of each becomes a delay cell.
+set scan_input_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match test_scan_in* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend scan_input_buffers [$inst getName]
+        }
+    }
+}
+set missed [expr {[llength $scan_input_buffers] > 0}]
 dict for {name value} $before_figures {
     if {([string match *WNS* $name] && $value < 0) || ([string match *over $name] && $value > 0)} {
         set missed 1
@@ -77,6 +96,10 @@ set before [net_pins]
 remove_fillers
 source [file join [file dirname [info script]] routing.tcl]
 global_route -start_incremental
+foreach name $scan_input_buffers {
+    replace_cell [get_cells $name] sg13g2_dlygate4sd3_1
+}
+puts "eco: [llength $scan_input_buffers] scan input buffers made delay cells"
 repair_design -max_wire_length $max_wire_length
 repair_clock_slew
 repair_timing -setup -repair_tns 100 -max_passes 50
