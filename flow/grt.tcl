@@ -37,10 +37,10 @@ report_corners "global route"
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_clock_slew
-# On r47 one pass of 50 stopped at -0.57 ns on a slicer decision path, so setup repair gets the same
-# rounds as after the tree: more passes, the rebuffer runs taken out, and a pass by sizing alone.
+# On r47 one pass of 50 stopped at -0.57 ns on a slicer decision path, so setup repair gets more
+# passes and then a pass by sizing alone. Removing the rebuffer runs, as after the tree, crashes
+# here inside the incremental global route (grt::GlobalRouter::removeNet).
 repair_timing -setup -repair_tns 100 -max_passes 200
-remove_rebuffer_runs
 repair_timing -setup -repair_tns 100 -skip_buffering
 leave_switched_clocks_out_of_hold
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
