@@ -35,7 +35,10 @@ report_corners "global route"
 # capacitance, setup and hold are repaired again on their global routes. On the placement of trial r40 this
 # took under three minutes and brought setup from -1.65 to -0.01 ns.
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
+# The Liberty slew limit at the slow corner (2.5 ns) let an sg13g2_nand3_1 drive 170 fF at 2.33 ns
+# into a flop whose setup then took 0.75 ns, the one path that setup repair left at -0.56 ns (r47c).
+# Repair on the global routes therefore works to 60% of the slew limit.
+repair_design -max_wire_length $max_wire_length -slew_margin 40
 repair_clock_slew
 # On r47 one pass of 50 stopped at -0.57 ns on a slicer decision path, so setup repair gets more
 # passes and then a pass by sizing alone. Removing the rebuffer runs, as after the tree, crashes
