@@ -34,29 +34,37 @@ report_corners "global route"
 # Nets that go round a bank row through a crossing are longer than placement estimated, so slew,
 # capacitance, setup and hold are repaired again on their global routes. On the placement of trial r40 this
 # took under three minutes and brought setup from -1.65 to -0.01 ns.
-global_route -start_incremental
 # The Liberty slew limit at the slow corner (2.5 ns) let an sg13g2_nand3_1 drive 170 fF at 2.33 ns
 # into a flop whose setup then took 0.75 ns, the one path that setup repair left at -0.56 ns (r47c).
-# Repair on the global routes therefore works to 60% of the slew limit.
-repair_design -max_wire_length $max_wire_length -slew_margin 40
-repair_clock_slew
-# On r47 one pass of 50 stopped at -0.57 ns on a slicer decision path, so setup repair gets more
-# passes and then a pass by sizing alone. Removing the rebuffer runs, as after the tree, crashes
-# here inside the incremental global route (grt::GlobalRouter::removeNet).
-repair_timing -setup -repair_tns 100 -max_passes 200
-repair_timing -setup -repair_tns 100 -skip_buffering
+# Repair on the global routes therefore works to 60% of the slew limit. One pass of 50 stopped on
+# such a path (r47a), so setup repair gets more passes and then a pass by sizing alone. Removing the
+# rebuffer runs, as after the tree, crashes inside the incremental global route
+# (grt::GlobalRouter::removeNet). Each round's repair moved the worst path to another unit (r47a to
+# r47d), so the round is repeated, up to three times, while setup misses the route gate.
+set repair_target [expr {-0.05 * 7.353}]
 leave_switched_clocks_out_of_hold
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-join_regions
-detailed_placement -max_displacement {1500 300}
 set congestion [file join $reports route_congestion_repair.rpt]
-file delete -force $congestion
-global_route -end_incremental -congestion_report_file $congestion
-set overflow [overflow_in $congestion]
-puts "route: global route overflow after repair $overflow"
-estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    repair_design -max_wire_length $max_wire_length -slew_margin 40
+    repair_clock_slew
+    repair_timing -setup -repair_tns 100 -max_passes 200
+    repair_timing -setup -repair_tns 100 -skip_buffering
+    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+    join_regions
+    detailed_placement -max_displacement {1500 300}
+    file delete -force $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    set overflow [overflow_in $congestion]
+    estimate_parasitics -global_routing
+    report_corners "global route, repair round $round"
+    set repaired_wns [expr {[sta::worst_slack_scene slow max] * 1e9}]
+    puts [format "route: repair round %d, overflow %d, setup WNS %.3f ns" $round $overflow $repaired_wns]
+    if {$repaired_wns >= $repair_target} {
+        break
+    }
+}
 report_corners "global route, repaired"
-set repaired_wns [expr {[sta::worst_slack_scene slow max] * 1e9}]
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {cap slew fanout} \
     > [file join $reports grt_setup.txt]
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 > [file join $reports grt_hold.txt]
@@ -77,8 +85,9 @@ connect_supplies
 write_db [file join $build 6_grt.odb]
 
 # Detailed routing takes most of the run, so it starts only from global routes with no overflow and
-# repaired setup within 5% of the clk_core period.
-set wns_limit [expr {-0.05 * 7.353}]
+# repaired setup within 5% of the clk_core period. FLOW_ROUTE_GATE_NS sets another limit for a run
+# that is recorded as routed past the gate.
+set wns_limit [expr {[info exists ::env(FLOW_ROUTE_GATE_NS)] ? $::env(FLOW_ROUTE_GATE_NS) : $repair_target}]
 if {$overflow > 0 || $repaired_wns < $wns_limit} {
     set message [format "route: overflow %d, repaired setup WNS %.3f ns against %.3f ns, detailed route not started" \
         $overflow $repaired_wns $wns_limit]
