@@ -304,3 +304,97 @@ in the change worked cases through the changed plan.
        reset state. The distributed memory test keeps ``dp_clear`` as it was.
      - bench run ``mbist`` (register-started test in mid-traffic, then traffic checked frame by
        frame), pending the routed pass
+
+Closure of the routed pass
+--------------------------
+
+Rows C-1 to C-11 are the causes of the misses of run r43 (``runs/r43_misses.rst``), each fixed where
+it arose. Their covering run is r47 (``runs/r47_route.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The memory-test compare sat in ``u_mbist``: a 64-bit expected word of about 600 loads against
+       640 bits of read data brought from all twelve macros, up to 2 mm away (-2.727 ns, 11 endpoints
+       inside ``u_mbist`` and 20 into the macro wrappers). The 64-bit background went to every
+       macro, and the long address nets broke the banks' input slew limit.
+     - high
+     - Distributed memory test (rows R-13 to R-15): the operation is registered in every wrapper,
+       which builds its word and compares its own read data.
+     - @@C1@@
+   * - C-2
+     - One release register drove about 6,000 reset pins through chains of single-strength fanout
+       buffers (recovery -0.970 ns on 123 endpoints).
+     - high
+     - One local release register per unit, all at the same depth, out of the scan chains.
+     - @@C2@@
+   * - C-3
+     - Placement, the tree and global routing took the long nets at 0.43 to 0.64 times their
+       extracted capacitance (Metal5 0.086 against 0.202 fF/um), so repair left them behind
+       single-strength cells.
+     - high
+     - Wire resistance and capacitance per layer fitted to the routed extraction in every stage from
+       placement on (``flow/layer_rc.tcl``), and a 1 mm wire limit in repair (the specification,
+       Timing budgets).
+     - @@C3@@
+   * - C-4
+     - The route stage read +0.881 ns where sign-off read -2.727 ns, because parasitics extracted in
+       a session of two corners reached the timing without wire capacitance.
+     - high
+     - Each corner is timed on its own SPEF, scaled as sign-off scales it, with sign-off's cut
+       resistances (``flow/extracted.tcl``). Detailed routing starts only from global routes within
+       5% of the period and without overflow.
+     - @@C4@@
+   * - C-5
+     - Two ECO rounds made setup worse (r43e1, r43e2): nets that they made had no estimate.
+     - medium
+     - The ECO stage estimates changed nets with the fitted wire values, keeps the extracted
+       parasitics of the rest, and is kept only when its before-and-after table on the same
+       extraction is better on one figure and worse on none.
+     - @@C5@@
+   * - C-6
+     - With both corners loaded, hold repair put delay cells on the paths of the switched port B
+       clocks that broke setup (0.90 ns in r43e1, 2.48 ns in r44).
+     - medium
+     - Hold repair in the tree, global-route and ECO stages leaves those clocks out
+       (``leave_switched_clocks_out_of_hold``).
+     - @@C6@@
+   * - C-7
+     - Clock-pin slew of 180 ps (typical, limit 150 ps) on eight registers of one leaf whose sinks
+       lay on both sides of the egress FIFO macro.
+     - low
+     - The tree avoids the macros, and every clock driver over 0.20 ns at the slow corner (150 ps at
+       the typical corner, from the buffers' tables) takes the next size, after the tree and on the
+       global routes.
+     - @@C7@@
+   * - C-8
+     - 220 slew and 77 capacitance misses at the slow corner, mostly on the nets of C-3.
+     - medium
+     - C-3, and repair on the global routes to 60% of the slew limit.
+     - @@C8@@
+   * - C-9
+     - Hold at ``test_scan_in[0]`` (-0.036 ns fast): sign-off counts the port's delay from the mean
+       clock arrival that it finds at each corner on its own, which a session of two corners does not
+       reproduce.
+     - low
+     - The ECO stage makes the input buffer of each scan input a delay cell. The scan paths have
+       31.5 ns of setup budget in shift and no setup check elsewhere.
+     - @@C9@@
+   * - C-10
+     - Two nets over the antenna ratio on Metal3 after one round of diodes after detailed routing.
+     - low
+     - The diode round after detailed routing repeats up to three times, in the route and ECO stages.
+     - @@C10@@
+   * - C-11
+     - M1.e (17 markers): the router ran Metal1 wires 0.21 um from the wide Metal1 band along the pin
+       edge of the mirrored macros.
+     - medium
+     - A Metal1 obstruction 1 um round every macro, set in the floorplan. No cell stands there.
+     - @@C11@@

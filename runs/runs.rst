@@ -415,3 +415,58 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - not routed
      -
      - r43_route.rst
+   * - r46
+     - 3a1e3f1 (the RTL of r43 with the flow of this pass: fitted wire values, 1 mm wire limit, Metal1
+       keep-out, switched clocks out of hold repair, clock slew repair, route gate at 5% of the period)
+     - global route, repaired there; detailed routing stopped by hand in its second round (10,818
+       markers after the first) to give the cores to r47
+     - -3.429 (global route), -0.168 after repair there
+     - -231.8, -2.11 after repair
+     - +0.023 fast (global route, repaired)
+     - 0
+     - not routed
+     -
+     - r47_route.rst
+   * - r47a
+     - b1bf8cd (distributed memory test and core release tree in the RTL, with the flow of r46)
+     - global route; the route gate held detailed routing
+     - -4.579 (global route), -0.569 after repair there (one slicer path; the rest -0.23 or better)
+     - -240.8, -3.72 after repair
+     - +0.030 fast (global route, repaired)
+     - 0
+     - not routed
+     -
+     - r47_route.rst
+   * - r47b
+     - 6aa3649 (r47a's database from the tree on, global-route repair with 200 passes and the rebuffer
+       runs removed)
+     - global route; remove_buffers crashed inside the incremental global route (signal 11 in
+       grt::GlobalRouter::removeNet)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - r47_route.rst
+   * - r47c
+     - 6aa3649 with the removal taken out again (one setup round of 200 passes and a sizing pass)
+     - global route; the route gate held detailed routing
+     - -0.560 after repair there (the same slicer path, behind a 2.33 ns slew that the Liberty
+       limit allows)
+     - -3.71 after repair
+     - +0.030 fast
+     - 0
+     - not routed
+     -
+     - r47_route.rst
+   * - r47d
+     - r47c with electrical repair to 60% of the slew limit on the global routes
+     - global route; the route gate held detailed routing
+     - -0.466 after repair there (the slicer path met; the bank read select of the reassembly next)
+     - -3.47 after repair
+     - +0.004 fast
+     - 0
+     - not routed
+     -
+     - r47_route.rst
