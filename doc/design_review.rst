@@ -294,7 +294,9 @@ in the change worked cases through the changed plan.
      - None needed: the switch forces the port B gate open and holds the ``clk_core`` gate closed
        while ``test_scan_en`` is high. The distributed memory test leaves the switch as it was and
        adds only registers on ``clk_alt`` beside it.
-     - scan shift simulation through every chain of the final netlist, pending the routed pass
+     - scan shift simulation through every chain of the final netlist, pending the routed pass, and
+       the memory-test unit bench run ``shift`` (switch flops loaded with random values after every
+       edge, port B takes exactly the ``clk_egr`` edges)
    * - R-15
      - A memory test started from a register in mid-traffic rewrites every word of the 12 macros. If
        no pointer, length entry or descriptor were cleared, the queued words and held halves would
@@ -302,5 +304,6 @@ in the change worked cases through the changed plan.
      - medium
      - None needed: the datapath is held cleared while the test owns the macros and restarts from its
        reset state. The distributed memory test keeps ``dp_clear`` as it was.
-     - bench run ``mbist`` (register-started test in mid-traffic, then traffic checked frame by
-       frame), pending the routed pass
+     - bench run ``mbist`` (register-started test in mid-traffic with the egress stalled, the egress
+       FIFO full and H halves held, then no frame sent before the test's end and no beat of a test
+       pattern), pending the routed pass

@@ -138,6 +138,9 @@ module octans_xpf_tb;
   localparam int PAYLOAD_SYMBOLS = 1024;
   localparam int MAX_HALF_WORDS = 160;
 
+  // symbols are taken from the fourth clk_core edge after rst_core_n rises
+  localparam int CORE_FIRST_EDGE = 4;
+
   // bench state
   string test_name = "";
   real   core_period = 7.353;
@@ -196,6 +199,11 @@ module octans_xpf_tb;
   always @(posedge clk_core)
     core_cycles <= core_cycles + 1;
 
+  realtime egr_edge_time = 0;
+
+  always @(posedge clk_egr)
+    egr_edge_time = $realtime;
+
   // transmitter
   typedef struct {
     bit sent;
@@ -228,6 +236,7 @@ module octans_xpf_tb;
   int release_core_at = -1;
   bit tx_quiet = 1'b0;
   bit tx_resume = 1'b0;
+  bit tx_resume_h = 1'b0;
   bit tx_lone_pair = 1'b0;
 
   // plans keyed by slot * 2 + polarization
@@ -483,9 +492,9 @@ module octans_xpf_tb;
       entry.v_i = c == tx_offset[1] ? v_i : 10'(next_random(tx_random));
       entry.v_q = c == tx_offset[1] ? v_q : 10'(next_random(tx_random));
 
-      // core reset released between the H and V strobes of one pair
+      // core reset released so that the V strobe of this pair meets the first edge that takes symbols
       entry.release_core = release_core_at >= 0 && tx_build_slot == -1 && n == release_core_at &&
-                           c == tx_offset[0] + 1;
+                           c == tx_offset[1] - (CORE_FIRST_EDGE - 1);
       tx_queue.push_back(entry);
     end
 
@@ -512,8 +521,8 @@ module octans_xpf_tb;
       port_cycle_t entry;
       entry = tx_queue.pop_front();
 
-      // strobes are left out while quiet, up to the first V strobe after a resume
-      if (tx_quiet && tx_resume && entry.v_valid)
+      // strobes are left out while quiet, up to the first V strobe (or H strobe) after a resume
+      if (tx_quiet && tx_resume && (tx_resume_h ? entry.h_valid : entry.v_valid))
         tx_quiet = 1'b0;
       entry.h_valid &= !tx_quiet;
       entry.v_valid &= !tx_quiet;
@@ -836,6 +845,8 @@ module octans_xpf_tb;
 
   candidate_t expected [$];
   int next_expected = 0;
+  int fence_slot = -1000;
+  bit frames_barred = 1'b0;
   int frames_good = 0;
   int frames_aborted = 0;
   bit abort_allowed = 1'b0;
@@ -939,6 +950,11 @@ module octans_xpf_tb;
     end
 
     index = find_candidate(gen, seq);
+    if (index >= 0 && expected[index].slot <= fence_slot) begin
+      fail($sformatf("egress: frame %s of slot %0d came out after the memory test, which ended in slot %0d",
+                     name, expected[index].slot, fence_slot));
+      return;
+    end
     if (index < 0) begin
       bit earlier;
       earlier = 1'b0;
@@ -1021,9 +1037,24 @@ module octans_xpf_tb;
   int egr_reset_edges = 0;
   int axi_reset_edges = 0;
 
+  // a reset pulse between two sink samples counts as one cycle in reset
+  bit egr_reset_pulse = 1'b0;
+  int egr_release_edges = 100;
+
+  always @(negedge rst_egr_n)
+    egr_reset_pulse = 1'b1;
+
   task automatic sink_cycle();
-    egr_reset_edges = rst_egr_n ? 0 : egr_reset_edges + 1;
-    if (!rst_egr_n) begin
+    bit in_reset;
+    in_reset = !rst_egr_n || egr_reset_pulse;
+    egr_reset_pulse = 1'b0;
+    egr_reset_edges = in_reset ? egr_reset_edges + 1 : 0;
+    egr_release_edges = in_reset ? 0 : egr_release_edges + 1;
+
+    // the read side stays blocked for four edges after its synchronized reset, so past the fifth
+    if (egr_valid && egr_release_edges <= 5)
+      fail($sformatf("egress: egr_valid %0d cycles after the egress reset ended", egr_release_edges));
+    if (in_reset) begin
       if (egr_valid && egr_reset_edges >= 2)
         fail("egress: egr_valid high during egress reset");
       if (frame_open) begin
@@ -1042,6 +1073,11 @@ module octans_xpf_tb;
       fail("egress: egr_err without egr_eof");
     if (egr_valid && egr_ready) begin
       beats_total++;
+      if (!egr_err && (egr_data == 32'h0 || egr_data == 32'hFFFF_FFFF || egr_data == 32'h5555_5555 ||
+                       egr_data == 32'hAAAA_AAAA))
+        fail($sformatf("egress: beat %h is a memory-test word", egr_data));
+      if (egr_sof && frames_barred)
+        fail("egress: a frame started while the memory test held the datapath");
       if (egr_sof) begin
         if (frame_open)
           fail($sformatf("egress: egr_sof inside an open frame after %0d beats", frame_beats.size()));
@@ -1078,6 +1114,7 @@ module octans_xpf_tb;
   int writes_open = 0;
   int reads_open = 0;
   int read_handshake = 0;
+  int write_handshake_cycle = 0;
 
   task automatic axi_cycle();
     @(posedge clk_axi);
@@ -1171,6 +1208,7 @@ module octans_xpf_tb;
       cycles++;
     end
     axi_cycle();
+    write_handshake_cycle = core_cycles;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     if (cycles >= 200) begin
@@ -1224,6 +1262,37 @@ module octans_xpf_tb;
       data = axi_rdata;
       response = axi_rresp;
     end
+  endtask
+
+  // an access left in flight, returning one nanosecond after its handshake edge
+  task automatic axi_write_request(input logic [11:0] address, input logic [31:0] data);
+    axi_cycle();
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_sample();
+    while (!(axi_awready && axi_wready)) begin
+      axi_cycle();
+      axi_sample();
+    end
+    axi_cycle();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+  endtask
+
+  task automatic axi_read_request(input logic [11:0] address);
+    axi_cycle();
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    axi_sample();
+    while (!axi_arready) begin
+      axi_cycle();
+      axi_sample();
+    end
+    axi_cycle();
+    axi_arvalid = 1'b0;
   endtask
 
   task automatic write_reg(logic [11:0] address, logic [31:0] data);
@@ -1574,7 +1643,9 @@ module octans_xpf_tb;
     set_coupling(1'b0);
     tx_profile = '{1, 1};
     tx_seq = '{1000, 1000};
-    tx_offset = '{0, 3};
+
+    // After the release H meets the third clk_core edge, which takes no symbol, and V the fourth.
+    tx_offset = '{2, 3};
     tx_rot = '{1, 2};
     release_core_at = FRAME_SYMBOLS - 36;
     ok_first = 5;
@@ -2088,12 +2159,16 @@ module octans_xpf_tb;
   // memory test from the test port, then from the register over live traffic
   task automatic run_mbist();
     logic [31:0] status;
+    logic [31:0] frames_before;
+    logic [31:0] losses_before;
+    logic [31:0] data;
     int cycles;
     int start_slot;
     int done_slot;
+    int frames_after;
     set_coupling(1'b0);
     tx_profile = '{4, 4};
-    tx_seq = '{900, 900};
+    tx_seq = '{903, 900};
     ok_first = 1000;
     bring_up();
     start_traffic();
@@ -2127,18 +2202,27 @@ module octans_xpf_tb;
       fail($sformatf("mbist: MBIST %h after the port-started test, expected done without fail", status));
     test_mbist_mode = 1'b0;
 
-    // traffic locks once the test lets go, then a register-started test cuts an open frame
+    // Traffic locks once the test lets go. The egress then stalls for a frame in mid-frame, so that
+    // the egress FIFO, the reassembly and the deframe buffers hold words when a register-started test
+    // cuts the open frame. V lags by three frames, so H halves are held throughout.
     ok_first = tx_slot + 4;
     wait_slot(ok_first + 2);
     wait_frame_open();
     repeat (20) @(posedge clk_egr);
+    ready_mode = READY_STALL;
+    wait_slot(tx_slot + 1, 200);
+    read_reg(REG_FRAMES_OUT, frames_before);
+    read_reg(REG_LOCK_LOSS, losses_before);
     start_slot = tx_slot;
     abort_allowed = 1'b1;
     demote_pending();
     epoch_step_at[start_slot] = 1'b1;
     for (int slot = start_slot; slot <= start_slot + 5; slot++)
       not_ok_at[slot] = 1'b1;
+    frames_barred = 1'b1;
     command(1);
+    repeat (40) @(posedge clk_egr);
+    ready_mode = READY_ALWAYS;
     read_reg(REG_MBIST, status);
     if (status[1] !== 1'b1 && status[0] !== 1'b1)
       fail($sformatf("mbist: MBIST %h, register-started test not running", status));
@@ -2149,13 +2233,32 @@ module octans_xpf_tb;
     if (frames_aborted == 0)
       fail("mbist: the open egress frame was not ended with egr_err");
     done_slot = tx_slot;
+    frames_barred = 1'b0;
+    fence_slot = done_slot;
+    frames_after = frames_good;
     note($sformatf("mbist: register-started test ran from slot %0d to slot %0d, MBIST %h", start_slot, done_slot, status));
+
+    // the datapath starts again from its reset state, counters kept
+    check_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_1000, "STATUS after the register-started test");
+    check_reg(REG_MERGE, 32'hFFFF_FFFF, 32'h0, "MERGE after the register-started test");
+    read_reg(REG_FRAMES_OUT, data);
+    if (data[15:0] < frames_before[15:0])
+      fail($sformatf("mbist: FRAMES_OUT fell from %0d to %0d over the test", frames_before[15:0], data[15:0]));
+    check_reg(REG_LOCK_LOSS, 32'hFFFF_FFFF, losses_before, "LOCK_LOSS after the register-started test");
+    for (int k = 0; k < TAPS; k++) begin
+      check_reg(REG_COEF_H + 12'(4 * k), 32'hFFFF_FFFF, 32'h0, "COEF_H after the register-started test");
+      check_reg(REG_COEF_V + 12'(4 * k), 32'hFFFF_FFFF, 32'h0, "COEF_V after the register-started test");
+    end
+
+    // only frames sent after the test come out, whole
     for (int slot = start_slot; slot <= done_slot + 3; slot++)
       not_ok_at[slot] = 1'b1;
     wait_slot(done_slot + 1);
     abort_allowed = 1'b0;
-    wait_slot(done_slot + 7);
+    wait_slot(done_slot + 10);
     drain(9000);
+    if (frames_good == frames_after)
+      fail("mbist: no frame came out after the register-started test");
 
     // a third test with the symbols held off, then one pair at threshold 33 and a restart between
     // an H and a V strobe
@@ -2171,6 +2274,7 @@ module octans_xpf_tb;
       not_ok_at[slot] = 1'b1;
     command(1);
     wait_mbist_done(60000, status);
+    fence_slot = tx_slot;
     if (status[2] !== 1'b0)
       fail($sformatf("mbist: MBIST %h after the third test, fail on good macros", status));
     write_reg(REG_SYNC_CFG, {SYNC_CFG_RESET[31:7], 7'd33});
@@ -2203,7 +2307,11 @@ module octans_xpf_tb;
   task automatic run_reset_core();
     logic [31:0] data;
     logic [1:0] response;
+    logic [1:0] write_response;
+    int write_handshake;
+    int reset_cycle;
     int reset_slot;
+    int second_slot;
     set_coupling(1'b0);
     tx_profile = '{3, 3};
     tx_seq = '{41, 40};
@@ -2226,24 +2334,48 @@ module octans_xpf_tb;
     restart_gen_at[reset_slot + 1] = 2;
     restart_h_at[reset_slot + 1] = 41;
     restart_v_at[reset_slot + 1] = 40;
+
+    // the second reset comes just after an H symbol whose V partner is left out
+    second_slot = reset_slot + 8;
+    omit_at[second_slot * 2 + 1] = 500;
+    for (int slot = second_slot; slot <= second_slot + 5; slot++)
+      not_ok_at[slot] = 1'b1;
+    epoch_step_at[second_slot] = 1'b1;
+    restart_gen_at[second_slot + 1] = 3;
+    restart_h_at[second_slot + 1] = 41;
+    restart_v_at[second_slot + 1] = 40;
     wait_slot(reset_slot);
     wait_frame_open();
     repeat (12) @(posedge clk_egr);
 
-    // a read is in flight when the reset asserts, and a V symbol waits for its partner
+    // A read and a CMD write are in flight when the reset asserts, and a V symbol waits for its
+    // partner. Both answer SLVERR when the reset comes at most three clk_axi cycles after their
+    // handshakes.
     abort_allowed = 1'b1;
     demote_pending();
     fork
       axi_read(REG_FRAMES_OUT, data, response);
       begin
+        axi_write(REG_CMD, 32'h1, 4'hF, write_response);
+        write_handshake = write_handshake_cycle;
+      end
+      begin
         repeat (2) @(posedge clk_axi);
         @(posedge clk_core iff sym_v_valid);
         @(posedge clk_core);
         #1.7 rst_core_n = 1'b0;
+        reset_cycle = core_cycles;
         tx_quiet = 1'b1;
       end
     join
-    note($sformatf("reset_core: read in flight answered %b", response));
+    note($sformatf("reset_core: read in flight answered %b, %0d core cycles after its handshake", response,
+                   reset_cycle - read_handshake));
+    note($sformatf("reset_core: CMD write in flight answered %b, %0d core cycles after its handshake", write_response,
+                   reset_cycle - write_handshake));
+    if (reset_cycle - read_handshake <= 6 && response !== SLVERR)
+      fail($sformatf("reset_core: read in flight answered %b", response));
+    if (reset_cycle - write_handshake <= 6 && write_response !== SLVERR)
+      fail($sformatf("reset_core: CMD write in flight answered %b", write_response));
     repeat (6) @(posedge clk_axi);
     axi_read(REG_STATUS, data, response);
     if (response !== SLVERR)
@@ -2299,6 +2431,32 @@ module octans_xpf_tb;
     check_range(REG_LOCK_LOSS, 0, 0, "LOCK_LOSS");
     wait_slot(reset_slot + 7);
     drain(9000);
+
+    // Second reset, with a lone H held. Symbols start again with an H, which an H still held from
+    // before the reset would turn into a counted drop.
+    wait_slot(second_slot, 490);
+    abort_allowed = 1'b1;
+    demote_pending();
+    tx_resume = 1'b0;
+    tx_resume_h = 1'b1;
+    @(posedge clk_core iff (sym_h_valid && tx_slot == second_slot && tx_pos == 500));
+    @(posedge clk_core);
+    #1.7 rst_core_n = 1'b0;
+    tx_quiet = 1'b1;
+    repeat (10) @(posedge clk_axi);
+    #2.1 rst_core_n = 1'b1;
+    repeat (6) @(posedge clk_core);
+    tx_resume = 1'b1;
+    repeat (60) @(posedge clk_axi);
+    check_range(REG_PAIR_DROP, 0, 0, "PAIR_DROP after a core reset with an H held");
+    wait_slot(second_slot + 1, 100);
+    abort_allowed = 1'b0;
+    wait_slot(second_slot + 6, 600);
+    check_locked(1'b1, 0, 0, "reset_core after the second relock");
+    check_range(REG_PAIR_DROP, 0, 0, "PAIR_DROP");
+    check_range(REG_LOCK_LOSS, 0, 0, "LOCK_LOSS");
+    wait_slot(second_slot + 7);
+    drain(9000);
   endtask
 
   // an AXI reset alone: configuration returns to reset values and no command is invented
@@ -2335,9 +2493,16 @@ module octans_xpf_tb;
       end
     end
 
-    // reset asserted between accesses, then a read presented in the first cycle after release
-    @(posedge clk_axi);
-    #3.3 rst_axi_n = 1'b0;
+    // a configuration write and a counter read in flight when the reset asserts get no response,
+    // then a read is presented in the first cycle after release
+    fork
+      axi_write_request(REG_CTRL, 32'h0000_0063);
+      axi_read_request(REG_FRAMES_OUT);
+    join
+    #1.0 rst_axi_n = 1'b0;
+    if (writes_open != 1 || reads_open != 1)
+      fail($sformatf("reset_axi: %0d writes and %0d reads in flight as the reset asserts, expected one each",
+                     writes_open, reads_open));
     repeat (10) @(posedge clk_axi);
     if (test_mbist_done !== 1'b0 || test_mbist_fail !== 1'b0)
       fail("reset_axi: test_mbist_done or test_mbist_fail high during AXI reset");
@@ -2370,9 +2535,16 @@ module octans_xpf_tb;
   // an egress reset alone while a frame leaves; held halves survive it
   task automatic run_reset_egr();
     int reset_slot;
+    realtime pulse;
     set_coupling(1'b0);
     tx_profile = '{4, 4};
     tx_seq = '{1200, 1202};
+
+    // pairs after the first reset are shorter, so a length left from before the pulse would show
+    for (int slot = 9; slot <= 20; slot++) begin
+      profile_at[slot * 2] = 2;
+      profile_at[slot * 2 + 1] = 3;
+    end
     bring_up();
     start_traffic();
     reset_slot = 6;
@@ -2389,6 +2561,26 @@ module octans_xpf_tb;
     wait_slot(reset_slot + 4);
     drain(9000);
     check_range(REG_EGR_DROP, 0, 1, "EGR_DROP");
+
+    // A pulse of 0.5 to 2 ns while a frame leaves. It starts just after a clk_core edge and ends
+    // just before a clk_egr edge, so the core side clears its pointers as late as it can and the read
+    // side leaves reset as early as it can.
+    wait_frame_open();
+    repeat (30) @(posedge clk_egr);
+    abort_allowed = 1'b1;
+    demote_pending();
+    reset_slot = tx_slot;
+    do begin
+      @(posedge clk_core);
+      pulse = egr_edge_time + 8.0 - $realtime - 0.3;
+    end while (pulse < 0.5 || pulse > 2.0);
+    #0.2 rst_egr_n = 1'b0;
+    #(pulse) rst_egr_n = 1'b1;
+    wait_slot(reset_slot + 1);
+    abort_allowed = 1'b0;
+    wait_slot(reset_slot + 4);
+    drain(9000);
+    check_range(REG_EGR_DROP, 0, 2, "EGR_DROP");
     check_range(REG_LOCK_LOSS, 0, 0, "LOCK_LOSS");
     check_range(REG_OVERFLOW_H, 0, 0, "OVERFLOW_H");
     check_range(REG_OVERFLOW_V, 0, 0, "OVERFLOW_V");
@@ -2411,7 +2603,7 @@ module octans_xpf_tb;
       "backpressure": limit_us = 1400;
       "axi":          limit_us = 200;
       "mbist":        limit_us = 1400;
-      "reset_core":   limit_us = 800;
+      "reset_core":   limit_us = 1000;
       "reset_axi":    limit_us = 600;
       "reset_egr":    limit_us = 600;
       default:        limit_us = 10;
