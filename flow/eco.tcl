@@ -9,9 +9,11 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The ECO of r43 (r43e1, r43e2) put buffers on nets that extracted at over 600 fF, because nets that
 # it made had no estimate at all. Every net that repair makes or changes here is estimated from its
-# placement with the fitted wire values of the other stages, and every other net keeps its extracted
-# parasitics.
-estimate_parasitics -placement
+# global route with the fitted wire values of the other stages, and every other net keeps its
+# extracted parasitics. A placement estimate under the SPEF stops repair with EST-0104 (r47).
+source [file join [file dirname [info script]] routing.tcl]
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_extracted eco_before
 
 proc eco_figures {} {
@@ -94,8 +96,6 @@ if {!$missed} {
 # setup and recovery misses, then setup, then hold with the same margin as the earlier stages.
 set before [net_pins]
 remove_fillers
-source [file join [file dirname [info script]] routing.tcl]
-global_route -start_incremental
 foreach name $scan_input_buffers {
     replace_cell [get_cells $name] sg13g2_dlygate4sd3_1
 }
