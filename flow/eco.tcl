@@ -11,6 +11,7 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # it made had no estimate at all. Every net that repair makes or changes here is estimated from its
 # global route with the fitted wire values of the other stages, and every other net keeps its
 # extracted parasitics. A placement estimate under the SPEF stops repair with EST-0104 (r47).
+remove_fillers
 source [file join [file dirname [info script]] routing.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -95,15 +96,15 @@ if {!$missed} {
 # Electrical repair first, since on r43 the long nets behind single-strength cells caused most of the
 # setup and recovery misses, then setup, then hold with the same margin as the earlier stages.
 set before [net_pins]
-remove_fillers
-foreach name $scan_input_buffers {
-    replace_cell [get_cells $name] sg13g2_dlygate4sd3_1
-}
-puts "eco: [llength $scan_input_buffers] scan input buffers made delay cells"
 repair_design -max_wire_length $max_wire_length
 repair_clock_slew
 repair_timing -setup -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+# The cell swap comes after repair, which otherwise stops with EST-0104 on the swapped nets (r47).
+foreach name $scan_input_buffers {
+    replace_cell [get_cells $name] sg13g2_dlygate4sd3_1
+}
+puts "eco: [llength $scan_input_buffers] scan input buffers made delay cells"
 join_regions
 detailed_placement -max_displacement {1500 300}
 filler_placement $fillers
