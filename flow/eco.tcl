@@ -125,7 +125,9 @@ dict for {name pins} [net_pins] {
     incr touched
 }
 puts "eco: $touched nets routed again"
-global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
+# As in the global-route stage, congestion is allowed here (GRT-0116 on r47), and the change is kept
+# only when the detailed router leaves no marker.
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports eco_congestion.rpt]
 
 set drc_report [file join $reports eco_drc.rpt]
 set route_rounds 16
