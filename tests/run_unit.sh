@@ -65,10 +65,13 @@ run_check mbist_build verilate "$build" mbist_tb +define+FUNCTIONAL \
     tests/unit/kit_cells.sv rtl/xpf_sync.sv rtl/xpf_clock_gate.sv \
     rtl/xpf_sram_sp_256x64.sv rtl/xpf_sram_sp_256x32.sv rtl/xpf_sram_tp_256x32.sv \
     rtl/xpf_mbist.sv tests/unit/mbist_tb.sv
-for run in clean clean_port stuck_bank stuck_buffer_port stuck_fifo stuck_fifo_port coupling_bank_port \
+for run in clean clean_port back_to_back stuck_bank stuck_buffer_port stuck_fifo stuck_fifo_port coupling_bank_port \
            coupling_fifo address_buffer address_fifo_port retention_bank retention_fifo_port shift; do
     run_check "mbist_$run" "$build/mbist_tb" "+run=$run"
 done
+
+# proofs behind mutants that no bench can catch
+run_check proof_candidate_update bash tests/proofs/candidate_update.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -446,7 +446,7 @@ module mbist_tb;
     test_mbist_start = 1'b0;
   endtask
 
-  task automatic memory_test(int number, logic [11:0] expected);
+  task automatic memory_test(int number, logic [11:0] expected, int gap);
     int cycles;
     int own_cycles;
     string label;
@@ -496,6 +496,14 @@ module mbist_tb;
       fail_check($sformatf("%s: macros owned for %0d cycles only", label, own_cycles));
     end
 
+    // a test followed at once by the next leaves the release checks to the last one
+    if (gap < 64) begin
+      repeat (gap) @(negedge clk_core);
+      armed = 1'b0;
+      $display("%s %s: done after %0d cycles, fail bits %012b", run, label, cycles, fail);
+      return;
+    end
+
     // the result holds, the macros and the egress are given back after a register start
     repeat (64) @(negedge clk_core);
     if (busy !== 1'b0 || done !== 1'b1) begin
@@ -533,6 +541,17 @@ module mbist_tb;
     always @(posedge b_clock[b]) begin
       b_edges[b]++;
       off_edges[b] += int'($realtime != egr_edge_time);
+    end
+  end
+
+  // port B clock pulses, high or low, are never shorter than the shorter half period
+  realtime b_change_time [2] = '{-1.0e6, -1.0e6};
+  int short_pulses [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_b_pulse
+    always @(b_clock[b]) begin
+      short_pulses[b] += int'($realtime - b_change_time[b] < 3600);
+      b_change_time[b] = $realtime;
     end
   end
 
@@ -581,7 +600,7 @@ module mbist_tb;
       $fatal(1, "mbist_tb needs +run=");
     end
     case (run)
-      "clean", "clean_port", "shift": planted = -1;
+      "clean", "clean_port", "back_to_back", "shift": planted = -1;
       "stuck_bank": planted = BANK_H2;
       "stuck_buffer_port": planted = BUFFER_V;
       "stuck_fifo", "stuck_fifo_port": planted = FIFO_HI;
@@ -603,15 +622,23 @@ module mbist_tb;
     if (run == "shift") begin
       shift_run();
     end else begin
+      // the multiplexer behind the switch may cut one pulse as test_mbist_mode rises, which is
+      // allowed while no frame leaves the egress
       if (from_port) begin
         @(negedge clk_core);
         test_mbist_mode = 1'b1;
         repeat (3) @(negedge clk_core);
+        short_pulses = '{0, 0};
       end
-      memory_test(1, expected);
-      memory_test(2, expected);
+      memory_test(1, expected, run == "back_to_back" ? 8 : 64);
+      memory_test(2, expected, 64);
     end
 
+    for (int b = 0; b < 2; b++) begin
+      if (short_pulses[b] != 0) begin
+        fail_check($sformatf("fifo %0d port B clock had %0d pulses shorter than 3.6 ns", b, short_pulses[b]));
+      end
+    end
     if (errors > 0) begin
       $fatal(1, "%s: %0d errors", run, errors);
     end
