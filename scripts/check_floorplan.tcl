@@ -56,6 +56,7 @@ set macro_area 0.0
 set macros {}
 set cells {}
 set plain_flops 0
+set release_flops 0
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -70,6 +71,10 @@ foreach inst [$block getInsts] {
             lappend scan_flops $inst
         } elseif {[$master isSequential] && ![regexp {gcp} [$master getName]]} {
             incr plain_flops
+            # the local release registers of the core reset stay out of the chains
+            if {[string match u_release_* [$inst getName]]} {
+                incr release_flops
+            }
         }
     }
 }
@@ -100,7 +105,7 @@ set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set scan_growth [flow_setting floorplan.tcl scan_growth]
 set repair_growth [flow_setting floorplan.tcl repair_growth]
 set budget [expr {($synth_area + $synth_flops * $scan_growth) * $repair_growth}]
-set scanned [expr {$cell_area + $plain_flops * $scan_growth}]
+set scanned [expr {$cell_area + ($plain_flops - $release_flops) * $scan_growth}]
 set projected [expr {100.0 * max($budget, $scanned) / $free_area}]
 verdict [expr {abs($projected - 56.0) <= 2.0}] utilization [format \
     "%.1f%% projected, target 56 +-2 (%.1f%% placed, %.0f um2 with scan against a budget of %.0f um2 over %.0f um2)" \
@@ -259,8 +264,8 @@ verdict $layers_ok layers "database levels [$block getMinRoutingLayer] to [$bloc
     $top_level), [llength $settings] flow settings[expr {$wrong eq "" ? "" : " ($wrong)"}], [llength $high] signal pins or nets above Metal5"
 
 # scan flops
-verdict [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] scan-flops \
-    "[llength $scan_flops] scan flops, $plain_flops plain flops"
+verdict [expr {$plain_flops == $release_flops && [llength $scan_flops] > 0}] scan-flops \
+    "[llength $scan_flops] scan flops, $plain_flops plain flops ($release_flops core release registers, which stay out of the chains)"
 
 # shift mode
 set_case_analysis 1 [get_ports {test_mode test_scan_en}]
