@@ -11,11 +11,20 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # it made had no estimate at all. Every net that repair makes or changes here is estimated from its
 # global route with the fitted wire values of the other stages, and every other net keeps its
 # extracted parasitics. A placement estimate under the SPEF stops repair with EST-0104 (r47).
+# The extraction of the routed database is the route stage's, read from its SPEF per corner, since an
+# extraction in this session drops the router's patches and the router then stops on the wires left
+# (DRT-1010 on r47).
 remove_fillers
 source [file join [file dirname [info script]] routing.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_extracted eco_before
+foreach corner $corners {
+    set spef [file join $build route_$corner.spef]
+    if {![file exists $spef]} {
+        error "eco: no extraction of the routed database at $spef"
+    }
+    read_spef -corner $corner $spef
+}
 
 proc eco_figures {} {
     set figures [dict create]
