@@ -104,59 +104,67 @@ if {!$missed} {
 # change
 # Electrical repair first, since on r43 the long nets behind single-strength cells caused most of the
 # setup and recovery misses, then setup, then hold with the same margin as the earlier stages.
-set before [net_pins]
-repair_design -max_wire_length $max_wire_length
-repair_clock_slew
-repair_timing -setup -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-# The cell swap comes after repair, which otherwise stops with EST-0104 on the swapped nets (r47).
-foreach name $scan_input_buffers {
-    replace_cell [get_cells $name] sg13g2_dlygate4sd3_1
-}
-puts "eco: [llength $scan_input_buffers] scan input buffers made delay cells"
-join_regions
-detailed_placement -max_displacement {1500 300}
-filler_placement $fillers
-check_placement -verbose
-connect_supplies
-
-# The router keeps the old wire of a net whose pins moved, so every net whose pins changed loses its
-# wires and is routed again.
-set touched 0
-dict for {name pins} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-        continue
+# A tool error in the change or its routing rejects the change like a worse table does (on r47 the
+# router stopped with DRT-0352 in the antenna round after the change).
+if {[catch {
+    set before [net_pins]
+    repair_design -max_wire_length $max_wire_length
+    repair_clock_slew
+    repair_timing -setup -repair_tns 100 -max_passes 50
+    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+    # The cell swap comes after repair, which otherwise stops with EST-0104 on the swapped nets (r47).
+    foreach name $scan_input_buffers {
+        replace_cell [get_cells $name] sg13g2_dlygate4sd3_1
     }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr touched
-}
-puts "eco: $touched nets routed again"
-# As in the global-route stage, congestion is allowed here (GRT-0116 on r47), and the change is kept
-# only when the detailed router leaves no marker.
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports eco_congestion.rpt]
-
-set drc_report [file join $reports eco_drc.rpt]
-set route_rounds 16
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
-for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas]
-    puts "eco: $antennas antenna violations before repair round $round"
-    if {$antennas == 0} {
-        break
-    }
-    remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+    puts "eco: [llength $scan_input_buffers] scan input buffers made delay cells"
+    join_regions
+    detailed_placement -max_displacement {1500 300}
     filler_placement $fillers
     check_placement -verbose
     connect_supplies
+
+    # The router keeps the old wire of a net whose pins moved, so every net whose pins changed loses its
+    # wires and is routed again.
+    set touched 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "eco: $touched nets routed again"
+    # As in the global-route stage, congestion is allowed here (GRT-0116 on r47), and the change is kept
+    # only when the detailed router leaves no marker.
+    global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports eco_congestion.rpt]
+
+    set drc_report [file join $reports eco_drc.rpt]
+    set route_rounds 16
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
+    for {set round 1} {$round <= 3} {incr round} {
+        set antennas [check_antennas]
+        puts "eco: $antennas antenna violations before repair round $round"
+        if {$antennas == 0} {
+            break
+        }
+        remove_fillers
+        repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+        filler_placement $fillers
+        check_placement -verbose
+        connect_supplies
+        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
+    }
+    set markers [drc_markers $drc_report]
+    set antennas [check_antennas -report_file [file join $reports eco_antennas.rpt]]
+    write_db [file join $build 6_eco_trial.odb]
+} message]} {
+    puts "eco: change rejected ($message), routed database kept"
+    file copy -force [file join $build 6_route.odb] [file join $build 6_eco.odb]
+    exit
 }
-set markers [drc_markers $drc_report]
-set antennas [check_antennas -report_file [file join $reports eco_antennas.rpt]]
-write_db [file join $build 6_eco_trial.odb]
 
 # acceptance
 # The change is kept only when, on the same extraction, no figure is worse than before, at least one
