@@ -331,13 +331,17 @@ it arose. Their covering run is r47 (``runs/r47_route.rst``).
      - high
      - Distributed memory test (rows R-13 to R-15): the operation is registered in every wrapper,
        which builds its word and compares its own read data.
-     - @@C1@@
+     - r47: no path of the memory test among the setup misses (worst -0.206 ns in the reassembly read
+       select), the banks' memory-test address pins within their slew limit; bench run ``mbist`` and
+       the unit bench with 12 planted faults pass on the RTL
    * - C-2
      - One release register drove about 6,000 reset pins through chains of single-strength fanout
        buffers (recovery -0.970 ns on 123 endpoints).
      - high
      - One local release register per unit, all at the same depth, out of the scan chains.
-     - @@C2@@
+     - r47: recovery met at the slow corner, +0.149 ns at worst
+       (``u_release_reasm`` to the bank operation registers); bench runs ``reset_core``,
+       ``reset_axi``, ``reset_egr`` and the four-state simulation pass
    * - C-3
      - Placement, the tree and global routing took the long nets at 0.43 to 0.64 times their
        extracted capacitance (Metal5 0.086 against 0.202 fF/um), so repair left them behind
@@ -346,7 +350,8 @@ it arose. Their covering run is r47 (``runs/r47_route.rst``).
      - Wire resistance and capacitance per layer fitted to the routed extraction in every stage from
        placement on (``flow/layer_rc.tcl``), and a 1 mm wire limit in repair (the specification,
        Timing budgets).
-     - @@C3@@
+     - r47: setup at global route -4.579 ns before repair, -0.008 ns after two rounds; the
+       correlation of the 20 worst paths misses its bar on 9 (``runs/r47_correlation.rst``), open
    * - C-4
      - The route stage read +0.881 ns where sign-off read -2.727 ns, because parasitics extracted in
        a session of two corners reached the timing without wire capacitance.
@@ -354,21 +359,26 @@ it arose. Their covering run is r47 (``runs/r47_route.rst``).
      - Each corner is timed on its own SPEF, scaled as sign-off scales it, with sign-off's cut
        resistances (``flow/extracted.tcl``). Detailed routing starts only from global routes within
        5% of the period and without overflow.
-     - @@C4@@
+     - r47: the route stage read setup -0.206 ns at the slow corner, sign-off -0.206 ns; its hold
+       figures include the switched clocks, which a session of two corners misreads
    * - C-5
      - Two ECO rounds made setup worse (r43e1, r43e2): nets that they made had no estimate.
      - medium
      - The ECO stage estimates changed nets with the fitted wire values, keeps the extracted
        parasitics of the rest, and is kept only when its before-and-after table on the same
        extraction is better on one figure and worse on none.
-     - @@C5@@
+     - r47: the stage repaired 42 setup endpoints with 21 buffers, but the router stopped with
+       DRT-0352 in its antenna round and the stage kept the routed database; not yet shown better,
+       open
    * - C-6
      - With both corners loaded, hold repair put delay cells on the paths of the switched port B
        clocks that broke setup (0.90 ns in r43e1, 2.48 ns in r44).
      - medium
      - Hold repair in the tree, global-route and ECO stages leaves those clocks out
        (``leave_switched_clocks_out_of_hold``).
-     - @@C6@@
+     - r47: open. With the switched clocks left out of hold repair, sign-off reads hold at
+       -1.021 ns slow and -0.315 ns fast on 40 port B inputs of the egress macros, and -0.150 ns on
+       one memory-test compare path in ``bist``; those paths need hold repair with one corner loaded
    * - C-7
      - Clock-pin slew of 180 ps (typical, limit 150 ps) on eight registers of one leaf whose sinks
        lay on both sides of the egress FIFO macro.
@@ -376,12 +386,14 @@ it arose. Their covering run is r47 (``runs/r47_route.rst``).
      - The tree avoids the macros, and every clock driver over 0.20 ns at the slow corner (150 ps at
        the typical corner, from the buffers' tables) takes the next size, after the tree and on the
        global routes.
-     - @@C7@@
+     - r47: open, 272.3 ps on 2 clock pins (``u_reasm.u_bank_h3.rdata``), against 180.1 ps on 8
+       in r43; the drivers were sized on global routes
    * - C-8
      - 220 slew and 77 capacitance misses at the slow corner, mostly on the nets of C-3.
      - medium
      - C-3, and repair on the global routes to 60% of the slew limit.
-     - @@C8@@
+     - r47: no slew pin over its limit (r43: 220); 11 capacitance pins over, all macro read-data
+       outputs at up to 77.0 fF against the macros' 64 fF, open
    * - C-9
      - Hold at ``test_scan_in[0]`` (-0.036 ns fast): sign-off counts the port's delay from the mean
        clock arrival that it finds at each corner on its own, which a session of two corners does not
@@ -389,15 +401,17 @@ it arose. Their covering run is r47 (``runs/r47_route.rst``).
      - low
      - The ECO stage makes the input buffer of each scan input a delay cell. The scan paths have
        31.5 ns of setup budget in shift and no setup check elsewhere.
-     - @@C9@@
+     - r47: hold at the scan inputs met at every corner (+0.051 ns fast at ``test_scan_in[7]``),
+       by the hold repair on the global routes; the ECO's delay cells were not applied
    * - C-10
      - Two nets over the antenna ratio on Metal3 after one round of diodes after detailed routing.
      - low
      - The diode round after detailed routing repeats up to three times, in the route and ECO stages.
-     - @@C10@@
+     - r47: 38 nets over the ratio after detailed routing, none after one round; sign-off's
+       ``antenna`` passes
    * - C-11
      - M1.e (17 markers): the router ran Metal1 wires 0.21 um from the wide Metal1 band along the pin
        edge of the mirrored macros.
      - medium
      - A Metal1 obstruction 1 um round every macro, set in the floorplan. No cell stands there.
-     - @@C11@@
+     - r47: sign-off's DRC clean on all 862 rules, LVS clean

@@ -470,3 +470,15 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - not routed
      -
      - r47_route.rst
+   * - r47
+     - 3947ab6 (r47d's database from the tree on, the repair round on the global routes repeated;
+       ECO stage as committed, after four tries on this database, each recorded in
+       ``runs/r47_route.rst``)
+     - GDS and make signoff: SIGNOFF OPEN, 26 checks passed; ECO change rejected (DRT-0352)
+     - -0.206 (sign-off; global route -0.008 after repair)
+     - -1.12 (sign-off)
+     - -0.315 fast, -1.021 slow (sign-off, port B inputs of the egress macros)
+     - 0
+     - 0 (router); DRC and LVS clean
+     - 939,761
+     - r47_route.rst, r47_paths.rst, r47_correlation.rst, signoff.csv
