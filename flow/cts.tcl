@@ -26,6 +26,43 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins left out of the tree"
 
+# port B switches
+# The two gates and the OR of each switch are moved to its multiplexer beside the macro's B_CLK pin,
+# since the placer left them 390 um away and the OR slewed 1.3 ns there (r47). B_CLK and the switch's
+# clk_core inputs leave the tree and are balanced by hand below. The tree builder balanced B_CLK for
+# clk_core behind the multiplexer, which put it 1.16 ns after the egress registers on r47.
+set dbu [$block getDefUnits]
+set switches [dict create]
+foreach half {hi lo} {
+    set prefix u_egress.u_fifo_$half
+    set macro [$block findInst $prefix.u_macro]
+    set clock_pin [$macro findITerm B_CLK]
+    set pin_box [$clock_pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [[$macro getBBox] yMin] < [[$macro getBBox] yMax] - [$pin_box yMax]} {
+        set y [expr {[[$macro getBBox] yMin] - 8 * $dbu}]
+    } else {
+        set y [expr {[[$macro getBBox] yMax] + 4 * $dbu}]
+    }
+    foreach name {u_clock_mux u_clock_or u_gate_b.u_cell u_gate_alt.u_cell} {
+        [$block findInst $prefix.$name] setLocation $x $y
+        set x [expr {$x - 6 * $dbu}]
+    }
+    set mux [$block findInst $prefix.u_clock_mux]
+    set core_pins [list [$mux findITerm A1] [[$block findInst $prefix.u_gate_alt.u_cell] findITerm CLK]]
+    foreach iterm $core_pins {
+        if {[$iterm getNet] ne $core_net} {
+            error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on clk_core"
+        }
+        $iterm disconnect
+    }
+    if {[$clock_pin getNet] ne [[$mux findITerm X] getNet]} {
+        error "$prefix.u_macro/B_CLK is not on the switch output"
+    }
+    $clock_pin disconnect
+    dict set switches $half [list $clock_pin $core_pins]
+}
+
 # register trees
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -36,7 +73,6 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
 # macro branch
 # A buffer beside each macro drives its clock pins, buffers at the middle of each group of up to
 # eight macros drive those, and a root buffer at the port drives the groups.
-set dbu [$block getDefUnits]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[[$block getCoreArea] yMin] + 8 * $dbu}]
@@ -124,6 +160,19 @@ dict for {room members} $groups {
     }
     incr group
 }
+# Each switch drives B_CLK from a buffer at its output, ahead of the read registers' tree, and takes
+# clk_core from the macro branch, which is early enough for the delay added below.
+dict for {half pins} $switches {
+    lassign $pins clock_pin core_pins
+    set mux [$block findInst u_egress.u_fifo_$half.u_clock_mux]
+    lassign [$mux getLocation] x y
+    set tap [clock_buffer port_b_clock_$half sg13g2_buf_4 [[$mux findITerm X] getNet] $x $y]
+    $clock_pin connect [[$tap findITerm X] getNet]
+    set core [clock_buffer port_b_core_$half sg13g2_buf_4 [[$macro_root findITerm X] getNet] $x $y]
+    foreach iterm $core_pins {
+        $iterm connect [[$core findITerm X] getNet]
+    }
+}
 repair_clock_nets
 join_regions
 detailed_placement -max_displacement {1500 300}
@@ -165,9 +214,11 @@ proc root_loads {clock skip} {
 
 # Delay goes in as a chain between a clock net and some of its loads, one cell at a time, with delay
 # cells while much is missing and buffers for the rest, until the measured arrival is within 50 ps.
-proc delay_branch {name loads measure needed} {
+proc delay_branch {name loads measure needed {location {}}} {
     global root_x root_y dbu
-    set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+    if {$location eq ""} {
+        set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+    }
     set start [{*}$measure]
     set added 0
     while {[set missing [expr {$needed - ([{*}$measure] - $start)}]] > 0.05} {
@@ -205,6 +256,76 @@ if {$axi_gap > 0.05} {
     delay_branch clk_axi_delay [root_loads clk_axi {}] {mean_clock_arrival clk_axi slow} $axi_gap
 } elseif {$axi_gap < -0.05} {
     delay_branch clk_core_delay [root_loads clk_core {}] {mean_clock_arrival clk_core slow} [expr {-$axi_gap}]
+}
+
+# port B switch balance
+# B_CLK must lead the registers that drive port B, since the macro holds its inputs 0.66 ns after
+# the clock at the slow corner. Its read registers stand at the mean of the registers around them.
+# Both are set at the slow corner before the switch's generated clocks exist, so every arrival is a
+# master clock's own (several corners mix a generated clock's latency).
+proc switch_arrival {pins clock corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        foreach end [find_timing_paths -to $pin -path_delay max -scenes $corner -group_path_count 8 -endpoint_path_count 8] {
+            if {![$end is_path_delay] && [get_name [$end target_clk]] eq $clock} {
+                set sum [expr {$sum + [$end target_clk_delay] * 1e9}]
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        error "cts: no $clock path ends at [get_full_name [lindex $pins 0]]"
+    }
+    return [expr {$sum / $count}]
+}
+proc read_registers {half} {
+    get_pins -of_objects [get_cells u_egress.u_fifo_$half.b_rdata*] -filter "name == D"
+}
+proc port_b_clock {half clock} {
+    switch_arrival [get_pins u_egress.u_fifo_$half.u_macro/B_ADDR*] $clock slow
+}
+proc read_register_clock {half clock} {
+    switch_arrival [read_registers $half] $clock slow
+}
+proc tap_lead {half} {
+    expr {[read_register_clock $half clk_egr] - [port_b_clock $half clk_egr]}
+}
+set port_b_lead 0.35
+set switch_tolerance 0.1
+foreach half {hi lo} {
+    set prefix u_egress.u_fifo_$half
+    set location [lmap value [[$block findInst $prefix.u_clock_mux] getLocation] {expr {$value / double($dbu)}}]
+    set missing [expr {$port_b_lead - [tap_lead $half]}]
+    if {$missing > 0.05} {
+        set loads [lmap iterm [[[[$block findInst $prefix.u_clock_mux] findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "port_b_clock_$half"} continue
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        delay_branch port_b_read_delay_$half $loads [list tap_lead $half] $missing $location
+    }
+    set missing [expr {[mean_clock_arrival clk_egr slow] - [read_register_clock $half clk_egr]}]
+    if {$missing > $switch_tolerance} {
+        delay_branch port_b_egress_delay_$half [get_pins $prefix.u_gate_b.u_cell/CLK] \
+            [list read_register_clock $half clk_egr] $missing $location
+    }
+    set missing [expr {[mean_clock_arrival clk_core slow] - [read_register_clock $half clk_core]}]
+    if {$missing > $switch_tolerance} {
+        delay_branch port_b_core_delay_$half [get_pins [list $prefix.u_gate_alt.u_cell/CLK $prefix.u_clock_mux/A1]] \
+            [list read_register_clock $half clk_core] $missing $location
+    }
+    # The memory test takes clk_core through the multiplexer's other input, past the gate and the OR.
+    set_case_analysis 1 [get_ports test_mbist_mode]
+    set missing [expr {[mean_clock_arrival clk_core slow] - [read_register_clock $half clk_core]}]
+    if {$missing > $switch_tolerance} {
+        delay_branch port_b_test_delay_$half [get_pins $prefix.u_clock_mux/A1] \
+            [list read_register_clock $half clk_core] $missing $location
+    }
+    set_case_analysis 0 [get_ports test_mbist_mode]
+    puts [format "cts: port B %s at the slow corner, egress registers %.3f ns, read registers %.3f ns, B_CLK %.3f ns (clk_egr), core registers %.3f ns, read registers %.3f ns (clk_core)" \
+        $half [mean_clock_arrival clk_egr slow] [read_register_clock $half clk_egr] [port_b_clock $half clk_egr] \
+        [mean_clock_arrival clk_core slow] [read_register_clock $half clk_core]]
 }
 
 # constraints after the tree

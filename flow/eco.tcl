@@ -119,7 +119,6 @@ if {[catch {
     puts "eco: [llength $scan_input_buffers] scan input buffers made delay cells"
     join_regions
     detailed_placement -max_displacement {1500 300}
-    filler_placement $fillers
     check_placement -verbose
     connect_supplies
 
@@ -140,6 +139,12 @@ if {[catch {
     # As in the global-route stage, congestion is allowed here (GRT-0116 on r47), and the change is kept
     # only when the detailed router leaves no marker.
     global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports eco_congestion.rpt]
+    # Diodes go in on the global routes, ahead of the detailed router, because a repair round after
+    # it stopped the router with DRT-0352 on guides that congestion had been allowed on (r47).
+    repair_antennas sg13g2_antennanp -ratio_margin 20 -diode_only
+    filler_placement $fillers
+    check_placement -verbose
+    connect_supplies
 
     set drc_report [file join $reports eco_drc.rpt]
     set route_rounds 16

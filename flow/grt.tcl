@@ -46,7 +46,9 @@ leave_switched_clocks_out_of_hold
 set congestion [file join $reports route_congestion_repair.rpt]
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    repair_design -max_wire_length $max_wire_length -slew_margin 40
+    # The macros' read-data outputs extracted up to 1.2 times their global-route load and broke their
+    # 64 fF limit by 13 fF (r47), so loads within a fifth of a limit are repaired here.
+    repair_design -max_wire_length $max_wire_length -slew_margin 40 -cap_margin 20
     repair_clock_slew
     repair_timing -setup -repair_tns 100 -max_passes 200
     repair_timing -setup -repair_tns 100 -skip_buffering
