@@ -88,16 +88,24 @@ set chains [open [file join $out chains.tsv] w]
 set failures 0
 for {set chain 0} {[$block findBTerm "test_scan_in\[$chain\]"] ne "NULL"} {incr chain} {
     set net [[$block findBTerm "test_scan_in\[$chain\]"] getNet]
+    set scan_out "test_scan_out\[$chain\]"
     set length 0
     set clocks [dict create]
     set end ""
+    set shared {}
     while {$end eq "" && $length <= 10000} {
         set found [followers $net]
         set flops [lsearch -all -inline -index 0 $found flop]
-        set ports [lsearch -all -inline -index 0 $found port]
-        if {[llength $flops] == 0 && [llength $ports] == 1} {
-            set end [[lindex $ports 0 1] getName]
-        } elseif {[llength $flops] == 1} {
+        set ports [lmap entry [lsearch -all -inline -index 0 $found port] {[lindex $entry 1] getName}]
+        set scan_outputs [lsearch -all -inline -glob $ports test_scan_out*]
+
+        # A chain ends where it reaches its own scan output with no flop after it. Any flop, the last
+        # one too, can be a port register that also drives a functional port (egr_data[7] at the end of
+        # chain 7 on r47), so only the scan data pins and the scan outputs decide.
+        if {[llength $flops] == 0 && [llength $scan_outputs] == 1 && [lindex $scan_outputs 0] eq $scan_out} {
+            set end $scan_out
+            set shared [lsearch -all -inline -not -glob $ports test_scan_out*]
+        } elseif {[llength $flops] == 1 && [llength $scan_outputs] == 0} {
             set flop [lindex $flops 0 1]
             incr length
             foreach clock [get_property [get_pins [$flop getName]/CLK] clocks] {
@@ -105,13 +113,18 @@ for {set chain 0} {[$block findBTerm "test_scan_in\[$chain\]"] ne "NULL"} {incr 
             }
             set net [[$flop findITerm Q] getNet]
         } else {
+            puts "layout_tables: chain $chain stops at net [$net getName], [llength $flops] scan data pins\
+                and ports [expr {[llength $ports] ? [join $ports] : "none"}] follow it"
             break
         }
     }
-    if {$end ne "test_scan_out\[$chain\]" || $length == 0} {
+    if {$end ne $scan_out || $length == 0} {
         puts "layout_tables: FAIL chain $chain breaks after $length flops"
         incr failures
         continue
+    }
+    if {[llength $shared] > 0} {
+        puts "layout_tables: chain $chain ends on a flop that also drives [join $shared]"
     }
     puts $chains [join [list $chain "test_scan_in\[$chain\]" $end $length [dict keys $clocks] [dict values $clocks]] \t]
 }
