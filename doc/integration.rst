@@ -92,210 +92,204 @@ of consecutive bits. Positions are the pin centres in um from the die origin, al
 
 .. begin generated pins
 
-.. csv-table:: Signal pins, run r43
+.. csv-table:: Signal pins, run r47
    :header: "edge", "order", "pins", "layer", "at (um)"
    :widths: 8 6 50 10 26
 
-   "west", "1", "``sym_h_q[0]``", "Metal3", "625.38"
-   "", "2", "``sym_h_valid``", "Metal3", "627.48"
-   "", "3", "``sym_v_valid``", "Metal3", "629.58"
-   "", "4", "``sym_h_i[2]`` to ``sym_h_i[1]``", "Metal3", "631.68 to 633.78"
-   "", "5", "``sym_h_q[9]``", "Metal3", "635.88"
-   "", "6", "``sym_h_i[9]``", "Metal3", "637.98"
-   "", "7", "``sym_h_i[3]``", "Metal3", "640.08"
-   "", "8", "``sym_h_q[1]``", "Metal3", "642.18"
-   "", "9", "``sym_h_i[4]``", "Metal3", "644.28"
-   "", "10", "``sym_h_i[8]``", "Metal3", "646.38"
-   "", "11", "``sym_h_q[2]``", "Metal3", "648.48"
-   "", "12", "``sym_h_i[7]``", "Metal3", "650.58"
-   "", "13", "``sym_h_q[3]``", "Metal3", "652.68"
-   "", "14", "``sym_h_q[8]``", "Metal3", "654.78"
-   "", "15", "``sym_h_q[4]`` to ``sym_h_q[5]``", "Metal3", "656.88 to 658.98"
-   "", "16", "``sym_h_i[6]``", "Metal3", "661.08"
-   "", "17", "``sym_h_i[0]``", "Metal3", "663.18"
-   "", "18", "``sym_h_i[5]``", "Metal3", "665.28"
-   "", "19", "``sym_h_q[6]`` to ``sym_h_q[7]``", "Metal3", "667.38 to 671.58"
-   "", "20", "``sym_v_q[9]``", "Metal3", "677.88"
-   "", "21", "``sym_v_i[9]``", "Metal3", "684.18"
-   "", "22", "``sym_v_i[7]``", "Metal3", "688.38"
-   "", "23", "``sym_v_i[0]``", "Metal3", "690.48"
-   "", "24", "``sym_v_q[7]``", "Metal3", "692.58"
-   "", "25", "``sym_v_i[1]``", "Metal3", "694.68"
-   "", "26", "``sym_v_q[8]``", "Metal3", "698.88"
-   "", "27", "``sym_v_i[8]``", "Metal3", "700.98"
-   "", "28", "``sym_v_i[4]``", "Metal3", "703.08"
-   "", "29", "``sym_v_i[2]``", "Metal3", "707.28"
-   "", "30", "``sym_v_i[5]``", "Metal3", "709.38"
-   "", "31", "``sym_v_q[6]``", "Metal3", "711.48"
-   "", "32", "``sym_v_i[6]``", "Metal3", "715.68"
-   "", "33", "``sym_v_q[3]``", "Metal3", "717.78"
-   "", "34", "``sym_v_i[3]``", "Metal3", "719.88"
-   "", "35", "``sym_v_q[4]``", "Metal3", "721.98"
-   "", "36", "``sym_v_q[1]`` to ``sym_v_q[0]``", "Metal3", "728.28 to 730.38"
-   "", "37", "``sym_v_q[2]``", "Metal3", "732.48"
-   "", "38", "``sym_v_q[5]``", "Metal3", "734.58"
-   "south", "1", "``clk_axi``", "Metal2", "1605.12"
-   "", "2", "``clk_core``", "Metal2", "1607.52"
-   "", "3", "``rst_axi_n``", "Metal2", "1660.32"
-   "", "4", "``rst_core_n``", "Metal2", "1662.72"
-   "", "5", "``axi_rdata[31]``", "Metal2", "1665.12"
-   "", "6", "``axi_rdata[12]``", "Metal2", "1667.52"
-   "", "7", "``axi_awaddr[4]``", "Metal2", "1669.92"
-   "", "8", "``axi_rdata[24]``", "Metal2", "1672.32"
-   "", "9", "``axi_awaddr[8]``", "Metal2", "1674.72"
-   "", "10", "``axi_arvalid``", "Metal2", "1677.12"
-   "", "11", "``axi_wdata[7]``", "Metal2", "1679.52"
-   "", "12", "``axi_rresp[1]``", "Metal2", "1681.92"
-   "", "13", "``axi_rdata[10]``", "Metal2", "1684.32"
-   "", "14", "``axi_arready``", "Metal2", "1686.72"
-   "", "15", "``axi_wdata[21]``", "Metal2", "1689.12"
-   "", "16", "``axi_rdata[15]``", "Metal2", "1691.52"
-   "", "17", "``axi_awaddr[7]``", "Metal2", "1693.92"
-   "", "18", "``axi_wdata[30]``", "Metal2", "1696.32"
-   "", "19", "``axi_wdata[9]``", "Metal2", "1698.72"
-   "", "20", "``test_scan_in[0]``", "Metal2", "1701.12"
-   "", "21", "``axi_rdata[17]``", "Metal2", "1703.52"
-   "", "22", "``axi_wdata[19]``", "Metal2", "1705.92"
-   "", "23", "``axi_wdata[14]``", "Metal2", "1708.32"
-   "", "24", "``axi_rdata[26]``", "Metal2", "1710.72"
-   "", "25", "``test_scan_in[5]``", "Metal2", "1713.12"
-   "", "26", "``axi_araddr[7]``", "Metal2", "1715.52"
-   "", "27", "``axi_rdata[8]``", "Metal2", "1717.92"
-   "", "28", "``axi_rvalid``", "Metal2", "1720.32"
-   "", "29", "``axi_araddr[2]``", "Metal2", "1722.72"
-   "", "30", "``axi_wdata[4]``", "Metal2", "1725.12"
-   "", "31", "``axi_wdata[13]``", "Metal2", "1727.52"
-   "", "32", "``test_mbist_done``", "Metal2", "1729.92"
-   "", "33", "``axi_rdata[20]``", "Metal2", "1732.32"
-   "", "34", "``axi_rdata[4]``", "Metal2", "1734.72"
-   "", "35", "``axi_wstrb[3]``", "Metal2", "1737.12"
-   "", "36", "``axi_wdata[29]``", "Metal2", "1739.52"
-   "", "37", "``axi_wdata[26]``", "Metal2", "1741.92"
-   "", "38", "``axi_araddr[4]``", "Metal2", "1744.32"
-   "", "39", "``axi_araddr[8]``", "Metal2", "1746.72"
-   "", "40", "``axi_rdata[11]``", "Metal2", "1749.12"
-   "", "41", "``axi_awaddr[2]``", "Metal2", "1751.52"
-   "", "42", "``axi_rdata[14]``", "Metal2", "1753.92"
-   "", "43", "``axi_rdata[28]``", "Metal2", "1756.32"
-   "", "44", "``axi_wdata[6]``", "Metal2", "1758.72"
-   "", "45", "``axi_rdata[1]``", "Metal2", "1761.12"
-   "", "46", "``test_mbist_fail``", "Metal2", "1763.52"
-   "", "47", "``axi_rdata[23]``", "Metal2", "1765.92"
-   "", "48", "``axi_wdata[17]``", "Metal2", "1768.32"
-   "", "49", "``axi_rdata[27]``", "Metal2", "1770.72"
-   "", "50", "``axi_wdata[22]``", "Metal2", "1773.12"
-   "", "51", "``axi_rdata[22]``", "Metal2", "1775.52"
-   "", "52", "``axi_wdata[28]``", "Metal2", "1777.92"
-   "", "53", "``axi_wdata[10]``", "Metal2", "1780.32"
-   "", "54", "``axi_wdata[31]``", "Metal2", "1782.72"
-   "", "55", "``axi_rdata[9]``", "Metal2", "1785.12"
-   "", "56", "``axi_araddr[10]``", "Metal2", "1787.52"
-   "", "57", "``axi_araddr[3]``", "Metal2", "1789.92"
+   "west", "1", "``sym_h_valid``", "Metal3", "705.18"
+   "", "2", "``sym_v_valid``", "Metal3", "711.48"
+   "", "3", "``sym_h_q[1]``", "Metal3", "721.98"
+   "", "4", "``sym_h_i[1]`` to ``sym_h_i[0]``", "Metal3", "730.38 to 736.68"
+   "", "5", "``sym_h_i[2]``", "Metal3", "738.78"
+   "", "6", "``sym_h_q[2]``", "Metal3", "740.88"
+   "", "7", "``sym_h_i[4]``", "Metal3", "745.08"
+   "", "8", "``sym_h_q[0]``", "Metal3", "749.28"
+   "", "9", "``sym_h_i[9]``", "Metal3", "751.38"
+   "", "10", "``sym_h_i[3]``", "Metal3", "753.48"
+   "", "11", "``sym_h_q[9]``", "Metal3", "755.58"
+   "", "12", "``sym_h_i[7]``", "Metal3", "757.68"
+   "", "13", "``sym_h_q[4]`` to ``sym_h_q[3]``", "Metal3", "761.88 to 766.08"
+   "", "14", "``sym_h_i[8]``", "Metal3", "770.28"
+   "", "15", "``sym_h_q[8]``", "Metal3", "772.38"
+   "", "16", "``sym_h_i[5]``", "Metal3", "776.58"
+   "", "17", "``sym_h_q[5]`` to ``sym_h_q[7]``", "Metal3", "778.68 to 784.98"
+   "", "18", "``sym_h_i[6]``", "Metal3", "787.08"
+   "", "19", "``sym_v_q[9]``", "Metal3", "791.28"
+   "", "20", "``sym_v_i[1]``", "Metal3", "793.38"
+   "", "21", "``sym_v_i[7]`` to ``sym_v_i[8]``", "Metal3", "795.48 to 797.58"
+   "", "22", "``sym_v_i[0]``", "Metal3", "801.78"
+   "", "23", "``sym_v_i[9]``", "Metal3", "803.88"
+   "", "24", "``sym_v_q[8]`` to ``sym_v_q[7]``", "Metal3", "805.98 to 808.08"
+   "", "25", "``sym_v_q[1]`` to ``sym_v_q[0]``", "Metal3", "814.38 to 820.68"
+   "", "26", "``sym_v_i[4]`` to ``sym_v_i[3]``", "Metal3", "822.78 to 831.18"
+   "", "27", "``sym_v_i[5]`` to ``sym_v_i[6]``", "Metal3", "833.28 to 837.48"
+   "", "28", "``sym_v_i[2]``", "Metal3", "841.68"
+   "", "29", "``sym_v_q[6]``", "Metal3", "843.78"
+   "", "30", "``sym_v_q[3]`` to ``sym_v_q[2]``", "Metal3", "845.88 to 847.98"
+   "", "31", "``sym_v_q[5]`` to ``sym_v_q[4]``", "Metal3", "850.08 to 852.18"
+   "south", "1", "``rst_core_n``", "Metal2", "1605.12"
+   "", "2", "``rst_axi_n``", "Metal2", "1607.52"
+   "", "3", "``clk_axi``", "Metal2", "1609.92"
+   "", "4", "``clk_core``", "Metal2", "1612.32"
+   "", "5", "``axi_wdata[25]``", "Metal2", "1665.12"
+   "", "6", "``axi_wdata[22]``", "Metal2", "1667.52"
+   "", "7", "``axi_rdata[6]``", "Metal2", "1669.92"
+   "", "8", "``axi_wdata[6]``", "Metal2", "1672.32"
+   "", "9", "``axi_araddr[8]``", "Metal2", "1674.72"
+   "", "10", "``axi_awaddr[3]``", "Metal2", "1677.12"
+   "", "11", "``axi_rdata[0]``", "Metal2", "1679.52"
+   "", "12", "``axi_araddr[6]``", "Metal2", "1681.92"
+   "", "13", "``test_scan_in[6]``", "Metal2", "1684.32"
+   "", "14", "``test_mode``", "Metal2", "1686.72"
+   "", "15", "``axi_awaddr[10]``", "Metal2", "1689.12"
+   "", "16", "``axi_awaddr[4]``", "Metal2", "1691.52"
+   "", "17", "``axi_rdata[17]``", "Metal2", "1693.92"
+   "", "18", "``axi_awvalid``", "Metal2", "1696.32"
+   "", "19", "``axi_wstrb[3]``", "Metal2", "1698.72"
+   "", "20", "``test_scan_in[3]``", "Metal2", "1701.12"
+   "", "21", "``test_mbist_fail``", "Metal2", "1703.52"
+   "", "22", "``axi_wdata[21]``", "Metal2", "1705.92"
+   "", "23", "``axi_wdata[18]``", "Metal2", "1708.32"
+   "", "24", "``axi_rdata[24]``", "Metal2", "1710.72"
+   "", "25", "``axi_rdata[26]``", "Metal2", "1713.12"
+   "", "26", "``test_scan_in[2]``", "Metal2", "1715.52"
+   "", "27", "``axi_awaddr[9]``", "Metal2", "1717.92"
+   "", "28", "``axi_bready``", "Metal2", "1720.32"
+   "", "29", "``axi_wdata[31]``", "Metal2", "1722.72"
+   "", "30", "``axi_wdata[0]``", "Metal2", "1725.12"
+   "", "31", "``axi_wdata[7]``", "Metal2", "1727.52"
+   "", "32", "``axi_wstrb[1]``", "Metal2", "1729.92"
+   "", "33", "``axi_araddr[10]``", "Metal2", "1732.32"
+   "", "34", "``axi_wstrb[0]``", "Metal2", "1734.72"
+   "", "35", "``axi_wdata[19]``", "Metal2", "1737.12"
+   "", "36", "``axi_awaddr[7]``", "Metal2", "1739.52"
+   "", "37", "``axi_araddr[3]``", "Metal2", "1741.92"
+   "", "38", "``axi_rvalid``", "Metal2", "1744.32"
+   "", "39", "``axi_rdata[22]``", "Metal2", "1746.72"
+   "", "40", "``axi_rdata[4]``", "Metal2", "1749.12"
+   "", "41", "``axi_arvalid``", "Metal2", "1751.52"
+   "", "42", "``axi_wdata[16]``", "Metal2", "1753.92"
+   "", "43", "``test_scan_in[4]``", "Metal2", "1756.32"
+   "", "44", "``axi_rdata[1]``", "Metal2", "1758.72"
+   "", "45", "``test_scan_in[7]``", "Metal2", "1761.12"
+   "", "46", "``axi_wdata[1]``", "Metal2", "1763.52"
+   "", "47", "``axi_rdata[11]``", "Metal2", "1765.92"
+   "", "48", "``axi_rdata[16]``", "Metal2", "1768.32"
+   "", "49", "``axi_rdata[5]``", "Metal2", "1770.72"
+   "", "50", "``axi_rdata[15]``", "Metal2", "1773.12"
+   "", "51", "``axi_rdata[20]``", "Metal2", "1775.52"
+   "", "52", "``axi_rdata[13]``", "Metal2", "1777.92"
+   "", "53", "``axi_rdata[10]``", "Metal2", "1780.32"
+   "", "54", "``axi_wdata[14]``", "Metal2", "1782.72"
+   "", "55", "``axi_wdata[24]``", "Metal2", "1785.12"
+   "", "56", "``axi_rdata[27]``", "Metal2", "1787.52"
+   "", "57", "``axi_wdata[29]``", "Metal2", "1789.92"
    "", "58", "``axi_rdata[30]``", "Metal2", "1792.32"
-   "", "59", "``test_scan_in[2]``", "Metal2", "1794.72"
-   "", "60", "``axi_wdata[2]``", "Metal2", "1797.12"
-   "", "61", "``test_scan_in[4]``", "Metal2", "1799.52"
-   "", "62", "``axi_awaddr[6]``", "Metal2", "1801.92"
-   "", "63", "``axi_rdata[18]``", "Metal2", "1804.32"
-   "", "64", "``axi_wdata[0]``", "Metal2", "1806.72"
-   "", "65", "``axi_wdata[12]``", "Metal2", "1809.12"
-   "", "66", "``axi_wdata[15]``", "Metal2", "1811.52"
-   "", "67", "``axi_wdata[18]``", "Metal2", "1813.92"
-   "", "68", "``axi_wdata[20]``", "Metal2", "1816.32"
-   "", "69", "``axi_wdata[24]``", "Metal2", "1818.72"
-   "", "70", "``axi_araddr[6]``", "Metal2", "1821.12"
-   "", "71", "``axi_wdata[3]``", "Metal2", "1823.52"
-   "", "72", "``axi_wvalid``", "Metal2", "1825.92"
-   "", "73", "``axi_bready``", "Metal2", "1828.32"
-   "", "74", "``axi_bvalid``", "Metal2", "1830.72"
-   "", "75", "``axi_awvalid``", "Metal2", "1833.12"
-   "", "76", "``axi_wdata[5]``", "Metal2", "1835.52"
-   "", "77", "``axi_wdata[8]``", "Metal2", "1837.92"
-   "", "78", "``axi_wstrb[1]``", "Metal2", "1840.32"
-   "", "79", "``axi_bresp[1]``", "Metal2", "1842.72"
-   "", "80", "``axi_wready``", "Metal2", "1845.12"
-   "", "81", "``axi_awready``", "Metal2", "1847.52"
-   "", "82", "``test_mbist_start``", "Metal2", "1849.92"
-   "", "83", "``test_scan_in[3]``", "Metal2", "1852.32"
-   "", "84", "``axi_rdata[0]``", "Metal2", "1854.72"
-   "", "85", "``axi_rdata[13]``", "Metal2", "1857.12"
-   "", "86", "``axi_rdata[19]``", "Metal2", "1859.52"
-   "", "87", "``axi_rdata[21]``", "Metal2", "1861.92"
-   "", "88", "``axi_rdata[25]``", "Metal2", "1864.32"
-   "", "89", "``axi_rdata[29]``", "Metal2", "1866.72"
-   "", "90", "``axi_rdata[3]``", "Metal2", "1869.12"
-   "", "91", "``axi_rdata[7]``", "Metal2", "1871.52"
-   "", "92", "``axi_araddr[11]``", "Metal2", "1873.92"
-   "", "93", "``axi_araddr[5]``", "Metal2", "1876.32"
-   "", "94", "``axi_araddr[9]``", "Metal2", "1878.72"
-   "", "95", "``axi_awaddr[11]``", "Metal2", "1881.12"
-   "", "96", "``axi_awaddr[3]``", "Metal2", "1883.52"
-   "", "97", "``axi_awaddr[9]``", "Metal2", "1885.92"
-   "", "98", "``axi_awaddr[5]``", "Metal2", "1888.32"
-   "", "99", "``axi_wdata[11]``", "Metal2", "1890.72"
-   "", "100", "``axi_wdata[16]``", "Metal2", "1893.12"
-   "", "101", "``axi_wdata[1]``", "Metal2", "1895.52"
-   "", "102", "``axi_wdata[23]``", "Metal2", "1897.92"
-   "", "103", "``axi_wdata[27]``", "Metal2", "1900.32"
-   "", "104", "``axi_rdata[16]``", "Metal2", "1902.72"
-   "", "105", "``test_mbist_mode``", "Metal2", "1905.12"
-   "", "106", "``axi_rdata[2]``", "Metal2", "1907.52"
-   "", "107", "``axi_rdata[5]``", "Metal2", "1909.92"
-   "", "108", "``axi_rready``", "Metal2", "1912.32"
-   "", "109", "``axi_wdata[25]``", "Metal2", "1914.72"
-   "", "110", "``axi_wstrb[0]``", "Metal2", "1917.12"
-   "", "111", "``axi_rdata[6]``", "Metal2", "1919.52"
-   "", "112", "``axi_awaddr[10]``", "Metal2", "1921.92"
+   "", "59", "``axi_wdata[4]``", "Metal2", "1794.72"
+   "", "60", "``axi_rdata[7]``", "Metal2", "1797.12"
+   "", "61", "``axi_rdata[9]``", "Metal2", "1799.52"
+   "", "62", "``test_mbist_mode``", "Metal2", "1801.92"
+   "", "63", "``axi_araddr[4]``", "Metal2", "1804.32"
+   "", "64", "``axi_rdata[28]``", "Metal2", "1806.72"
+   "", "65", "``axi_arready``", "Metal2", "1809.12"
+   "", "66", "``axi_awaddr[11]``", "Metal2", "1811.52"
+   "", "67", "``axi_awaddr[5]``", "Metal2", "1813.92"
+   "", "68", "``axi_awaddr[8]``", "Metal2", "1816.32"
+   "", "69", "``axi_wready``", "Metal2", "1818.72"
+   "", "70", "``axi_rdata[14]``", "Metal2", "1821.12"
+   "", "71", "``axi_wdata[13]``", "Metal2", "1823.52"
+   "", "72", "``axi_rdata[31]``", "Metal2", "1825.92"
+   "", "73", "``axi_wdata[17]``", "Metal2", "1828.32"
+   "", "74", "``axi_wdata[9]``", "Metal2", "1830.72"
+   "", "75", "``axi_araddr[7]``", "Metal2", "1833.12"
+   "", "76", "``axi_wdata[23]``", "Metal2", "1835.52"
+   "", "77", "``axi_wdata[27]``", "Metal2", "1837.92"
+   "", "78", "``axi_wdata[12]``", "Metal2", "1840.32"
+   "", "79", "``axi_wdata[3]``", "Metal2", "1842.72"
+   "", "80", "``axi_rresp[1]``", "Metal2", "1845.12"
+   "", "81", "``axi_wdata[11]``", "Metal2", "1847.52"
+   "", "82", "``axi_wdata[5]``", "Metal2", "1849.92"
+   "", "83", "``axi_wdata[8]``", "Metal2", "1852.32"
+   "", "84", "``axi_wstrb[2]``", "Metal2", "1854.72"
+   "", "85", "``test_mbist_done``", "Metal2", "1857.12"
+   "", "86", "``test_mbist_start``", "Metal2", "1859.52"
+   "", "87", "``test_scan_in[1]``", "Metal2", "1861.92"
+   "", "88", "``test_scan_in[5]``", "Metal2", "1864.32"
+   "", "89", "``axi_bresp[1]``", "Metal2", "1866.72"
+   "", "90", "``axi_rdata[12]``", "Metal2", "1869.12"
+   "", "91", "``axi_rdata[19]``", "Metal2", "1871.52"
+   "", "92", "``axi_rdata[21]``", "Metal2", "1873.92"
+   "", "93", "``axi_rdata[25]``", "Metal2", "1876.32"
+   "", "94", "``axi_rdata[29]``", "Metal2", "1878.72"
+   "", "95", "``axi_rdata[3]``", "Metal2", "1881.12"
+   "", "96", "``axi_rdata[8]``", "Metal2", "1883.52"
+   "", "97", "``axi_rdata[23]``", "Metal2", "1885.92"
+   "", "98", "``axi_araddr[5]``", "Metal2", "1888.32"
+   "", "99", "``axi_araddr[9]``", "Metal2", "1890.72"
+   "", "100", "``axi_awaddr[2]``", "Metal2", "1893.12"
+   "", "101", "``axi_awaddr[6]``", "Metal2", "1895.52"
+   "", "102", "``axi_awready``", "Metal2", "1897.92"
+   "", "103", "``axi_bvalid``", "Metal2", "1900.32"
+   "", "104", "``axi_wdata[10]``", "Metal2", "1902.72"
+   "", "105", "``axi_wdata[15]``", "Metal2", "1905.12"
+   "", "106", "``axi_wdata[20]``", "Metal2", "1907.52"
+   "", "107", "``axi_wdata[26]``", "Metal2", "1909.92"
+   "", "108", "``axi_wdata[30]``", "Metal2", "1912.32"
+   "", "109", "``axi_rdata[18]``", "Metal2", "1914.72"
+   "", "110", "``axi_rdata[2]``", "Metal2", "1917.12"
+   "", "111", "``axi_araddr[2]``", "Metal2", "1919.52"
+   "", "112", "``axi_rready``", "Metal2", "1921.92"
    "", "113", "``test_scan_out[0]`` to ``test_scan_out[7]``", "Metal2", "1924.32 to 1941.12"
-   "", "114", "``axi_rresp[0]``", "Metal2", "1943.52"
-   "", "115", "``axi_wstrb[2]``", "Metal2", "1945.92"
-   "", "116", "``test_scan_in[1]``", "Metal2", "1948.32"
-   "", "117", "``axi_bresp[0]``", "Metal2", "1950.72"
-   "", "118", "``axi_araddr[1]``", "Metal2", "1953.12"
-   "", "119", "``test_mode``", "Metal2", "1955.52"
-   "", "120", "``axi_awaddr[1]`` to ``axi_awaddr[0]``", "Metal2", "1957.92 to 1960.32"
-   "", "121", "``test_scan_en``", "Metal2", "1962.72"
-   "", "122", "``axi_araddr[0]``", "Metal2", "1965.12"
-   "", "123", "``test_scan_in[6]`` to ``test_scan_in[7]``", "Metal2", "1974.72 to 2025.12"
-   "east", "1", "``egr_data[6]``", "Metal3", "579.18"
-   "", "2", "``egr_data[28]``", "Metal3", "581.28"
-   "", "3", "``egr_data[19]``", "Metal3", "583.38"
-   "", "4", "``egr_data[24]``", "Metal3", "585.48"
-   "", "5", "``egr_data[12]``", "Metal3", "587.58"
-   "", "6", "``egr_sof``", "Metal3", "589.68"
-   "", "7", "``egr_data[4]``", "Metal3", "591.78"
-   "", "8", "``egr_data[26]``", "Metal3", "593.88"
-   "", "9", "``egr_data[2]``", "Metal3", "595.98"
-   "", "10", "``egr_data[21]``", "Metal3", "598.08"
-   "", "11", "``egr_data[23]``", "Metal3", "600.18"
-   "", "12", "``egr_data[20]``", "Metal3", "602.28"
-   "", "13", "``egr_data[27]``", "Metal3", "604.38"
-   "", "14", "``egr_data[10]``", "Metal3", "606.48"
-   "", "15", "``egr_data[30]``", "Metal3", "608.58"
-   "", "16", "``egr_data[16]``", "Metal3", "610.68"
-   "", "17", "``egr_data[5]``", "Metal3", "612.78"
-   "", "18", "``egr_data[7]``", "Metal3", "614.88"
-   "", "19", "``egr_data[18]``", "Metal3", "616.98"
-   "", "20", "``egr_ready``", "Metal3", "619.08"
-   "", "21", "``rst_egr_n``", "Metal3", "621.18"
-   "", "22", "``egr_data[11]``", "Metal3", "623.28"
-   "", "23", "``egr_data[14]``", "Metal3", "625.38"
-   "", "24", "``egr_data[17]``", "Metal3", "627.48"
-   "", "25", "``egr_data[1]``", "Metal3", "629.58"
-   "", "26", "``egr_data[22]``", "Metal3", "631.68"
-   "", "27", "``egr_data[25]``", "Metal3", "633.78"
-   "", "28", "``egr_data[29]``", "Metal3", "635.88"
-   "", "29", "``egr_data[3]``", "Metal3", "637.98"
-   "", "30", "``egr_eof``", "Metal3", "640.08"
-   "", "31", "``egr_data[8]``", "Metal3", "642.18"
-   "", "32", "``egr_err``", "Metal3", "644.28"
-   "", "33", "``egr_data[0]``", "Metal3", "646.38"
-   "", "34", "``egr_data[13]``", "Metal3", "648.48"
-   "", "35", "``egr_data[31]``", "Metal3", "650.58"
-   "", "36", "``egr_data[9]``", "Metal3", "652.68"
-   "", "37", "``egr_data[15]``", "Metal3", "654.78"
-   "", "38", "``egr_valid``", "Metal3", "656.88"
-   "", "39", "``clk_egr``", "Metal3", "658.98"
+   "", "114", "``axi_wdata[28]``", "Metal2", "1943.52"
+   "", "115", "``axi_wvalid``", "Metal2", "1945.92"
+   "", "116", "``axi_araddr[11]``", "Metal2", "1948.32"
+   "", "117", "``axi_wdata[2]``", "Metal2", "1950.72"
+   "", "118", "``test_scan_in[0]``", "Metal2", "1953.12"
+   "", "119", "``axi_rresp[0]``", "Metal2", "1955.52"
+   "", "120", "``axi_awaddr[0]``", "Metal2", "1957.92"
+   "", "121", "``test_scan_en``", "Metal2", "1960.32"
+   "", "122", "``axi_araddr[1]``", "Metal2", "1962.72"
+   "", "123", "``axi_awaddr[1]``", "Metal2", "1965.12"
+   "", "124", "``axi_araddr[0]``", "Metal2", "1967.52"
+   "", "125", "``axi_bresp[0]``", "Metal2", "2034.72"
+   "east", "1", "``egr_valid``", "Metal3", "579.18"
+   "", "2", "``egr_data[31]``", "Metal3", "581.28"
+   "", "3", "``egr_data[12]``", "Metal3", "583.38"
+   "", "4", "``egr_data[4]``", "Metal3", "585.48"
+   "", "5", "``egr_data[17]`` to ``egr_data[16]``", "Metal3", "587.58 to 589.68"
+   "", "6", "``egr_data[30]``", "Metal3", "591.78"
+   "", "7", "``egr_data[0]``", "Metal3", "593.88"
+   "", "8", "``egr_data[28]``", "Metal3", "595.98"
+   "", "9", "``egr_data[25]``", "Metal3", "598.08"
+   "", "10", "``egr_data[1]``", "Metal3", "600.18"
+   "", "11", "``egr_data[14]``", "Metal3", "602.28"
+   "", "12", "``egr_data[8]``", "Metal3", "604.38"
+   "", "13", "``egr_ready``", "Metal3", "606.48"
+   "", "14", "``egr_data[2]``", "Metal3", "608.58"
+   "", "15", "``egr_data[9]``", "Metal3", "610.68"
+   "", "16", "``egr_data[13]``", "Metal3", "612.78"
+   "", "17", "``egr_data[10]``", "Metal3", "614.88"
+   "", "18", "``egr_data[18]``", "Metal3", "616.98"
+   "", "19", "``egr_data[22]``", "Metal3", "619.08"
+   "", "20", "``egr_data[26]``", "Metal3", "621.18"
+   "", "21", "``egr_data[3]``", "Metal3", "623.28"
+   "", "22", "``egr_err``", "Metal3", "625.38"
+   "", "23", "``rst_egr_n``", "Metal3", "627.48"
+   "", "24", "``egr_data[6]``", "Metal3", "629.58"
+   "", "25", "``egr_data[20]``", "Metal3", "631.68"
+   "", "26", "``egr_sof``", "Metal3", "633.78"
+   "", "27", "``egr_data[24]``", "Metal3", "635.88"
+   "", "28", "``egr_eof``", "Metal3", "637.98"
+   "", "29", "``egr_data[29]``", "Metal3", "640.08"
+   "", "30", "``egr_data[27]``", "Metal3", "642.18"
+   "", "31", "``egr_data[23]``", "Metal3", "644.28"
+   "", "32", "``egr_data[21]``", "Metal3", "646.38"
+   "", "33", "``egr_data[5]``", "Metal3", "648.48"
+   "", "34", "``egr_data[11]``", "Metal3", "650.58"
+   "", "35", "``egr_data[7]``", "Metal3", "652.68"
+   "", "36", "``egr_data[15]``", "Metal3", "654.78"
+   "", "37", "``clk_egr``", "Metal3", "656.88"
+   "", "38", "``egr_data[19]``", "Metal3", "658.98"
 
 .. end generated pins
 
@@ -311,7 +305,7 @@ analysis.
 
 .. begin generated taps
 
-.. list-table:: Supply pins, run r43
+.. list-table:: Supply pins, run r47
    :header-rows: 1
 
    * - net
@@ -391,7 +385,7 @@ sign-off computed from it, and the share of the block's limit that the drop take
 
 .. begin generated power
 
-.. list-table:: Workload power and static drop, run r43
+.. list-table:: Workload power and static drop, run r47
    :header-rows: 1
    :widths: 30 25 45
 
@@ -399,20 +393,20 @@ sign-off computed from it, and the share of the block's limit that the drop take
      - value
      - note
    * - workload power
-     - 74.9 mW
+     - 77.3 mW
      - run ``test=workload``, mode ``func``, corner ``typ_1p20V_25C``
    * - clock network
-     - 25.8 mW
+     - 26.7 mW
      -
    * - internal, switching, leakage
-     - 51.0, 23.9, 0.014 mW
+     - 53.3, 24.0, 0.015 mW
      -
    * - worst static drop on ``VDD``
-     - 0.48 % (5.76 mV)
-     - 30 % of the block's 1.6 % at this power, near ``clkbuf_7_78_0_clk_core_regs``
+     - 0.48 % (5.81 mV)
+     - 30 % of the block's 1.6 % at this power, near ``wire19853``
    * - worst static drop on ``VSS``
-     - 0.44 % (5.31 mV)
-     - 28 % of the block's 1.6 % at this power, near ``delaybuf_18_clk_core``
+     - 0.46 % (5.56 mV)
+     - 29 % of the block's 1.6 % at this power, near ``delaybuf_23_clk_core``
 
 .. end generated power
 
@@ -453,7 +447,7 @@ and the skew is the largest less the smallest delay.
 
 .. begin generated clocks
 
-.. list-table:: Clock insertion delay, run r43
+.. list-table:: Clock insertion delay, run r47
    :header-rows: 1
 
    * - clock
@@ -468,98 +462,98 @@ and the skew is the largest less the smallest delay.
      - slow
      - port
      - 42
-     - 3.010
-     - 3.035
-     - 3.053
-     - 0.043
+     - 3.072
+     - 3.091
+     - 3.143
+     - 0.071
    * - ``clk_core``
      - slow
      - all
-     - 5587
-     - 2.709
-     - 3.107
-     - 3.381
-     - 0.672
+     - 5851
+     - 2.848
+     - 3.198
+     - 3.624
+     - 0.776
    * - ``clk_axi``
      - slow
      - port
      - 192
-     - 3.090
-     - 3.151
-     - 3.340
-     - 0.250
+     - 2.800
+     - 2.810
+     - 2.830
+     - 0.030
    * - ``clk_axi``
      - slow
      - all
      - 239
-     - 3.090
-     - 3.155
-     - 3.340
-     - 0.250
+     - 2.800
+     - 2.810
+     - 2.830
+     - 0.030
    * - ``clk_egr``
      - slow
      - port
      - 37
-     - 2.420
-     - 2.437
-     - 2.470
-     - 0.050
+     - 2.358
+     - 2.393
+     - 2.459
+     - 0.101
    * - ``clk_egr``
      - slow
      - all
-     - 352
-     - 2.315
-     - 2.438
-     - 2.476
-     - 0.160
+     - 356
+     - 2.277
+     - 2.396
+     - 2.466
+     - 0.189
    * - ``clk_core``
      - fast
      - port
      - 42
-     - 1.269
+     - 1.270
      - 1.278
-     - 1.284
-     - 0.015
+     - 1.299
+     - 0.029
    * - ``clk_core``
      - fast
      - all
-     - 5587
-     - 1.152
-     - 1.311
-     - 1.444
-     - 0.291
+     - 5851
+     - 1.212
+     - 1.334
+     - 1.561
+     - 0.349
    * - ``clk_axi``
      - fast
      - port
      - 192
-     - 1.222
-     - 1.249
-     - 1.322
-     - 0.100
+     - 1.157
+     - 1.163
+     - 1.174
+     - 0.017
    * - ``clk_axi``
      - fast
      - all
      - 239
-     - 1.222
-     - 1.251
-     - 1.322
-     - 0.100
+     - 1.157
+     - 1.163
+     - 1.174
+     - 0.017
    * - ``clk_egr``
      - fast
      - port
      - 37
-     - 1.034
-     - 1.044
-     - 1.057
-     - 0.023
+     - 1.008
+     - 1.025
+     - 1.052
+     - 0.044
    * - ``clk_egr``
      - fast
      - all
-     - 352
-     - 0.995
-     - 1.044
-     - 1.059
-     - 0.063
+     - 356
+     - 0.971
+     - 1.024
+     - 1.053
+     - 0.082
 
 .. end generated clocks
 
@@ -717,7 +711,7 @@ the clock that its flops see in ``shift``, traced through the final database.
 
 .. begin generated chains
 
-.. list-table:: Scan chains, run r43
+.. list-table:: Scan chains, run r47
    :header-rows: 1
 
    * - chain
@@ -728,32 +722,32 @@ the clock that its flops see in ``shift``, traced through the final database.
    * - 0
      - ``test_scan_in[0]``
      - ``test_scan_out[0]``
-     - 931
+     - 973
      - ``clk_core``
    * - 1
      - ``test_scan_in[1]``
      - ``test_scan_out[1]``
-     - 931
+     - 973
      - ``clk_core``
    * - 2
      - ``test_scan_in[2]``
      - ``test_scan_out[2]``
-     - 931
+     - 973
      - ``clk_core``
    * - 3
      - ``test_scan_in[3]``
      - ``test_scan_out[3]``
-     - 931
+     - 973
      - ``clk_core``
    * - 4
      - ``test_scan_in[4]``
      - ``test_scan_out[4]``
-     - 931
+     - 973
      - ``clk_core``
    * - 5
      - ``test_scan_in[5]``
      - ``test_scan_out[5]``
-     - 932
+     - 974
      - ``clk_core``
    * - 6
      - ``test_scan_in[6]``
@@ -763,7 +757,7 @@ the clock that its flops see in ``shift``, traced through the final database.
    * - 7
      - ``test_scan_in[7]``
      - ``test_scan_out[7]``
-     - 416
+     - 420
      - ``clk_egr``
 
 .. end generated chains
