@@ -696,8 +696,8 @@ Both paths need ``clk_core``, ``clk_axi`` and ``rst_core_n`` released.
 netlist: a start from the test port, then one from the register over live traffic with ``clk_egr``
 running, on all 12 macros. The netlist runs in Verilator with cells built from the kit's Liberty and
 the kit's behavioural models of the macros, from a random start. It prints each ``MBIST`` word that
-the testbench read, decoded into done, busy and the fail bits. On r43 the port-started test was done
-after 2564 ``clk_axi`` cycles, and the register-started one ended with ``MBIST`` 0x0000_0001 (done,
+the testbench read, decoded into done, busy and the fail bits. On r47 the port-started test was done
+after 2565 ``clk_axi`` cycles, and the register-started one ended with ``MBIST`` 0x0000_0001 (done,
 no macro failing).
 
 Scan test
@@ -768,7 +768,7 @@ Figures and their run
 ---------------------
 
 The five tables titled with a run (signal pins, supply pins, workload power and drop, clock
-insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r43``
+insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r47``
 (``scripts/layout_tables.tcl`` and ``scripts/integration_tables.py``), after ``make signoff`` of that
 run. It reads the final database, runs ``make clock-report`` on sign-off's parasitics, and reads
 the sign-off report. For a release it is run again with the release run's name, which renews every
