@@ -161,14 +161,15 @@ dict for {room members} $groups {
     incr group
 }
 # Each switch drives B_CLK from a buffer at its output, ahead of the read registers' tree, and takes
-# clk_core from the macro branch, which is early enough for the delay added below.
+# clk_core from the port, since its read registers come 0.9 ns after B_CLK and must still meet the
+# core registers.
 dict for {half pins} $switches {
     lassign $pins clock_pin core_pins
     set mux [$block findInst u_egress.u_fifo_$half.u_clock_mux]
     lassign [$mux getLocation] x y
     set tap [clock_buffer port_b_clock_$half sg13g2_buf_4 [[$mux findITerm X] getNet] $x $y]
     $clock_pin connect [[$tap findITerm X] getNet]
-    set core [clock_buffer port_b_core_$half sg13g2_buf_4 [[$macro_root findITerm X] getNet] $x $y]
+    set core [clock_buffer port_b_core_$half sg13g2_buf_8 $core_net $x $y]
     foreach iterm $core_pins {
         $iterm connect [[$core findITerm X] getNet]
     }
@@ -289,10 +290,42 @@ proc port_b_clock {half clock} {
 proc read_register_clock {half clock} {
     switch_arrival [read_registers $half] $clock slow
 }
+proc egress_arrival {} {
+    set pins {}
+    foreach pin [get_pins -quiet [all_registers -clock [get_clocks clk_egr] -edge_triggered -data_pins] -filter "name == D"] {
+        if {![string match *.b_rdata* [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    set step [expr {max(1, [llength $pins] / 100)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend sample [lindex $pins $index]
+    }
+    switch_arrival $sample clk_egr slow
+}
 proc tap_lead {half} {
     expr {[read_register_clock $half clk_egr] - [port_b_clock $half clk_egr]}
 }
-set port_b_lead 0.35
+# the instance on a clock's port net that leads to a pin
+proc root_branch {clock pin} {
+    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set iterm [sta::sta_to_db_pin $pin]
+    while {[$iterm getNet] ne $port_net} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "cts: [get_full_name $pin] is not reached from $clock"
+        }
+        set iterm [lindex [lmap input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {set input} else continue
+        }] 0]
+    }
+    return [$iterm getInst]
+}
+# The lead is that of the macro branch, since both ports of the macros hold their inputs alike (0.77 ns
+# at the slow corner behind a 0.57 ns register and wire on r48's first tree, which a 0.35 ns lead
+# missed by 0.07 ns).
+set port_b_lead 0.9
 set switch_tolerance 0.1
 foreach half {hi lo} {
     set prefix u_egress.u_fifo_$half
@@ -305,13 +338,25 @@ foreach half {hi lo} {
         }]
         delay_branch port_b_read_delay_$half $loads [list tap_lead $half] $missing $location
     }
-    set missing [expr {[mean_clock_arrival clk_egr slow] - [read_register_clock $half clk_egr]}]
+    set missing [expr {[egress_arrival] - [read_register_clock $half clk_egr]}]
     if {$missing > $switch_tolerance} {
         delay_branch port_b_egress_delay_$half [get_pins $prefix.u_gate_b.u_cell/CLK] \
             [list read_register_clock $half clk_egr] $missing $location
+    } elseif {$missing < -$switch_tolerance} {
+        # The egress registers follow, since the port budgets of clk_egr follow its mean arrival.
+        set gates [lmap other {hi lo} {root_branch clk_egr [get_pins u_egress.u_fifo_$other.u_gate_b.u_cell/CLK]}]
+        set pin_box [[lindex [[$block findBTerm clk_egr] getBPins] 0] getBBox]
+        set core_box [$block getCoreArea]
+        set margin [expr {8 * $dbu}]
+        set port [list \
+            [expr {min(max([$pin_box xMin], [$core_box xMin] + $margin), [$core_box xMax] - $margin) / double($dbu)}] \
+            [expr {min(max([$pin_box yMin], [$core_box yMin] + $margin), [$core_box yMax] - $margin) / double($dbu)}]]
+        delay_branch clk_egr_register_delay_$half [root_loads clk_egr $gates] egress_arrival [expr {-$missing}] $port
     }
     set missing [expr {[mean_clock_arrival clk_core slow] - [read_register_clock $half clk_core]}]
-    if {$missing > $switch_tolerance} {
+    if {$missing < -$switch_tolerance} {
+        puts [format "cts: port B %s read registers %.3f ns after the core registers" $half [expr {-$missing}]]
+    } elseif {$missing > $switch_tolerance} {
         delay_branch port_b_core_delay_$half [get_pins [list $prefix.u_gate_alt.u_cell/CLK $prefix.u_clock_mux/A1]] \
             [list read_register_clock $half clk_core] $missing $location
     }
@@ -324,7 +369,7 @@ foreach half {hi lo} {
     }
     set_case_analysis 0 [get_ports test_mbist_mode]
     puts [format "cts: port B %s at the slow corner, egress registers %.3f ns, read registers %.3f ns, B_CLK %.3f ns (clk_egr), core registers %.3f ns, read registers %.3f ns (clk_core)" \
-        $half [mean_clock_arrival clk_egr slow] [read_register_clock $half clk_egr] [port_b_clock $half clk_egr] \
+        $half [egress_arrival] [read_register_clock $half clk_egr] [port_b_clock $half clk_egr] \
         [mean_clock_arrival clk_core slow] [read_register_clock $half clk_core]]
 }
 
