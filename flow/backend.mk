@@ -91,3 +91,6 @@ $(FLOW_HANDOFF)/manifest.txt: $(FLOW_BUILD)/8_views.md5
 # the last timing repair, on the routed database timed on its own extraction
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
 	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null
+	@# A rejected change copies 6_route.odb, whose date the copy keeps, so the output is dated here: without
+	@# it the stage ran again on the next make (seen on r48).
+	touch $@
