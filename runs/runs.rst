@@ -482,3 +482,15 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router); DRC and LVS clean
      - 939,761
      - r47_route.rst, r47_paths.rst, r47_correlation.rst, signoff.csv
+   * - r48
+     - 82efc3d flow (switched port B clocks hand-balanced at one corner), make signoff and
+       signoff run --release on f9ef696
+     - GDS; make signoff SIGNOFF FAIL (electrical's pending row stale), 26 passed; release FAIL;
+       ECO change rejected (DRT-0206)
+     - -0.108 (sign-off, 4 endpoints)
+     - -0.250 (sign-off)
+     - -0.026 fast (10 endpoints in u_xpic_h); +0.180 slow
+     - 0
+     - 0 (router); DRC and LVS clean
+     - 939,328
+     - r48_route.rst, signoff.csv
