@@ -238,6 +238,9 @@ module octans_xpf_tb;
   bit tx_resume = 1'b0;
   bit tx_resume_h = 1'b0;
   bit tx_lone_pair = 1'b0;
+  bit tx_late [2] = '{1'b0, 1'b0};
+  logic [9:0] late_i [2] = '{10'd0, 10'd0};
+  logic [9:0] late_q [2] = '{10'd0, 10'd0};
 
   // plans keyed by slot * 2 + polarization
   bit header_bad_at [int];
@@ -246,6 +249,7 @@ module octans_xpf_tb;
   int profile_at [int];
   int rot_at [int];
   int omit_at [int];
+  int late_at [int];
 
   // plans keyed by slot
   int restart_gen_at [int];
@@ -589,6 +593,22 @@ module octans_xpf_tb;
     end
   endtask
 
+  // a demodulator that repeats a symbol sends every later one a pair late
+  task automatic send_late(int pol, int n, inout logic [9:0] out_i, inout logic [9:0] out_q);
+    logic [9:0] held_i;
+    logic [9:0] held_q;
+    if (late_at.exists(tx_build_slot * 2 + pol) && late_at[tx_build_slot * 2 + pol] == n)
+      tx_late[pol] = 1'b1;
+    held_i = late_i[pol];
+    held_q = late_q[pol];
+    late_i[pol] = out_i;
+    late_q[pol] = out_q;
+    if (tx_late[pol]) begin
+      out_i = held_i;
+      out_q = held_q;
+    end
+  endtask
+
   task automatic tx_run();
     int first;
     build_next(-1);
@@ -607,6 +627,8 @@ module octans_xpf_tb;
         logic [9:0] v_q;
         channel(0, n, h_i, h_q);
         channel(1, n, v_i, v_q);
+        send_late(0, n, h_i, h_q);
+        send_late(1, n, v_i, v_q);
         queue_pair(n, h_i, h_q, v_i, v_q,
                    omit_at.exists(tx_build_slot * 2) && omit_at[tx_build_slot * 2] == n,
                    omit_at.exists(tx_build_slot * 2 + 1) && omit_at[tx_build_slot * 2 + 1] == n);
@@ -1636,9 +1658,10 @@ module octans_xpf_tb;
   endtask
 
   // acquisition after a reset released between H and V, rotation slips in lock,
-  // flywheel over missed words, loss of lock and a counted pair drop
+  // flywheel over missed words, loss of lock, a counted pair drop and a failed confirmation
   task automatic run_sync();
     int locked_slot;
+    int relock_slot;
     logic [31:0] status;
     set_coupling(1'b0);
     tx_profile = '{1, 1};
@@ -1670,6 +1693,14 @@ module octans_xpf_tb;
       not_ok_at[slot] = 1'b1;
     epoch_step_at[22] = 1'b1;
     omit_at[22 * 2 + 1] = 600;
+
+    // after a relock, V misses its unique word in the first confirming frame and H falls one symbol
+    // behind, so H passes alone on the pair after a check that V missed
+    relock_slot = 29;
+    late_at[(relock_slot + 1) * 2] = 600;
+    uw_bad_at[(relock_slot + 2) * 2 + 1] = 1'b1;
+    for (int slot = relock_slot; slot <= relock_slot + 7; slot++)
+      not_ok_at[slot] = 1'b1;
 
     bring_up();
 
@@ -1718,6 +1749,29 @@ module octans_xpf_tb;
     drain(9000);
     check_range(REG_PAIR_DROP, 1, 1, "PAIR_DROP");
     check_range(REG_LOCK_LOSS, 1, 1, "LOCK_LOSS");
+
+    // relock, confirmation lost with no V pass at the check
+    // The lone H pass on the next pair is no near miss, because V did not pass on the pair before.
+    // The near miss of the next frame starts the watch, H slips a frame later, and a joint pass and
+    // two confirming frames follow.
+    wait_slot(relock_slot, 600);
+    command(2);
+    locked_slot = -1;
+    for (int slot = relock_slot + 1; slot <= relock_slot + 8 && locked_slot < 0; slot++) begin
+      wait_slot(slot, 40);
+      read_reg(REG_STATUS, status);
+      if (status[0] === 1'b1)
+        locked_slot = slot;
+    end
+    note($sformatf("sync: locked again in slot %0d after the relock in slot %0d", locked_slot, relock_slot));
+    if (locked_slot != relock_slot + 7)
+      fail($sformatf("sync: locked in slot %0d after the failed confirmation, expected slot %0d", locked_slot,
+                     relock_slot + 7));
+    check_locked(1'b1, 2, 3, "sync after the H slip");
+    wait_slot(relock_slot + 10);
+    drain(9000);
+    check_range(REG_PAIR_DROP, 1, 1, "PAIR_DROP after the H slip");
+    check_range(REG_LOCK_LOSS, 2, 2, "LOCK_LOSS after the relock");
   endtask
 
   // rotation slips in lock at 64-QAM and 256-QAM with the reset step size
@@ -2596,7 +2650,7 @@ module octans_xpf_tb;
       "workload":     limit_us = 800;
       "profiles":     limit_us = 800;
       "convergence":  limit_us = 600;
-      "sync":         limit_us = 1200;
+      "sync":         limit_us = 1700;
       "slip":         limit_us = 800;
       "bonding":      limit_us = 1000;
       "outage":       limit_us = 4800;
