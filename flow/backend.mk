@@ -52,7 +52,7 @@ $(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/annotat
 		flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) $(wildcard $(VIEWS_SIGNOFF_OUT)/report.json) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/eco_measure.tcl flow/eco_accept.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 # stages
@@ -89,8 +89,23 @@ $(FLOW_HANDOFF)/manifest.txt: $(FLOW_BUILD)/8_views.md5
 	python3 flow/check_views.py $(FLOW_HANDOFF) $(FLOW_BUILD) signoff/octans_xpf.toml
 
 # the last timing repair, on the routed database timed on its own extraction
+# Each corner is measured in a session of its own before and after the change (two at a time, 6
+# threads each), the change is made in a session of both corners, and eco_accept.tcl keeps it or the
+# routed database.
+ECO_MEASURE = $(BACKEND_ENV) FLOW_THREADS=6 openroad -no_init -exit -threads 6
+define eco_measure
+	FLOW_ECO_CORNER=slow FLOW_ECO_DB=$(1) FLOW_ECO_SPEF=$(2) FLOW_ECO_TAG=$(3) $(ECO_MEASURE) \
+		-log $(FLOW_BUILD)/logs/6_eco_$(3)_slow.log flow/eco_measure.tcl > /dev/null & slow=$$!; \
+	FLOW_ECO_CORNER=fast FLOW_ECO_DB=$(1) FLOW_ECO_SPEF=$(2) FLOW_ECO_TAG=$(3) $(ECO_MEASURE) \
+		-log $(FLOW_BUILD)/logs/6_eco_$(3)_fast.log flow/eco_measure.tcl > /dev/null & fast=$$!; \
+	wait $$slow; slow=$$?; wait $$fast; fast=$$?; [ $$slow -eq 0 ] && [ $$fast -eq 0 ]
+endef
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
+	rm -f $(FLOW_BUILD)/reports/eco_*.txt $(FLOW_BUILD)/6_eco_trial.odb
+	$(call eco_measure,6_route.odb,route,before)
 	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null
+	if [ -f $(FLOW_BUILD)/6_eco_trial.odb ]; then $(call eco_measure,6_eco_trial.odb,eco_after,after); fi
+	FLOW_BUILD=$(FLOW_BUILD) tclsh flow/eco_accept.tcl
 	@# A rejected change copies 6_route.odb, whose date the copy keeps, so the output is dated here: without
 	@# it the stage ran again on the next make (seen on r48).
 	touch $@

@@ -6,14 +6,17 @@ free_scan_enable
 leave_switched_clocks_out_of_hold
 set block [ord::get_db_block]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set trial [file join $build 6_eco_trial.odb]
+set route_result [file join $reports eco_route.txt]
+file delete -force $trial $route_result
 
-# The ECO of r43 (r43e1, r43e2) put buffers on nets that extracted at over 600 fF, because nets that
-# it made had no estimate at all. Every net that repair makes or changes here is estimated from its
-# global route with the fitted wire values of the other stages, and every other net keeps its
-# extracted parasitics. A placement estimate under the SPEF stops repair with EST-0104 (r47).
-# The extraction of the routed database is the route stage's, read from its SPEF per corner, since an
-# extraction in this session drops the router's patches and the router then stops on the wires left
-# (DRT-1010 on r47).
+# Every net that repair makes or changes here is estimated from its global route with the fitted wire
+# values of the other stages, and every other net keeps its extracted parasitics. A placement
+# estimate under the SPEF stops repair with EST-0104 (r47). The extraction of the routed database is
+# the route stage's, read from its SPEF per corner, since an extraction in this session drops the
+# router's patches and the router then stops on the wires left (DRT-1010 on r47). Before any change
+# this session reads what sign-off reads (r49: setup -0.108 ns slow, hold -0.026 ns fast), and the
+# hold endpoints to repair come from the fast corner's own session.
 remove_fillers
 source [file join [file dirname [info script]] routing.tcl]
 global_route -start_incremental
@@ -24,32 +27,6 @@ foreach corner $corners {
         error "eco: no extraction of the routed database at $spef"
     }
     read_spef -corner $corner $spef
-}
-
-proc eco_figures {} {
-    set figures [dict create]
-    dict set figures "setup WNS slow (ns)" [format %.3f [expr {[sta::worst_slack_scene slow max] * 1e9}]]
-    dict set figures "setup TNS slow (ns)" [format %.3f [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
-    dict set figures "setup endpoints missed" [sta::endpoint_violation_count max]
-    dict set figures "hold WNS slow (ns)" [format %.3f [expr {[sta::worst_slack_scene slow min] * 1e9}]]
-    dict set figures "hold WNS fast (ns)" [format %.3f [expr {[sta::worst_slack_scene fast min] * 1e9}]]
-    dict set figures "hold endpoints missed" [sta::endpoint_violation_count min]
-    foreach {check name} {-max_slew "slew pins over" -max_capacitance "capacitance pins over" -max_fanout "fanout pins over"} {
-        dict set figures $name [violators $check]
-    }
-    return $figures
-}
-
-# The violation counters of this release crash with two scenes loaded, so the violators are counted
-# from the report.
-proc violators {check} {
-    global reports
-    set file [file join $reports eco_violators.txt]
-    report_check_types $check -violators > $file
-    set channel [open $file]
-    set count [regexp -all -line {VIOLATED} [read $channel]]
-    close $channel
-    return $count
 }
 
 proc net_pins {} {
@@ -68,8 +45,34 @@ proc net_pins {} {
     return $pins
 }
 
-set before_figures [eco_figures]
-report_corners "before the change"
+proc figures_file {name} {
+    global reports
+    set path [file join $reports $name]
+    if {![file exists $path]} {
+        error "eco: no figures at $path"
+    }
+    set figures [dict create]
+    set channel [open $path]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        lassign [split $line "\t"] key value
+        dict set figures $key $value
+    }
+    close $channel
+    return $figures
+}
+
+set before_figures [dict merge [figures_file eco_before_slow.txt] [figures_file eco_before_fast.txt]]
+report_corners "before the change, two-corner session (hold at the fast corner is read from its own session)"
+
+# hold endpoints from the fast corner's own session, under the margin
+set hold_endpoints {}
+set channel [open [file join $reports eco_before_fast_hold.txt]]
+foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line ne ""} {
+        lappend hold_endpoints [split $line "\t"]
+    }
+}
+close $channel
 
 # scan inputs
 # Sign-off measures hold at the scan inputs from the mean clock arrival, which it finds at each corner
@@ -89,36 +92,152 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set missed [expr {[llength $scan_input_buffers] > 0}]
+set missed [expr {[llength $scan_input_buffers] > 0 || [llength $hold_endpoints] > 0}]
 dict for {name value} $before_figures {
-    if {([string match *WNS* $name] && $value < 0) || ([string match *over $name] && $value > 0)} {
+    if {([string match *WNS* $name] && $value < 0) || ([string match *over* $name] && $value > 0)} {
         set missed 1
     }
 }
 if {!$missed} {
     puts "eco: nothing missed, database unchanged"
-    file copy -force [file join $build 6_route.odb] [file join $build 6_eco.odb]
     exit
 }
 
+# delay cells for hold at the fast corner
+# Each net with endpoints under the hold margin at the fast corner gets one delay cell ahead of those
+# endpoints, chosen by the largest shortfall (fast-corner delay at a light load: dlygate4sd1 0.10 ns,
+# dlygate4sd2 0.14 ns, dlygate4sd3 0.27 ns), and only where the endpoints' setup slack covers the
+# cell's slow-corner delay (0.35, 0.50, 0.80 ns) with 0.15 ns to spare. Endpoints on macros and ports
+# are listed and left to repair.
+proc hold_delay_cells {endpoints margin} {
+    set groups [dict create]
+    foreach entry $endpoints {
+        lassign $entry name slack
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco hold: $name is not a cell pin, left"
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            puts "eco hold: $name is a macro pin, left"
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend groups [$net getName] [list $name $slack]
+    }
+    set choices {{sg13g2_dlygate4sd1_1 0.10 0.35} {sg13g2_dlygate4sd2_1 0.14 0.50} {sg13g2_dlygate4sd3_1 0.27 0.80}}
+    set count 0
+    set index 0
+    dict for {net members} $groups {
+        set shortfall 0.0
+        set setup 1e9
+        set pins {}
+        foreach member $members {
+            lassign $member name slack
+            set shortfall [expr {max($shortfall, $margin - $slack)}]
+            set pin [get_pins $name]
+            set setup_slack [get_property $pin slack_max]
+            if {$setup_slack eq "" || $setup_slack eq "INF"} {
+                set setup_slack 1e9
+            }
+            set setup [expr {min($setup, $setup_slack)}]
+            lappend pins $pin
+        }
+        set chosen ""
+        foreach choice $choices {
+            lassign $choice cell fast slow
+            if {$fast >= $shortfall} {
+                set chosen $choice
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            puts [format "eco hold: net %s short by %.3f ns, more than one delay cell gives; left" $net $shortfall]
+            continue
+        }
+        lassign $chosen cell fast slow
+        if {$setup < $slow + 0.15} {
+            puts [format "eco hold: net %s short by %.3f ns, setup slack %.3f ns too small for %s; left" \
+                $net $shortfall $setup $cell]
+            continue
+        }
+        insert_buffer -buffer_cell $cell -net $net -load_pins $pins -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        puts [format "eco hold: %s on net %s for %d endpoints (short by %.3f ns, setup slack %.3f ns)" \
+            $cell $net [llength $pins] $shortfall $setup]
+        incr index
+        incr count [llength $pins]
+    }
+    puts "eco hold: $index delay cells for $count endpoints"
+}
+
+# clock pins over the slew limit
+# The tree builder hung some registers on a branch net among the next level's buffers (r48:
+# u_reasm.u_bank_h3.rdata[26], 170 um from its sg13g2_buf_8, 252.4 ps at the typical corner against
+# 150 ps). Each register clock pin over 0.20 ns at the slow corner gets a buffer of its own beside
+# it, so the long net ends on a buffer input and the register sees a sharp edge.
+proc isolate_slow_clock_pins {} {
+    set index 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= 0.20} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        lassign [[$iterm getInst] getLocation] x y
+        set microns [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -load_pins $pin \
+            -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+            -buffer_name eco_clock_$index -net_name eco_clock_net_$index
+        puts [format "eco clock: %s at %.3f ns slow gets its own buffer on %s" [get_full_name $pin] $slew [$net getName]]
+        incr index
+    }
+    puts "eco clock: $index register clock pins given a buffer"
+}
+
 # change
-# Electrical repair first, since on r43 the long nets behind single-strength cells caused most of the
-# setup and recovery misses, then setup, then hold with the same margin as the earlier stages.
-# A tool error in the change or its routing rejects the change like a worse table does (on r47 the
-# router stopped with DRT-0352 in the antenna round after the change).
+# The clock-pin buffers first, then setup at the slow corner, then the hold delay cells. The placed cells
+# that the change does not touch are locked while the new and resized ones are legalized, so that only
+# those move and few nets are routed again (r48's ECO moved cells on 1,171 nets). A tool error in the
+# change or its routing rejects the change as a worse table does.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# insert_buffer legalizes its cell through the detailed placer, which crashes (signal 8) until a
+# placement check has set up its grid
+check_placement -verbose
 if {[catch {
     set before [net_pins]
-    repair_design -max_wire_length $max_wire_length
-    repair_clock_slew
-    repair_timing -setup -repair_tns 100 -max_passes 50
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+    isolate_slow_clock_pins
+    # Setup is repaired by sizing alone. Nets that repair makes are timed on global-route estimates,
+    # which on r49 read the reassembly read select 0.17 ns better than their extraction: a buffer that
+    # repair_design put on its fanout net took it from -0.108 to -0.168 ns. Resized cells keep their
+    # routed nets. Sign-off finds no slew, capacitance or fanout pin over its limit, so repair_design
+    # has nothing to do here.
+    repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffering -skip_gate_cloning
+    hold_delay_cells $hold_endpoints 0.05
     # The cell swap comes after repair, which otherwise stops with EST-0104 on the swapped nets (r47).
     foreach name $scan_input_buffers {
         replace_cell [get_cells $name] sg13g2_dlygate4sd3_1
     }
     puts "eco: [llength $scan_input_buffers] scan input buffers made delay cells"
     join_regions
-    detailed_placement -max_displacement {1500 300}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: [llength $locked] unchanged cells locked, [expr {[llength [$block getInsts]] - [dict size $masters]}] new cells"
+    detailed_placement -max_displacement {500 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     connect_supplies
 
@@ -139,9 +258,9 @@ if {[catch {
     # As in the global-route stage, congestion is allowed here (GRT-0116 on r47), and the change is kept
     # only when the detailed router leaves no marker.
     global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports eco_congestion.rpt]
-    # Diodes go in on the global routes, ahead of the detailed router, because a repair round after
-    # it stopped the router with DRT-0352 on guides that congestion had been allowed on (r47).
-    repair_antennas sg13g2_antennanp -ratio_margin 20 -diode_only
+    # Antennas are repaired after the detailed router, as in the route stage. Diodes placed on the
+    # global routes here joined nets whose detailed wires were kept, and the router then stopped with
+    # DRT-0206 (checkConnectivity) on r48.
     filler_placement $fillers
     check_placement -verbose
     connect_supplies
@@ -164,45 +283,17 @@ if {[catch {
     }
     set markers [drc_markers $drc_report]
     set antennas [check_antennas -report_file [file join $reports eco_antennas.rpt]]
-    write_db [file join $build 6_eco_trial.odb]
+    write_db $trial
 } message]} {
     puts "eco: change rejected ($message), routed database kept"
-    file copy -force [file join $build 6_route.odb] [file join $build 6_eco.odb]
+    file delete -force $trial
     exit
 }
 
-# acceptance
-# The change is kept only when, on the same extraction, no figure is worse than before, at least one
-# is better, and the router left no marker and no antenna.
+# The trial database's own extraction, per corner, for the measuring sessions after this one.
+set channel [open $route_result w]
+puts $channel "DRC markers\t$markers"
+puts $channel "antenna nets\t$antennas"
+close $channel
 read_extracted eco_after
-set after_figures [eco_figures]
-report_corners "after the change"
-set table [open [file join $reports eco_table.txt] w]
-puts $table [format "%-26s %12s %12s" figure before after]
-set worse {}
-set better 0
-dict for {name value} $before_figures {
-    set new [dict get $after_figures $name]
-    puts $table [format "%-26s %12s %12s" $name $value $new]
-    set larger_is_better [string match *WNS* $name]
-    if {[string match *TNS* $name]} {
-        set larger_is_better 1
-    }
-    if {($larger_is_better && $new < $value) || (!$larger_is_better && $new > $value)} {
-        lappend worse $name
-    } elseif {$new != $value} {
-        incr better
-    }
-}
-puts $table [format "%-26s %12s %12s" "DRC markers" - $markers]
-puts $table [format "%-26s %12s %12s" "antenna nets" - $antennas]
-close $table
-puts [read [open [file join $reports eco_table.txt]]]
-
-if {[llength $worse] == 0 && $better > 0 && $markers == 0 && $antennas == 0} {
-    puts "eco: change accepted"
-    file copy -force [file join $build 6_eco_trial.odb] [file join $build 6_eco.odb]
-} else {
-    puts "eco: change rejected (worse: [join $worse {, }]; $markers DRC markers, $antennas antenna nets), routed database kept"
-    file copy -force [file join $build 6_route.odb] [file join $build 6_eco.odb]
-}
+report_corners "after the change, two-corner session"

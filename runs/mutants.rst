@@ -73,7 +73,7 @@ Survivors
      - A pair is committed only at the end of both halves, each of 1024 payload symbols of 2 x b
        bits, so 32 x b words. Every pair length is a multiple of 32 words and its bits 4 to 0 are
        always 0.
-     - ``tests/run_invariants.sh``: all 140 pair lengths pushed in the 12 runs are multiples of 32.
+     - ``tests/run_invariants.sh``: all 144 pair lengths pushed in the 12 runs are multiples of 32.
    * - 91, control
      - the egress reader takes the FIFO as never empty
      - The reader does wait at the start of each pair, but only for the write pointer to cross. The
@@ -81,14 +81,16 @@ Survivors
        reader three ``clk_egr`` edges later, so a read issued at once still finds the word written.
        Inside a pair the merge writes a word per ``clk_core`` cycle and the reader takes one per two
        ``clk_egr`` cycles, so it falls further behind.
-     - ``tests/run_invariants.sh``: at each of the 463 waits in the 12 runs, the word waited for was
+     - ``tests/run_invariants.sh``: at each of the 477 waits in the 12 runs, the word waited for was
        already in the macros at the edge where an immediate read would have reached them.
    * - 97, control
      - ``u_sync.before_v`` not cleared in the two confirming states
-     - Not equivalent. After a failed confirmation in which V passes at the check and H one pair
-       later, the sync enters its slip watch one frame early. No run builds that case, which needs
-       a one-symbol shift of H against V inside the confirming frames.
-     - Open.
+     - Caught since the bench change below. After a failed confirmation in which V passes at the
+       check and H one pair later, the mutant enters the slip watch one frame early.
+     - Run ``sync`` builds that case after a relock (V's unique word lost in the first confirming
+       frame, H one symbol late from the frame before) and expects the lock seven slots after the
+       relock; on the mutant it comes in the sixth ("locked in slot 35 after the failed
+       confirmation, expected slot 36").
    * - 104, control
      - ``u_sync.candidate_h`` loaded in every cycle instead of on a correlator result
      - The candidate is read only in the two confirming states, which are entered only on a joint
@@ -105,6 +107,14 @@ test over held traffic, the accesses in flight at the core and AXI resets, a sec
 an H held, a short egress reset pulse, and the first edge that takes symbols after a core reset.
 The memory-test unit bench gained run ``back_to_back`` and a check on the width of every port B
 clock pulse.
+
+Run ``sync`` then gained the failed confirmation above, so the control draw catches 18 of 20. The
+all-modules draw stays at 25 of 30: mutant 10 sits in the low egress wrapper only, and the memory
+test's acknowledge waits for both wrappers, whose high half still keeps its 16 idle cycles, so the
+start and end of every test are unchanged at the ports (30 back-to-back register starts and 44 short
+``test_mbist_mode`` pulses, each followed by a register start, gave the same done times and
+``MBIST`` values on the mutant and the design). The invariants of ``tests/run_invariants.sh`` hold
+on the new bench.
 
 Not run
 -------
