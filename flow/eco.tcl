@@ -196,6 +196,70 @@ proc isolate_slow_clock_pins {} {
     puts "eco clock: $index register clock pins given a buffer"
 }
 
+# weak drivers of long nets on failing paths
+# On r49 the worst setup path (u_reasm.read_bank_stage to side_word) has an sg13g2_nand2_2, the
+# largest nand2 of the kit, driving 0.26 pF across the core at 1.27 ns of slew, and the a22oi after it
+# takes 1.12 ns. Repair by sizing cannot help there, and its estimate of the net after a change read
+# 0.19 ns better than the extraction (r49 trials). So each driver on a slow-corner path under the
+# margin whose output slews over 0.6 ns and whose net spans more than 300 um takes the next size, or,
+# at the largest size, an sg13g2_buf_8 beside it that drives the net. Paths are read here before any
+# change, on the route stage's extraction.
+proc strengthen_long_drivers {margin} {
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    set changes [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+            if {![sta::Pin_is_driver $pin]} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= 0.6} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set box [$net getTermBBox]
+            set span [expr {double([$box dx] + [$box dy]) / $microns}]
+            if {$span <= 300} {
+                continue
+            }
+            dict set changes [[$iterm getInst] getName] [list [$net getName] $slew $span]
+        }
+    }
+    set index 0
+    dict for {name entry} $changes {
+        lassign $entry net slew span
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set stronger ""
+        if {[regexp {^(.*)_(\d+)$} $master -> base drive]} {
+            foreach size {2 4 8 16} {
+                if {$size > $drive && [get_lib_cells -quiet */${base}_$size] ne ""} {
+                    set stronger ${base}_$size
+                    break
+                }
+            }
+        }
+        if {$stronger ne ""} {
+            replace_cell [get_cells $name] $stronger
+            puts [format "eco drivers: %s %s -> %s (%.2f ns, net %.0f um)" $name $master $stronger $slew $span]
+        } else {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+                -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+                -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+            puts [format "eco drivers: %s %s gets a buffer on %s (%.2f ns, net %.0f um)" $name $master $net $slew $span]
+            incr index
+        }
+    }
+    puts "eco drivers: [dict size $changes] drivers strengthened"
+}
+
 # change
 # The clock-pin buffers first, then setup at the slow corner, then the hold delay cells. The placed cells
 # that the change does not touch are locked while the new and resized ones are legalized, so that only
@@ -210,6 +274,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 if {[catch {
     set before [net_pins]
+    strengthen_long_drivers 0.05
     isolate_slow_clock_pins
     # Setup is repaired by sizing alone. Nets that repair makes are timed on global-route estimates,
     # which on r49 read the reassembly read select 0.17 ns better than their extraction: a buffer that
