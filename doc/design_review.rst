@@ -312,7 +312,8 @@ Closure of the routed pass
 --------------------------
 
 Rows C-1 to C-11 are the causes of the misses of run r43 (``runs/r43_misses.rst``), each fixed where
-it arose. Their covering run is r47 (``runs/r47_route.rst``).
+it arose. Their covering run is r47 (``runs/r47_route.rst``), and r49 (``runs/r49_route.rst``) for
+C-4 to C-9.
 
 .. list-table::
    :header-rows: 1
@@ -359,26 +360,28 @@ it arose. Their covering run is r47 (``runs/r47_route.rst``).
      - Each corner is timed on its own SPEF, scaled as sign-off scales it, with sign-off's cut
        resistances (``flow/extracted.tcl``). Detailed routing starts only from global routes within
        5% of the period and without overflow.
-     - r47: the route stage read setup -0.206 ns at the slow corner, sign-off -0.206 ns; its hold
-       figures include the switched clocks, which a session of two corners misreads
+     - r47: the route stage read setup -0.206 ns at the slow corner, sign-off -0.206 ns. r49: the
+       ECO stage's one-corner sessions read setup +0.094 ns slow and hold +0.046 ns fast on the final
+       database, and sign-off +0.0936 and +0.0464 ns
    * - C-5
      - Two ECO rounds made setup worse (r43e1, r43e2): nets that they made had no estimate.
      - medium
-     - The ECO stage estimates changed nets with the fitted wire values, keeps the extracted
-       parasitics of the rest, and is kept only when its before-and-after table on the same
-       extraction is better on one figure and worse on none.
-     - r47: the stage repaired 42 setup endpoints with 21 buffers, but the router stopped with
-       DRT-0352 in its antenna round and the stage kept the routed database; not yet shown better,
-       open
+     - The ECO stage times each corner in a session of its own before and after its change, and
+       keeps the change only when that table is better on one figure and worse on none. Setup is
+       repaired by sizing, and by a buffer beside a driver at the kit's largest size whose net runs
+       over 300 um, read on the extraction before any change. Diodes come after the router.
+     - r49: trial e4 accepted, setup -0.108 to +0.094 ns and fast hold -0.026 to +0.046 ns in the
+       stage's own table, 0 router markers. Trials e1 to e3 showed that repair's estimates of the
+       nets it touches read 0.19 ns too well (``runs/r49_route.rst``)
    * - C-6
      - With both corners loaded, hold repair put delay cells on the paths of the switched port B
        clocks that broke setup (0.90 ns in r43e1, 2.48 ns in r44).
      - medium
      - Hold repair in the tree, global-route and ECO stages leaves those clocks out
        (``leave_switched_clocks_out_of_hold``).
-     - r47: open. With the switched clocks left out of hold repair, sign-off reads hold at
-       -1.021 ns slow and -0.315 ns fast on 40 port B inputs of the egress macros, and -0.150 ns on
-       one memory-test compare path in ``bist``; those paths need hold repair with one corner loaded
+     - r48 and r49: the port B clocks balanced by hand at one corner, and the ECO's hold repair
+       reads the fast corner in a session of its own; sign-off's hold is met at every corner
+       (+0.190 ns slow, +0.116 ns typical, +0.046 ns fast on r49)
    * - C-7
      - Clock-pin slew of 180 ps (typical, limit 150 ps) on eight registers of one leaf whose sinks
        lay on both sides of the egress FIFO macro.
@@ -386,14 +389,14 @@ it arose. Their covering run is r47 (``runs/r47_route.rst``).
      - The tree avoids the macros, and every clock driver over 0.20 ns at the slow corner (150 ps at
        the typical corner, from the buffers' tables) takes the next size, after the tree and on the
        global routes.
-     - r47: open, 272.3 ps on 2 clock pins (``u_reasm.u_bank_h3.rdata``), against 180.1 ps on 8
-       in r43; the drivers were sized on global routes
+     - r49: the one pin left (``u_reasm.u_bank_h3.rdata[26]``, on a branch net 170 um from its
+       driver) gets a buffer of its own in the ECO stage; sign-off's ``clocks`` passes
    * - C-8
      - 220 slew and 77 capacitance misses at the slow corner, mostly on the nets of C-3.
      - medium
      - C-3, and repair on the global routes to 60% of the slew limit.
-     - r47: no slew pin over its limit (r43: 220); 11 capacitance pins over, all macro read-data
-       outputs at up to 77.0 fF against the macros' 64 fF, open
+     - r48 and r49: repair on the global routes works to within a fifth of the capacitance limit;
+       no slew, capacitance or fanout pin over its limit, sign-off's ``electrical`` passes on r49
    * - C-9
      - Hold at ``test_scan_in[0]`` (-0.036 ns fast): sign-off counts the port's delay from the mean
        clock arrival that it finds at each corner on its own, which a session of two corners does not
@@ -401,8 +404,7 @@ it arose. Their covering run is r47 (``runs/r47_route.rst``).
      - low
      - The ECO stage makes the input buffer of each scan input a delay cell. The scan paths have
        31.5 ns of setup budget in shift and no setup check elsewhere.
-     - r47: hold at the scan inputs met at every corner (+0.051 ns fast at ``test_scan_in[7]``),
-       by the hold repair on the global routes; the ECO's delay cells were not applied
+     - r49: the ECO's five delay cells applied, hold met at every corner
    * - C-10
      - Two nets over the antenna ratio on Metal3 after one round of diodes after detailed routing.
      - low

@@ -494,3 +494,15 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router); DRC and LVS clean
      - 939,328
      - r48_route.rst, signoff.csv
+   * - r49
+     - 5e5d1d6 flow (r48's to the routed database; ECO stage measured a corner a session, with
+       delay cells from the fast corner, a clock-pin buffer and strengthened long-net drivers),
+       make signoff and signoff run --release on the same database
+     - GDS; make signoff SIGNOFF OPEN with 29 checks passed; release SIGNOFF FAIL (30 passed; mutants failed, since a release allows nothing open); ECO change accepted (trial e4 of four)
+     - +0.094 (sign-off)
+     - 0 (sign-off)
+     - +0.046 fast, +0.190 slow (sign-off)
+     - 0
+     - 0 (router); DRC clean, LVS clean
+     - 940,964
+     - r49_route.rst, r49_paths.rst, r49_mbist_gatesim.rst, signoff.csv
