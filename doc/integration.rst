@@ -58,7 +58,7 @@ The SPEF files are sign-off's own extraction, taken from ``build/signoff/octans_
 when the report of that sign-off run names the same final database. The slow corner has the
 capacitance scaled by 1.12 and the fast corner by 0.88. When the report names another database, or
 there is none, ``make views`` extracts each corner in a session of its own with the same rules and
-scaling, and the manifest says so. The views of r43 come from sign-off's extraction.
+scaling, and the manifest says so. The views of r49 come from sign-off's extraction.
 
 The SDC files are the block's own constraints, with every clock propagated. Their port delays are
 referenced to the register clock pin nearest the mean clock arrival of the port's clock, because the
@@ -92,7 +92,7 @@ of consecutive bits. Positions are the pin centres in um from the die origin, al
 
 .. begin generated pins
 
-.. csv-table:: Signal pins, run r47
+.. csv-table:: Signal pins, run r49
    :header: "edge", "order", "pins", "layer", "at (um)"
    :widths: 8 6 50 10 26
 
@@ -305,7 +305,7 @@ analysis.
 
 .. begin generated taps
 
-.. list-table:: Supply pins, run r47
+.. list-table:: Supply pins, run r49
    :header-rows: 1
 
    * - net
@@ -385,7 +385,7 @@ sign-off computed from it, and the share of the block's limit that the drop take
 
 .. begin generated power
 
-.. list-table:: Workload power and static drop, run r47
+.. list-table:: Workload power and static drop, run r49
    :header-rows: 1
    :widths: 30 25 45
 
@@ -393,20 +393,20 @@ sign-off computed from it, and the share of the block's limit that the drop take
      - value
      - note
    * - workload power
-     - 77.3 mW
+     - 76.7 mW
      - run ``test=workload``, mode ``func``, corner ``typ_1p20V_25C``
    * - clock network
-     - 26.7 mW
+     - 26.1 mW
      -
    * - internal, switching, leakage
-     - 53.3, 24.0, 0.015 mW
+     - 52.8, 23.9, 0.015 mW
      -
    * - worst static drop on ``VDD``
-     - 0.48 % (5.81 mV)
-     - 30 % of the block's 1.6 % at this power, near ``wire19853``
+     - 0.47 % (5.64 mV)
+     - 29 % of the block's 1.6 % at this power, near ``wire20557``
    * - worst static drop on ``VSS``
-     - 0.46 % (5.56 mV)
-     - 29 % of the block's 1.6 % at this power, near ``delaybuf_23_clk_core``
+     - 0.44 % (5.31 mV)
+     - 28 % of the block's 1.6 % at this power, near ``clkbuf_2_2_0_u_xpic_v.line_clk``
 
 .. end generated power
 
@@ -447,7 +447,7 @@ and the skew is the largest less the smallest delay.
 
 .. begin generated clocks
 
-.. list-table:: Clock insertion delay, run r47
+.. list-table:: Clock insertion delay, run r49
    :header-rows: 1
 
    * - clock
@@ -462,98 +462,98 @@ and the skew is the largest less the smallest delay.
      - slow
      - port
      - 42
-     - 3.072
-     - 3.091
-     - 3.143
-     - 0.071
+     - 2.953
+     - 2.969
+     - 3.014
+     - 0.061
    * - ``clk_core``
      - slow
      - all
      - 5851
-     - 2.848
-     - 3.198
-     - 3.624
-     - 0.776
+     - 2.673
+     - 3.074
+     - 3.527
+     - 0.855
    * - ``clk_axi``
      - slow
      - port
      - 192
-     - 2.800
-     - 2.810
-     - 2.830
-     - 0.030
+     - 2.556
+     - 2.577
+     - 2.610
+     - 0.054
    * - ``clk_axi``
      - slow
      - all
      - 239
-     - 2.800
-     - 2.810
-     - 2.830
-     - 0.030
+     - 2.556
+     - 2.579
+     - 2.610
+     - 0.054
    * - ``clk_egr``
      - slow
      - port
      - 37
-     - 2.358
-     - 2.393
-     - 2.459
-     - 0.101
+     - 2.328
+     - 2.364
+     - 2.439
+     - 0.111
    * - ``clk_egr``
      - slow
      - all
      - 356
-     - 2.277
-     - 2.396
-     - 2.466
-     - 0.189
+     - 2.246
+     - 2.364
+     - 2.446
+     - 0.200
    * - ``clk_core``
      - fast
      - port
      - 42
-     - 1.270
-     - 1.278
-     - 1.299
-     - 0.029
+     - 1.277
+     - 1.285
+     - 1.305
+     - 0.028
    * - ``clk_core``
      - fast
      - all
      - 5851
-     - 1.212
-     - 1.334
-     - 1.561
-     - 0.349
+     - 1.082
+     - 1.324
+     - 1.573
+     - 0.490
    * - ``clk_axi``
      - fast
      - port
      - 192
-     - 1.157
-     - 1.163
-     - 1.174
-     - 0.017
+     - 1.046
+     - 1.055
+     - 1.068
+     - 0.022
    * - ``clk_axi``
      - fast
      - all
      - 239
-     - 1.157
-     - 1.163
-     - 1.174
-     - 0.017
+     - 1.046
+     - 1.056
+     - 1.068
+     - 0.022
    * - ``clk_egr``
      - fast
      - port
      - 37
-     - 1.008
-     - 1.025
-     - 1.052
-     - 0.044
+     - 0.967
+     - 0.985
+     - 1.012
+     - 0.045
    * - ``clk_egr``
      - fast
      - all
      - 356
-     - 0.971
-     - 1.024
-     - 1.053
-     - 0.082
+     - 0.931
+     - 0.983
+     - 1.013
+     - 0.083
 
 .. end generated clocks
 
@@ -696,7 +696,7 @@ Both paths need ``clk_core``, ``clk_axi`` and ``rst_core_n`` released.
 netlist: a start from the test port, then one from the register over live traffic with ``clk_egr``
 running, on all 12 macros. The netlist runs in Verilator with cells built from the kit's Liberty and
 the kit's behavioural models of the macros, from a random start. It prints each ``MBIST`` word that
-the testbench read, decoded into done, busy and the fail bits. On r47 the port-started test was done
+the testbench read, decoded into done, busy and the fail bits. On r49 the port-started test was done
 after 2565 ``clk_axi`` cycles, and the register-started one ended with ``MBIST`` 0x0000_0001 (done,
 no macro failing).
 
@@ -711,7 +711,7 @@ the clock that its flops see in ``shift``, traced through the final database.
 
 .. begin generated chains
 
-.. list-table:: Scan chains, run r47
+.. list-table:: Scan chains, run r49
    :header-rows: 1
 
    * - chain
@@ -768,7 +768,7 @@ Figures and their run
 ---------------------
 
 The five tables titled with a run (signal pins, supply pins, workload power and drop, clock
-insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r47``
+insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r49``
 (``scripts/layout_tables.tcl`` and ``scripts/integration_tables.py``), after ``make signoff`` of that
 run. It reads the final database, runs ``make clock-report`` on sign-off's parasitics, and reads
 the sign-off report. For a release it is run again with the release run's name, which renews every
