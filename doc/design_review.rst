@@ -352,7 +352,9 @@ C-4 to C-9.
        placement on (``flow/layer_rc.tcl``), and a 1 mm wire limit in repair (the specification,
        Timing budgets).
      - r47: setup at global route -4.579 ns before repair, -0.008 ns after two rounds; the
-       correlation of the 20 worst paths misses its bar on 9 (``runs/r47_correlation.rst``), open
+       correlation of the 20 worst paths misses its bar on 9 (``runs/r47_correlation.rst``), open. r49:
+       delay within 5% on all 20 paths of least slack, capacitance within 10% on 6, eleven misses on
+       the reassembly read select estimated at 1.72 times (``runs/r49_correlation.rst``), open
    * - C-4
      - The route stage read +0.881 ns where sign-off read -2.727 ns, because parasitics extracted in
        a session of two corners reached the timing without wire capacitance.

@@ -167,4 +167,4 @@ fails the release run, and utilization (59.70% against 56 +-1%). The ECO stage's
 one-corner sessions after the change, because the repair's own estimate of the nets it touches
 reads too well; its list of fast hold endpoints held exactly 100 entries, and whether that listing
 stops at 100 was not checked. The correlation of the global-route estimate with the extraction was
-not measured again on r49.
+measured on r49 after this record (``runs/r49_correlation.rst``).
