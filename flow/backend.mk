@@ -9,7 +9,7 @@ BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(BACKEND_THREADS) FLOW_HAND
 BACKEND_OPENROAD = $(BACKEND_ENV) openroad -no_init -exit -threads $(BACKEND_THREADS)
 TREE_OPENROAD = $(BACKEND_ENV) FLOW_THREADS=$(TREE_THREADS) openroad -no_init -exit -threads $(TREE_THREADS)
 
-.PHONY: cts grt route finish views eco FORCE
+.PHONY: cts grt route finish views eco ties FORCE
 .DELETE_ON_ERROR:
 
 cts: $(FLOW_BUILD)/5_cts.odb
@@ -18,6 +18,7 @@ route: $(FLOW_BUILD)/6_route.odb
 finish: $(FLOW_BUILD)/7_final.odb
 views: $(FLOW_HANDOFF)/manifest.txt
 eco: $(FLOW_BUILD)/6_eco.odb
+ties: $(FLOW_BUILD)/6_ties.odb
 
 # content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage
@@ -37,9 +38,9 @@ $(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/routing.tcl f
 $(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/6_grt.odb flow/route.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-# The final layout comes from the ECO stage, which keeps the routed database unchanged when its
-# repair is not better on every figure.
-FINAL_SOURCE = 6_eco.odb
+# The final layout comes from the tie stage after the ECO stage. Each keeps the database that it
+# started from when its change is not clean or makes a figure worse.
+FINAL_SOURCE = 6_ties.odb
 
 $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/stream.py flow/picture.py \
 		flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
@@ -50,6 +51,10 @@ $(FLOW_BUILD)/7_final.md5: $(FLOW_BUILD)/$(FINAL_SOURCE) flow/finish.tcl flow/st
 VIEWS_SIGNOFF_OUT ?= build/signoff/octans_xpf
 $(FLOW_BUILD)/8_views.md5: $(FLOW_BUILD)/7_final.odb flow/views.tcl flow/annotation.tcl flow/check_views.py flow/extracted.tcl \
 		flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) $(wildcard $(VIEWS_SIGNOFF_OUT)/report.json) FORCE
+	$(backend_stamp)
+
+$(FLOW_BUILD)/6_ties.md5: $(FLOW_BUILD)/6_eco.odb flow/ties.tcl flow/ties_accept.tcl flow/eco_measure.tcl flow/extracted.tcl \
+		flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/eco_measure.tcl flow/eco_accept.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
@@ -108,4 +113,13 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
 	FLOW_BUILD=$(FLOW_BUILD) tclsh flow/eco_accept.tcl
 	@# A rejected change copies 6_route.odb, whose date the copy keeps, so the output is dated here: without
 	@# it the stage ran again on the next make (seen on r48).
+	touch $@
+
+# shared tie cells on the ECO stage's database, measured per corner afterwards like the ECO stage
+$(FLOW_BUILD)/6_ties.odb: $(FLOW_BUILD)/6_ties.md5
+	rm -f $(FLOW_BUILD)/reports/ties_*.txt $(FLOW_BUILD)/reports/eco_ties_after_*.txt $(FLOW_BUILD)/6_ties_trial.odb
+	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_ties.log flow/ties.tcl > /dev/null
+	if [ -f $(FLOW_BUILD)/6_ties_trial.odb ]; then $(call eco_measure,6_ties_trial.odb,ties_after,ties_after); fi
+	FLOW_BUILD=$(FLOW_BUILD) tclsh flow/ties_accept.tcl
+	@# the accepted trial or the ECO stage's database is a copy that keeps its date
 	touch $@
