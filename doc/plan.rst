@@ -1232,6 +1232,17 @@ netlist, so the outline and the supply taps stay where they are when the cell co
 utilization of the routed design is measured again on the routed database and recorded in the run
 table.
 
+The routed design came out larger than this budget. On r50 it holds 918,894 um\ :sup:`2` of cells
+(58.30%): 413,378 in flip-flops, 367,213 in logic, 80,000 in repair buffers (fanout 42,408, long
+wires and slew 37,587), 42,945 in the clock tree, 7,395 in hold delay cells, 5,124 in tie cells and 2,843 in port buffers and
+antenna diodes.
+The distributed memory test and the release tree took the synthesized cells from 664,789 to
+684,792 um\ :sup:`2` and the flip-flops from 6,238 to 6,510, and the tree, repair, hold and tie cells
+added 21% to the scan netlist on r49 against the 17% allowed above. Tie cells are shared after routing,
+up to eight pins within 50 um on one cell (``flow/ties.tcl``). At this cell area, 57% needs a core of
+2.649 mm\ :sup:`2` and a die of about 2.72 mm\ :sup:`2` at 1.6:1, above the specification's die-area
+goal of 2.69 mm\ :sup:`2`.
+
 Macros stay in R0 or MX to keep the vertical access of their Metal2 pins. Rows are cut one row and ten
 sites around each macro.
 
