@@ -5,7 +5,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
-.PHONY: all ci bench unit slip fourstate model early check-floorplan signoff clock-report integration-tables mbist-gatesim clean
+.PHONY: all ci bench unit slip fourstate model early check-floorplan signoff release release-tables clock-report integration-tables mbist-gatesim clean
 
 all: ci
 
@@ -53,6 +53,20 @@ signoff: finish
 	python3 scripts/check_power_grid.py $(SIGNOFF_OUT)/ir || failed="$$failed power_grid"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# the release run, and the tables and drop map of its record
+RELEASE_OUT ?= build/signoff/release
+# the commit that the release run read
+COMMIT ?= $(shell git rev-parse --short HEAD)
+release:
+	signoff run $(CONFIG) --release --out $(RELEASE_OUT) -j $(THREADS)
+
+release-tables:
+	$(if $(RUN),,$(error name the run, as in make release-tables RUN=r50))
+	python3 scripts/check_power_grid.py $(RELEASE_OUT)/ir > $(RELEASE_OUT)_grid.txt
+	python3 scripts/release_tables.py $(RELEASE_OUT) $(RELEASE_OUT)_grid.txt $(RUN) $(COMMIT) \
+		> $(RELEASE_OUT)_tables.rst
+	python3 scripts/drop_map.py $(RELEASE_OUT)/ir/VDD.voltage.csv runs/$(RUN)_drop_vdd.png 1.2 1.25
 
 # clock insertion delay and skew per clock at each corner, on the parasitics of the last sign-off run
 CLOCK_OUT ?= build/clock_report

@@ -313,7 +313,7 @@ Closure of the routed pass
 
 Rows C-1 to C-11 are the causes of the misses of run r43 (``runs/r43_misses.rst``), each fixed where
 it arose. Their covering run is r47 (``runs/r47_route.rst``), and r49 (``runs/r49_route.rst``) for
-C-4 to C-9.
+C-4 to C-9. Row C-12 is the utilization miss of r49, covered by r50.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +419,11 @@ C-4 to C-9.
      - medium
      - A Metal1 obstruction 1 um round every macro, set in the floorplan. No cell stands there.
      - r47: sign-off's DRC clean on all 862 rules, LVS clean
+   * - C-12
+     - Utilization 59.70% on r49 against 56 +-1%: the fixes above and the RTL changes after the freeze
+       added about 48,000 um2 of cells within the frozen outline, and the floorplan gave each of
+       3,747 tied pins its own tie cell.
+     - medium
+     - A tie stage after the ECO stage lets up to eight pins within 50 um share a tie cell. Downsizing
+       by slack and area-oriented mapping were tried and not kept, since both cost setup slack.
+     - r50: 58.30%, setup +0.096 ns and hold +0.046 ns at sign-off (``runs/r50_area.rst``), open

@@ -58,7 +58,7 @@ The SPEF files are sign-off's own extraction, taken from ``build/signoff/octans_
 when the report of that sign-off run names the same final database. The slow corner has the
 capacitance scaled by 1.12 and the fast corner by 0.88. When the report names another database, or
 there is none, ``make views`` extracts each corner in a session of its own with the same rules and
-scaling, and the manifest says so. The views of r49 come from sign-off's extraction.
+scaling, and the manifest says so. The views of r50 come from sign-off's extraction.
 
 The SDC files are the block's own constraints, with every clock propagated. Their port delays are
 referenced to the register clock pin nearest the mean clock arrival of the port's clock, because the
@@ -92,7 +92,7 @@ of consecutive bits. Positions are the pin centres in um from the die origin, al
 
 .. begin generated pins
 
-.. csv-table:: Signal pins, run r49
+.. csv-table:: Signal pins, run r50
    :header: "edge", "order", "pins", "layer", "at (um)"
    :widths: 8 6 50 10 26
 
@@ -305,7 +305,7 @@ analysis.
 
 .. begin generated taps
 
-.. list-table:: Supply pins, run r49
+.. list-table:: Supply pins, run r50
    :header-rows: 1
 
    * - net
@@ -385,7 +385,7 @@ sign-off computed from it, and the share of the block's limit that the drop take
 
 .. begin generated power
 
-.. list-table:: Workload power and static drop, run r49
+.. list-table:: Workload power and static drop, run r50
    :header-rows: 1
    :widths: 30 25 45
 
@@ -447,7 +447,7 @@ and the skew is the largest less the smallest delay.
 
 .. begin generated clocks
 
-.. list-table:: Clock insertion delay, run r49
+.. list-table:: Clock insertion delay, run r50
    :header-rows: 1
 
    * - clock
@@ -462,34 +462,34 @@ and the skew is the largest less the smallest delay.
      - slow
      - port
      - 42
-     - 2.953
-     - 2.969
-     - 3.014
-     - 0.061
+     - 2.955
+     - 2.970
+     - 3.013
+     - 0.058
    * - ``clk_core``
      - slow
      - all
      - 5851
-     - 2.673
-     - 3.074
-     - 3.527
-     - 0.855
+     - 2.671
+     - 3.073
+     - 3.528
+     - 0.856
    * - ``clk_axi``
      - slow
      - port
      - 192
-     - 2.556
-     - 2.577
-     - 2.610
-     - 0.054
+     - 2.555
+     - 2.576
+     - 2.606
+     - 0.051
    * - ``clk_axi``
      - slow
      - all
      - 239
-     - 2.556
-     - 2.579
-     - 2.610
-     - 0.054
+     - 2.555
+     - 2.578
+     - 2.606
+     - 0.051
    * - ``clk_egr``
      - slow
      - port
@@ -512,16 +512,16 @@ and the skew is the largest less the smallest delay.
      - 42
      - 1.277
      - 1.285
-     - 1.305
-     - 0.028
+     - 1.304
+     - 0.027
    * - ``clk_core``
      - fast
      - all
      - 5851
      - 1.082
-     - 1.324
+     - 1.323
      - 1.573
-     - 0.490
+     - 0.491
    * - ``clk_axi``
      - fast
      - port
@@ -696,7 +696,7 @@ Both paths need ``clk_core``, ``clk_axi`` and ``rst_core_n`` released.
 netlist: a start from the test port, then one from the register over live traffic with ``clk_egr``
 running, on all 12 macros. The netlist runs in Verilator with cells built from the kit's Liberty and
 the kit's behavioural models of the macros, from a random start. It prints each ``MBIST`` word that
-the testbench read, decoded into done, busy and the fail bits. On r49 the port-started test was done
+the testbench read, decoded into done, busy and the fail bits. On r50 the port-started test was done
 after 2565 ``clk_axi`` cycles, and the register-started one ended with ``MBIST`` 0x0000_0001 (done,
 no macro failing).
 
@@ -711,7 +711,7 @@ the clock that its flops see in ``shift``, traced through the final database.
 
 .. begin generated chains
 
-.. list-table:: Scan chains, run r49
+.. list-table:: Scan chains, run r50
    :header-rows: 1
 
    * - chain
@@ -768,7 +768,7 @@ Figures and their run
 ---------------------
 
 The five tables titled with a run (signal pins, supply pins, workload power and drop, clock
-insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r49``
+insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r50``
 (``scripts/layout_tables.tcl`` and ``scripts/integration_tables.py``), after ``make signoff`` of that
 run. It reads the final database, runs ``make clock-report`` on sign-off's parasitics, and reads
 the sign-off report. For a release it is run again with the release run's name, which renews every

@@ -505,4 +505,16 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0
      - 0 (router); DRC clean, LVS clean
      - 940,964
-     - r49_route.rst, r49_paths.rst, r49_mbist_gatesim.rst, signoff.csv
+     - r49_route.rst, r49_paths.rst, r49_mbist_gatesim.rst, r49_correlation.rst
+   * - r50
+     - 5001356 flow (r49's database and a tie stage after the ECO stage), make signoff on the same
+       commit, signoff run --release on 4a9b4a1
+     - GDS; make signoff SIGNOFF OPEN with 29 checks passed; release 1.0 on 4a9b4a1 SIGNOFF FAIL (30 passed; mutants failed); tie change accepted
+       (3,747 tie cells to 706)
+     - +0.096 (sign-off)
+     - 0 (sign-off)
+     - +0.046 fast, +0.197 slow (sign-off)
+     - 0
+     - 0 (router); DRC clean, LVS clean
+     - 918,894
+     - r50_area.rst, r50_release.rst, r50_paths.rst, r50_mbist_gatesim.rst, signoff.csv
