@@ -7,6 +7,10 @@ signals on Metal1 to Metal5. Its supply grid uses Metal5, TopMetal1 and TopMetal
 chip's core ring at pins on TopMetal2. The ports and registers are specified in the Octans-XPF
 interface, and the function in the Octans-XPF specification.
 
+The views of release 1.0 (commit ``4a9b4a1``, run r50) come from a block that is not signed off. Its
+release run passes every timing, electrical, layout and power check and fails only the mutant check
+of the testbench (25 of 30 against 26), and its utilization is 58.30% against 56 +-1%.
+
 Hand-off views
 --------------
 
