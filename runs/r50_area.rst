@@ -225,6 +225,13 @@ stops at 100. On r49's routed database with its fast extraction, ``find_timing_p
 returns 100 paths at path counts of 100, 1,000 and 100,000, and no register input or output with a
 hold slack under 0.05 ns is missing from them. Under 0.15 ns it returns 687. The list is complete.
 
+Rebuild
+-------
+
+Run r51 built commit ``ac9b2a3`` with ``make finish THREADS=8`` from a clean clone into an empty
+build folder. The ECO stage's and the tie stage's tables came out the same as r49's and r50's, and
+the final database holds the same 918,894 um2 of cells (58.30%). r51 was not signed off.
+
 Not checked
 -----------
 

@@ -518,3 +518,14 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router); DRC clean, LVS clean
      - 918,894
      - r50_area.rst, r50_release.rst, r50_paths.rst, r50_mbist_gatesim.rst, signoff.csv
+   * - r51
+     - ac9b2a3, make finish from a clean clone into an empty build
+     - GDS; repeats r50 (ECO stage's and tie stage's tables the same, 918,894 um2); not signed off
+       again
+     - +0.096 (flow session)
+     -
+     - +0.046 fast (flow session)
+     - 0
+     - 0 (router)
+     - 918,894
+     - r50_area.rst
