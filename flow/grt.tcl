@@ -55,8 +55,15 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
     join_regions
     detailed_placement -max_displacement {1500 300}
+    global_route -end_incremental
+    # The incremental route adds a repaired net's new route to its old one. On r50 four nets kept
+    # whole runs twice and the estimate counted both: the reassembly's read-select net (net21133) had
+    # 2,160 um of global route with 691 um duplicated and a parallel branch beside the rest, and was
+    # estimated at 472 fF where sign-off extracted 264 fF from its 1,115 um of detailed route. The
+    # round therefore ends with a full global route of every net, which on r50's repaired netlist took
+    # 52 s, left no duplicated run and gave that net 238 fF.
     file delete -force $congestion
-    global_route -end_incremental -congestion_report_file $congestion
+    global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion
     set overflow [overflow_in $congestion]
     estimate_parasitics -global_routing
     report_corners "global route, repair round $round"
