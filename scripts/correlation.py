@@ -6,6 +6,10 @@ and the capacitance of the largest net on the sign-off path, in both, with their
 an endpoint is missing from either report.
 
     python3 scripts/correlation.py estimate_report signoff_report [capacitance_tolerance delay_tolerance]
+    python3 scripts/correlation.py --starts signoff_report endpoints_file > starts_file
+
+The second form lists each endpoint of endpoints_file with the startpoint of its path in the report,
+which scripts/correlation.tcl wrote in the order of that file, for CORR_STARTS of the other session.
 """
 import re
 import sys
@@ -35,7 +39,19 @@ def paths(report):
     return found
 
 
+def starts(report, endpoints_file):
+    blocks = open(report).read().split("Startpoint: ")[1:]
+    endpoints = open(endpoints_file).read().split()
+    if len(blocks) != len(endpoints) or not blocks:
+        sys.exit(f"correlation: {len(blocks)} paths in {report} for {len(endpoints)} endpoints")
+    for endpoint, block in zip(endpoints, blocks):
+        print(endpoint, block.split()[0])
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--starts":
+        starts(sys.argv[2], sys.argv[3])
+        return
     if len(sys.argv) < 3:
         sys.exit(__doc__)
     estimate = paths(sys.argv[1])

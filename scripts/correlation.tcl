@@ -2,6 +2,10 @@
 # estimate (CORR_STAGE, e.g. 6_grt.odb in FLOW_BUILD) or on sign-off's layout and SPEF (CORR_ODB,
 # CORR_SPEF), for scripts/correlation.py.
 #   CORR_MODE=func CORR_ENDPOINTS=file CORR_OUT=file [CORR_STAGE=6_grt.odb | CORR_ODB=.. CORR_SPEF=..]
+#   [CORR_STARTS=file]
+# With CORR_STARTS (lines of endpoint and startpoint, from scripts/correlation.py --starts on the
+# other session's report), each path is timed from that startpoint, so that both sessions time the
+# same path and not each its own worst one.
 foreach name {CORR_MODE CORR_ENDPOINTS CORR_OUT} {
     if {![info exists ::env($name)]} {
         error "correlation: $name is not set"
@@ -26,6 +30,20 @@ close $file
 if {[llength $endpoints] == 0} {
     error "correlation: no endpoint in $::env(CORR_ENDPOINTS)"
 }
+set starts [dict create]
+if {[info exists ::env(CORR_STARTS)]} {
+    set file [open $::env(CORR_STARTS)]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] != 2} {
+            error "correlation: line '$line' of $::env(CORR_STARTS) is not an endpoint and a startpoint"
+        }
+        dict set starts [lindex $line 0] [lindex $line 1]
+    }
+    close $file
+    if {[dict size $starts] == 0} {
+        error "correlation: no line in $::env(CORR_STARTS)"
+    }
+}
 file delete $::env(CORR_OUT)
 foreach endpoint $endpoints {
     set pins [get_pins -quiet $endpoint]
@@ -35,5 +53,22 @@ foreach endpoint $endpoints {
     if {[llength $pins] == 0} {
         error "correlation: no pin $endpoint"
     }
-    report_checks -path_delay max -to $pins -fields {net cap} -digits 4 >> $::env(CORR_OUT)
+    set from {}
+    if {[dict exists $starts $endpoint]} {
+        set start [dict get $starts $endpoint]
+        set from [get_pins -quiet $start]
+        if {[llength $from] == 0} {
+            set from [get_cells -quiet $start]
+        }
+        if {[llength $from] == 0} {
+            set from [get_ports -quiet $start]
+        }
+        if {[llength $from] == 0} {
+            error "correlation: no startpoint $start for $endpoint"
+        }
+        set from [list -from $from]
+    } elseif {[dict size $starts] > 0} {
+        error "correlation: no startpoint for $endpoint in $::env(CORR_STARTS)"
+    }
+    report_checks -path_delay max {*}$from -to $pins -fields {net cap} -digits 4 >> $::env(CORR_OUT)
 }
