@@ -211,7 +211,19 @@ Sign-off
 Of the project's own checks, the scan shift through all eight chains of the final netlist, the
 four-state simulation, ``make slip``, the supply taps and the grid check pass, and utilization fails.
 The worst current density rose from 34.0% to 41.6% of the LEF limit at the same place (VSS Metal1 at
-357.40, 465.25), where the cells of r49 and r50 are the same; the cause was not read.
+357.40, 465.25). Its cause was read afterwards in the two sign-off runs' ``ir/VSS.current.csv`` and
+``ir/VSS.tcl`` and in both final databases. The piece is a resistor of sign-off's grid model inside
+the 0.26 um VSS pin of ``hold21049`` (``sg13g2_dlygate4sd3_1``), and the grid check reads it at that
+pin's width. Its current rose from 70.7 to 86.5 uA, and the other pin pieces on that rail rose by 22
+to 50%. The powers that sign-off gave the cells in the window x 330 to 385 um, y 455 to 475 um (the
+memory macro left out) moved by at most 3.3% each and by 0.03% in total. The cells themselves did
+change: the tie stage removed eight ``sg13g2_tiehi`` cells of the deframer's buffer from the row
+under this rail (x 346 to 384 um), and fill cells took their places. In the window x 340 to 390 um,
+y 463 to 467 um the model has 102 Metal1 pieces on r49 and 86 on r50, and the missing ones sat at the
+tie cells' pin stubs. This reads as the model counting each cell's supply pin shapes as paths beside
+the rail, so that the same current now runs through fewer pieces and the narrowest of them carries
+more. That reading comes from the current table alone, not from the model's source. The earlier
+statement that the cells there are unchanged was wrong.
 
 The first release run started beside ``make signoff`` and read the figures recorded for r49, so
 ``record`` failed on the cell area (918,894 against 940,964 um2, outside 2%). The release run was
