@@ -191,6 +191,7 @@ proc isolate_slow_clock_pins {} {
             -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
             -buffer_name eco_clock_$index -net_name eco_clock_net_$index
         puts [format "eco clock: %s at %.3f ns slow gets its own buffer on %s" [get_full_name $pin] $slew [$net getName]]
+        lappend ::isolated_registers [get_cells -of_objects $pin]
         incr index
     }
     puts "eco clock: $index register clock pins given a buffer"
@@ -205,6 +206,7 @@ proc isolate_slow_clock_pins {} {
 # at the largest size, an sg13g2_buf_8 beside it that drives the net. Paths are read here before any
 # change, on the route stage's extraction.
 proc strengthen_long_drivers {margin} {
+    global driver_resizes
     set block [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
     set changes [dict create]
@@ -246,8 +248,7 @@ proc strengthen_long_drivers {margin} {
             }
         }
         if {$stronger ne ""} {
-            replace_cell [get_cells $name] $stronger
-            puts [format "eco drivers: %s %s -> %s (%.2f ns, net %.0f um)" $name $master $stronger $slew $span]
+            lappend driver_resizes [list $name $master $stronger $slew $span]
         } else {
             lassign [$inst getLocation] x y
             insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
@@ -257,7 +258,20 @@ proc strengthen_long_drivers {margin} {
             incr index
         }
     }
-    puts "eco drivers: [dict size $changes] drivers strengthened"
+    puts "eco drivers: [dict size $changes] drivers to strengthen, $index of them by a buffer"
+}
+
+# The resizes of strengthen_long_drivers, made after every insert_buffer of the change: an insert_buffer
+# after a replace_cell in this session stops with EST-0104 (r52: the third driver's buffer, after two
+# nand2 resizes, rejected the whole change; in sessions on r52's routed database a buffer inserted
+# before the resizes, and one inserted after repair_timing, went in).
+proc apply_driver_resizes {} {
+    global driver_resizes
+    foreach entry $driver_resizes {
+        lassign $entry name master stronger slew span
+        replace_cell [get_cells $name] $stronger
+        puts [format "eco drivers: %s %s -> %s (%.2f ns, net %.0f um)" $name $master $stronger $slew $span]
+    }
 }
 
 # change
@@ -274,14 +288,31 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 if {[catch {
     set before [net_pins]
+    set driver_resizes {}
+    set isolated_registers {}
     strengthen_long_drivers 0.05
     isolate_slow_clock_pins
+    apply_driver_resizes
     # Setup is repaired by sizing alone. Nets that repair makes are timed on global-route estimates,
     # which on r49 read the reassembly read select 0.17 ns better than their extraction: a buffer that
     # repair_design put on its fanout net took it from -0.108 to -0.168 ns. Resized cells keep their
     # routed nets. Sign-off finds no slew, capacitance or fanout pin over its limit, so repair_design
     # has nothing to do here.
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffering -skip_gate_cloning
+    # A register whose clock pin got a buffer above captures later by that buffer's delay, and its data
+    # and scan data pins lose as much hold slack, which the fast corner's list, read before the change,
+    # does not show (r52: u_egress.a_din[58] SCD from over 0.05 ns to +0.009 ns, so the change read
+    # worse on fast hold and was rejected). Each such pin is listed as short by 0.10 ns, the fast delay
+    # of the smallest delay cell, and takes that cell where its setup slack covers it; the fast
+    # corner's session after the change shows whether that covered the buffer.
+    foreach cell $isolated_registers {
+        foreach data_pin [get_pins -of_objects $cell -filter "direction==input"] {
+            if {[lsearch -exact {D SCD} [get_property $data_pin lib_pin_name]] >= 0} {
+                lappend hold_endpoints [list [get_full_name $data_pin] -0.05]
+                puts "eco hold: [get_full_name $data_pin] listed, its clock pin has a buffer of its own"
+            }
+        }
+    }
     hold_delay_cells $hold_endpoints 0.05
     # The cell swap comes after repair, which otherwise stops with EST-0104 on the swapped nets (r47).
     foreach name $scan_input_buffers {
