@@ -233,6 +233,38 @@ proc strengthen_long_drivers {margin} {
             dict set changes [[$iterm getInst] getName] [list [$net getName] $slew $span]
         }
     }
+    # Drivers of nets with a pin over its slew limit take the same change, whatever their slack. On
+    # r52 the global-route repair left wire9119, an sg13g2_buf_4, driving 634 um to the address pin
+    # A_ADDR[0] of bank v3 (294 fF extracted): 0.78 ns at the slow corner against the macro's 0.595 ns,
+    # and sign-off's electrical check failed on that one pin in every mode and corner.
+    set file [file join $::reports eco_slew_violators.txt]
+    report_check_types -max_slew -violators > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    foreach line $lines {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco drivers: $name over its slew limit is not a cell pin, left"
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set iterm [sta::sta_to_db_pin $driver]
+            if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+                puts "eco drivers: $name over its slew limit is driven by a macro or port, left"
+                continue
+            }
+            set net [$iterm getNet]
+            set box [$net getTermBBox]
+            set span [expr {double([$box dx] + [$box dy]) / $microns}]
+            puts [format "eco drivers: %s over its slew limit (%.2f ns), driver %s" $name \
+                [get_property $pin slew_max] [[$iterm getInst] getName]]
+            dict set changes [[$iterm getInst] getName] [list [$net getName] [get_property $driver slew_max] $span]
+        }
+    }
     set index 0
     dict for {name entry} $changes {
         lassign $entry net slew span
