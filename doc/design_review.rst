@@ -354,7 +354,12 @@ C-4 to C-9. Row C-12 is the utilization miss of r49, covered by r50.
      - r47: setup at global route -4.579 ns before repair, -0.008 ns after two rounds; the
        correlation of the 20 worst paths misses its bar on 9 (``runs/r47_correlation.rst``), open. r49:
        delay within 5% on all 20 paths of least slack, capacitance within 10% on 6, eleven misses on
-       the reassembly read select estimated at 1.72 times (``runs/r49_correlation.rst``), open
+       the reassembly read select estimated at 1.72 times (``runs/r49_correlation.rst``), open.
+       r52: the global-route repair rounds end with a full global route (the incremental one had
+       kept 1,814 um of wire twice on four nets, among them the read select); no net now estimates
+       over its extraction, but the nets of the least-slack paths estimate at 0.81 to 0.96 with
+       their lengths within 2%, 60% to 79% of their extraction being coupling, and 18 of 20 paths
+       miss the bar (``runs/r52_correlation.rst``), open after two attempts
    * - C-4
      - The route stage read +0.881 ns where sign-off read -2.727 ns, because parasitics extracted in
        a session of two corners reached the timing without wire capacitance.
@@ -374,7 +379,10 @@ C-4 to C-9. Row C-12 is the utilization miss of r49, covered by r50.
        over 300 um, read on the extraction before any change. Diodes come after the router.
      - r49: trial e4 accepted, setup -0.108 to +0.094 ns and fast hold -0.026 to +0.046 ns in the
        stage's own table, 0 router markers. Trials e1 to e3 showed that repair's estimates of the
-       nets it touches read 0.19 ns too well (``runs/r49_route.rst``)
+       nets it touches read 0.19 ns too well (``runs/r49_route.rst``). r52: two faults of the stage
+       rejected its change (EST-0104 from a buffer after a resize; fast hold lost at a register
+       given a clock-pin buffer); fixed, its table read setup -0.082 to +0.037 ns and fast hold
+       +0.010 to +0.051 ns, accepted (``runs/r52_route.rst``)
    * - C-6
      - With both corners loaded, hold repair put delay cells on the paths of the switched port B
        clocks that broke setup (0.90 ns in r43e1, 2.48 ns in r44).
@@ -398,7 +406,10 @@ C-4 to C-9. Row C-12 is the utilization miss of r49, covered by r50.
      - medium
      - C-3, and repair on the global routes to 60% of the slew limit.
      - r48 and r49: repair on the global routes works to within a fifth of the capacitance limit;
-       no slew, capacitance or fanout pin over its limit, sign-off's ``electrical`` passes on r49
+       no slew, capacitance or fanout pin over its limit, sign-off's ``electrical`` passes on r49.
+       r52: one macro address pin over its limit (0.78 ns against 0.595 ns, slow), on a path with
+       slack, which the ECO stage did not touch; the stage now also repairs the drivers of nets over
+       their slew limit, and sign-off's ``electrical`` passes on r53 (``runs/r52_route.rst``)
    * - C-9
      - Hold at ``test_scan_in[0]`` (-0.036 ns fast): sign-off counts the port's delay from the mean
        clock arrival that it finds at each corner on its own, which a session of two corners does not

@@ -529,3 +529,28 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router)
      - 918,894
      - r50_area.rst
+   * - r52
+     - e30f64d flow from an empty build (full global route after each repair round); the ECO stage
+       and those after it again on 6d9ed1e; make signoff on the same
+     - GDS; make signoff SIGNOFF FAIL with 29 checks passed: electrical failed on one macro address
+       pin (0.78 ns against 0.595 ns, slow), mutants open; ECO stage's two faults found and fixed;
+       correlation 18 of 20 paths outside the bar
+     - +0.036 (sign-off)
+     - 0 (sign-off)
+     - +0.046 (sign-off)
+     - 0
+     - 0 (router); DRC clean, LVS clean
+     - 918,016
+     - r52_route.rst, r52_correlation.rst
+   * - r53
+     - f107d70 (ECO stage repairs drivers over their slew limit), clean clone on a copy of r52's build:
+       the ECO stage and those after it, make signoff on the same
+     - GDS; make signoff SIGNOFF OPEN with 28 checks passed (lock not applicable outside the project's
+       folder), only mutants open; electrical passes
+     - +0.036 (sign-off)
+     - 0 (sign-off)
+     - +0.046 (sign-off)
+     - 0
+     - 0 (router); DRC clean, LVS clean
+     - 918,025
+     - r52_route.rst
