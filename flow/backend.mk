@@ -32,7 +32,7 @@ endef
 $(FLOW_BUILD)/5_cts.md5: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/6_grt.md5: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/wire_density.json scripts/wire_density.py flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(FLOW_BUILD)/6_route.md5: $(FLOW_BUILD)/6_grt.odb flow/route.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE

@@ -23,11 +23,46 @@ proc overflow_in {report} {
     }
     return $overflow
 }
+# Wire estimate on the global routes with the routing density along each net. The layer values of
+# flow/layer_rc.tcl give every micron of a layer one capacitance; on r52 the nets over 90 fF extracted
+# within 10% of them for 51% of the nets, and the largest nets of the 20 least-slack paths at 0.81 to
+# 0.96, with 60% to 79% of their capacitance in coupling to their neighbours. Each net's estimate is
+# therefore scaled to the model of scripts/wire_density.py (fitted on r52, flow/wire_density.json),
+# which adds capacitance for the share of each gcell's tracks that other nets use along the net's
+# route: 74% of r52's nets over 90 fF within 10% (runs/r54_correlation.rst). Nets that repair makes
+# or changes later in a round are estimated with the layer values until the round's full route.
+proc estimate_with_density {} {
+    global build corners
+    set stem [file join $build 6_grt_estimate]
+    foreach file [glob -nocomplain ${stem}*] {
+        file delete $file
+    }
+    estimate_parasitics -global_routing -spef_file ${stem}.spef
+    grt::write_segments ${stem}_segments.txt
+    set pairs {}
+    foreach corner $corners {
+        set spef ${stem}_$corner.spef
+        if {![file exists $spef]} {
+            error "route: the estimate wrote no SPEF for corner $corner at $spef"
+        }
+        lappend pairs $spef [file join $build 6_grt_density_$corner.spef]
+    }
+    puts [exec python3 scripts/wire_density.py apply ${stem}_segments.txt flow/wire_density.json \
+        ${stem}_slow.spef {*}$pairs]
+    foreach corner $corners {
+        read_spef -corner $corner [file join $build 6_grt_density_$corner.spef]
+    }
+    foreach file [glob -nocomplain ${stem}*] {
+        file delete $file
+    }
+}
 puts "route: global route overflow [overflow_in $congestion]"
 write_db [file join $build 6_grt_first.odb]
 
 # timing at global route
 estimate_parasitics -global_routing
+report_corners "global route, layer values"
+estimate_with_density
 report_corners "global route"
 
 # repair on global routes
@@ -65,7 +100,7 @@ for {set round 1} {$round <= 3} {incr round} {
     file delete -force $congestion
     global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion
     set overflow [overflow_in $congestion]
-    estimate_parasitics -global_routing
+    estimate_with_density
     report_corners "global route, repair round $round"
     set repaired_wns [expr {[sta::worst_slack_scene slow max] * 1e9}]
     puts [format "route: repair round %d, overflow %d, setup WNS %.3f ns" $round $overflow $repaired_wns]

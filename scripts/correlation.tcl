@@ -2,7 +2,9 @@
 # estimate (CORR_STAGE, e.g. 6_grt.odb in FLOW_BUILD) or on sign-off's layout and SPEF (CORR_ODB,
 # CORR_SPEF), for scripts/correlation.py.
 #   CORR_MODE=func CORR_ENDPOINTS=file CORR_OUT=file [CORR_STAGE=6_grt.odb | CORR_ODB=.. CORR_SPEF=..]
-#   [CORR_STARTS=file]
+#   [CORR_STARTS=file] [CORR_STAGE_SPEF=file]
+# With CORR_STAGE_SPEF (a stage's estimate written as SPEF at the slow corner, such as the global-route
+# stage's density-scaled estimate, 6_grt_density_slow.spef), that SPEF is read over the stage's estimate.
 # With CORR_STARTS (lines of endpoint and startpoint, from scripts/correlation.py --starts on the
 # other session's report), each path is timed from that startpoint, so that both sessions time the
 # same path and not each its own worst one.
@@ -17,6 +19,12 @@ source flow/backend_setup.tcl
 if {[info exists ::env(CORR_STAGE)]} {
     load_stage $::env(CORR_STAGE) constraints/$::env(CORR_MODE).sdc
     estimate_parasitics -global_routing
+    if {[info exists ::env(CORR_STAGE_SPEF)]} {
+        if {![file exists $::env(CORR_STAGE_SPEF)]} {
+            error "correlation: no SPEF at $::env(CORR_STAGE_SPEF)"
+        }
+        read_spef $::env(CORR_STAGE_SPEF)
+    }
 } else {
     read_db $::env(CORR_ODB)
     read_spef $::env(CORR_SPEF)
