@@ -350,7 +350,8 @@ C-4 to C-9. Row C-12 is the utilization miss of r49, covered by r50.
      - high
      - Wire resistance and capacitance per layer fitted to the routed extraction in every stage from
        placement on (``flow/layer_rc.tcl``), and a 1 mm wire limit in repair (the specification,
-       Timing budgets).
+       Timing budgets). From global route on, each net's estimate is scaled to a model of the
+       routing density along its route (``flow/wire_density.json``).
      - r47: setup at global route -4.579 ns before repair, -0.008 ns after two rounds; the
        correlation of the 20 worst paths misses its bar on 9 (``runs/r47_correlation.rst``), open. r49:
        delay within 5% on all 20 paths of least slack, capacitance within 10% on 6, eleven misses on
@@ -359,7 +360,11 @@ C-4 to C-9. Row C-12 is the utilization miss of r49, covered by r50.
        kept 1,814 um of wire twice on four nets, among them the read select); no net now estimates
        over its extraction, but the nets of the least-slack paths estimate at 0.81 to 0.96 with
        their lengths within 2%, 60% to 79% of their extraction being coupling, and 18 of 20 paths
-       miss the bar (``runs/r52_correlation.rst``), open after two attempts
+       miss the bar (``runs/r52_correlation.rst``). r54: the global-route stage scales each net's
+       estimate to a model of the routing density along its route (``scripts/wire_density.py``,
+       fitted on r52); on r54's new routes 75% of the nets over 90 fF estimate within 10% of their
+       extraction (layer values: 51%), and all 20 paths of least slack are within the bar,
+       capacitance 0.93 to 1.05 and delay 0.96 to 1.00 (``runs/r54_correlation.rst``), closed
    * - C-4
      - The route stage read +0.881 ns where sign-off read -2.727 ns, because parasitics extracted in
        a session of two corners reached the timing without wire capacitance.

@@ -23,6 +23,9 @@ nets over 90 fF within 10% on the half of the nets left out of the fit, and one 
         SIGNOFF_SPEF: sign-off's slow-corner extraction of the routed layout. Fits on the nets whose
         pins are the same in both SPEFs and prints the fit, on half of the nets (by name) and
         checked on the other half, then the fit on all of them, which it writes.
+    check SEGMENTS STAGE_SPEF SIGNOFF_SPEF MODEL_JSON [--table FILE]
+        Compares the layer values and a fitted model with sign-off's extraction on another run,
+        without fitting again.
     apply SEGMENTS MODEL_JSON SLOW_SPEF IN_SPEF OUT_SPEF [IN_SPEF OUT_SPEF ...] [--ratios FILE]
         Scales every capacitance of each net of each IN_SPEF (the flow's estimate at a corner) by the
         model's capacitance over the estimate's at the slow corner (SLOW_SPEF), within 0.5 to 2; nets
@@ -261,6 +264,30 @@ def fit(args):
                              f"{signoff[name][0]:.6f}\n")
 
 
+def check(args):
+    with open(args.model) as handle:
+        model = json.load(handle)
+    if model.get("features") != FEATURES:
+        sys.exit(f"wire_density: {args.model} has other features than this script")
+    coefficients = model["coefficients_pF"]
+    nets = read_segments(args.segments)
+    stage = read_spef(args.stage_spef)
+    signoff = read_spef(args.signoff_spef)
+    vectors = features(nets, {name: len(conn) for name, (cap, conn) in stage.items()})
+    usable = sorted(name for name in vectors if name in stage and name in signoff
+                    and stage[name][1] == signoff[name][1] and signoff[name][0] > 0.002)
+    if not usable:
+        sys.exit("wire_density: no net to compare")
+    print(f"model {args.model} ({model['source']}); nets compared: {len(usable)}")
+    summary("stage estimate (layer values)", [(stage[n][0], signoff[n][0]) for n in usable])
+    summary("density model", [(model_cap(coefficients, vectors[n]), signoff[n][0]) for n in usable])
+    if args.table:
+        with open(args.table, "w") as handle:
+            for name in usable:
+                handle.write(f"{name}\t{stage[name][0]:.6f}\t{model_cap(coefficients, vectors[name]):.6f}\t"
+                             f"{signoff[name][0]:.6f}\n")
+
+
 def apply(args):
     with open(args.model) as handle:
         model = json.load(handle)
@@ -317,6 +344,13 @@ def main():
     p.add_argument("--source", required=True)
     p.add_argument("--table")
     p.set_defaults(run=fit)
+    p = sub.add_parser("check")
+    p.add_argument("segments")
+    p.add_argument("stage_spef")
+    p.add_argument("signoff_spef")
+    p.add_argument("model")
+    p.add_argument("--table")
+    p.set_defaults(run=check)
     p = sub.add_parser("apply")
     p.add_argument("segments")
     p.add_argument("model")
