@@ -205,6 +205,21 @@ margin for the long nets that they under-rated; the model takes the excess away,
 least slack after routing are still those whose nets extracted over their estimate (above). The
 ECO stage, which works on the extraction, repaired the difference.
 
+r54, sign-off
+-------------
+
+``make signoff THREADS=8`` on r54's final database (the flow of commit ``529433b``)::
+
+    SIGNOFF OPEN octans_xpf (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, levels
+
+Every timing, electrical, clock, layout and power check passes: setup +0.035 ns (``func`` and
+``bist``, slow corner), hold +0.048 ns (fast), +0.068 ns (typical) and +0.113 ns (slow), DRC clean
+(3 of 3) and LVS clean, 76.49 mW of workload power, wire length 3,807,343 um. ``mutants`` stays open
+at 25 of 30 (listed in ``signoff/pending``). The project's own checks: scan shift, four-state,
+``slip``, supply taps and the grid check pass (IR drop 0.59% VDD and 0.55% VSS, worst current
+density 37.0% of the LEF limit on Metal1, VSS, at 1.25 times the workload power); utilization fails
+at 58.08% (915,372 um2 of cells), the lowest routed figure so far (r50 58.30%, r53 58.24%).
+
 The model on new routes
 -----------------------
 

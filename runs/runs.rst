@@ -554,3 +554,16 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router); DRC clean, LVS clean
      - 918,025
      - r52_route.rst
+   * - r54
+     - 529433b (global-route estimate scaled by the routing-density model) from r52's tree; make
+       signoff on the same
+     - GDS; make signoff SIGNOFF OPEN with 30 checks passed, only mutants open; correlation bar met,
+       0 of 20 paths outside it (estimate after antenna repair, in a session of its own);
+       utilization 58.08%
+     - +0.035 (sign-off)
+     - 0 (sign-off)
+     - +0.048 (sign-off)
+     - 0
+     - 0 (router); DRC clean, LVS clean
+     - 915,372
+     - r54_correlation.rst
