@@ -62,18 +62,27 @@ Survivors
      - The deframer sends each side a start, the frame's words, then one end or abort, and opens a
        frame only when the last one is closed. An end therefore always finds the side receiving.
      - ``tests/run_invariants.sh``: no word, end or abort is offered or taken outside a frame in
-       any of the 12 runs.
+       any of the 12 runs. ``tests/proofs/frame_order.sh`` proves by induction that the deframer
+       offers a start only outside a frame and a word, end or abort only inside one, for symbols at
+       least four cycles apart (``tests/proofs/pair_spacing.sh`` proves that spacing of the input's
+       pairs). Under that order an end always finds ``receiving`` set.
    * - 25, all
      - ``u_side_v.receiving`` is never cleared once set
      - Same stream order as mutant 21. Outside a frame the side is offered only starts, which it
        takes whatever ``receiving`` holds, and a start sets it anyway.
-     - Same invariant as mutant 21.
+     - Same invariant as mutant 21. ``tests/proofs/frame_order.sh`` also proves that a
+       ``receiving`` cleared only by reset gives the same word, end and abort takes, and the same
+       ``room`` in every cycle in which it sets ``df_ready``.
    * - 30, all
      - bit 3 of each egress length entry held at 0
      - A pair is committed only at the end of both halves, each of 1024 payload symbols of 2 x b
        bits, so 32 x b words. Every pair length is a multiple of 32 words and its bits 4 to 0 are
        always 0.
      - ``tests/run_invariants.sh``: all 144 pair lengths pushed in the 12 runs are multiples of 32.
+       ``tests/proofs/length_multiple.sh`` proves by induction that the deframer ends a frame only
+       after a multiple of 32 words, and that every ``len_words`` pushed has bits 4 to 0 clear. It
+       assumes that each decision's class follows its position as the frame sync assigns it, which
+       is read from the canceller and slicer and not proved.
    * - 91, control
      - the egress reader takes the FIFO as never empty
      - The reader does wait at the start of each pair, but only for the write pointer to cross. The

@@ -72,6 +72,9 @@ done
 
 # proofs behind mutants that no bench can catch
 run_check proof_candidate_update bash tests/proofs/candidate_update.sh
+run_check proof_pair_spacing bash tests/proofs/pair_spacing.sh
+run_check proof_frame_order bash tests/proofs/frame_order.sh
+run_check proof_length_multiple bash tests/proofs/length_multiple.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
