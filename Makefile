@@ -5,7 +5,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 export THREADS
 
-.PHONY: all ci bench unit slip fourstate model early check-floorplan signoff release release-tables clock-report integration-tables mbist-gatesim clean
+.PHONY: gate-timing reset-readback all ci bench unit slip fourstate model early check-floorplan signoff release release-tables clock-report integration-tables mbist-gatesim clean
 
 all: ci
 
@@ -51,6 +51,8 @@ signoff: finish
 	openroad -exit -no_init scripts/check_utilization.tcl || failed="$$failed utilization"; \
 	openroad -exit -no_init scripts/check_supply_taps.tcl || failed="$$failed supply_taps"; \
 	python3 scripts/check_power_grid.py $(SIGNOFF_OUT)/ir || failed="$$failed power_grid"; \
+	$(MAKE) --no-print-directory gate-timing || failed="$$failed gate_timing"; \
+	bash scripts/reset_readback.sh build/flow/final.v || failed="$$failed reset_readback"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -85,6 +87,29 @@ clock-report:
 	@cat $(CLOCK_OUT)/clock_arrival_slow.csv > $(CLOCK_OUT)/clock_arrival.csv
 	@tail -n +2 $(CLOCK_OUT)/clock_arrival_fast.csv >> $(CLOCK_OUT)/clock_arrival.csv
 	@column -t -s , $(CLOCK_OUT)/clock_arrival.csv
+
+# enable timing at every clock gate on the parasitics of the last sign-off run, setup at the slow corner
+# and hold at the fast, in the two functional modes
+GATE_OUT ?= build/gate_timing
+gate-timing:
+	@mkdir -p $(GATE_OUT)
+	@failed=""; \
+	for mode in func bist; do for corner in slow fast; do \
+		GATE_MODE=$$mode GATE_CORNER=$$corner GATE_OUT=$(GATE_OUT) GATE_SIGNOFF_OUT=$(SIGNOFF_OUT) FLOW_BUILD=build/flow \
+			FLOW_THREADS=$(CLOCK_THREADS) TMPDIR=/tmp openroad -no_init -exit -threads $(CLOCK_THREADS) \
+			-log $(GATE_OUT)/gate_enable_$${mode}_$$corner.log scripts/gate_enable_timing.tcl > /dev/null; \
+		grep -h '^gate_enable_timing:' $(GATE_OUT)/gate_enable_$${mode}_$$corner.log \
+			|| echo "gate_enable_timing: FAIL $$mode $$corner printed no result"; \
+		grep -q '^gate_enable_timing: FAIL' $(GATE_OUT)/gate_enable_$${mode}_$$corner.log \
+			&& failed="$$failed $$mode/$$corner"; \
+		grep -q '^gate_enable_timing: .* gates timed' $(GATE_OUT)/gate_enable_$${mode}_$$corner.log \
+			|| failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "gate-timing: failed:$$failed"; exit 1; fi
+
+# every register's reset value read back after power-up and after rst_axi_n alone, on the final netlist
+reset-readback:
+	bash scripts/reset_readback.sh build/flow/final.v
 
 # the testbench's memory-test run on the final netlist
 mbist-gatesim:

@@ -821,9 +821,90 @@ the toggles through their synchronizer and marks when the stages hold sampled va
 while the other side is in reset, the core copies follow the toggles without acting, so a reset on
 either side neither replays nor invents a command.
 
-Clock gates are ``xpf_clock_gate`` cells with the test enable on ``test_scan_en``. They gate the
-canceller delay lines (``u_line_gate``) and coefficients (``u_coef_gate``), the configuration
-registers (``u_regs.u_config_gate``) and the port B clocks of the two-port macros.
+Clock gates are the kit's scan clock gate ``sg13g2_slgcp_1`` with the test enable on
+``test_scan_en``. Nine stand in the RTL as ``xpf_clock_gate``: the canceller delay lines
+(``u_line_gate``) and coefficients (``u_coef_gate``), the configuration registers
+(``u_regs.u_config_gate``) and the port B clocks of the two-port macros. The rest are inserted in
+synthesis.
+
+Clock gating
+~~~~~~~~~~~~
+
+The kit has no flop with an enable, so a register that loads on an enable keeps its value through a
+hold multiplexer in its D cone. Synthesis gates every group of registers that share a clock and an
+enable with one clock gate named ``clock_gate_<register>`` after the registers it serves, and the
+multiplexers go. Before gating, a synchronous reset or clear that takes priority over the enable is
+folded into D and into the enable, so that the gated register still loads its reset value. The
+configuration registers of ``u_regs`` are the registers of this kind.
+
+These registers keep their multiplexer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - reason
+   * - synchronizer stages, ``u_reset_*``, ``u_release_*``
+     - a gate in front of a synchronizer adds clock delay to a crossing's first stage
+   * - ``u_egress.u_fifo_hi``, ``u_egress.u_fifo_lo`` (port B switch and its handshake)
+     - their clocks are switched by hand and balanced against ``B_CLK``
+   * - ``u_egress.landing_data``, ``landing_flags``, ``b_addr``, ``b_ren_*``
+     - they take port B read data or drive port B, whose hold against the switched port B clock is
+       balanced by hand and left out of hold repair
+   * - ``u_egress.stop_request``, ``stopped``, ``write_gray``, ``length_gray``, ``read_gray*``,
+       ``length_rd_gray``
+     - sources of a listed synchronizer crossing
+
+The minimum group follows from the area. Gating the frozen RTL at four registers or more took the
+synthesized area down by 34,125 um\ :sup:`2` while it added 135 gates of 30.84 um\ :sup:`2` and took
+the multiplexers off 2,511 registers, so each register's multiplexer costs 15.25 um\ :sup:`2` on
+average. The gate's output slews about 0.17 ns into eight clock pins at the typical corner, over the
+150 ps limit, so a gate drives four register clock pins at most and a gate with more drives a
+``sg13g2_buf_4`` (14.52 um\ :sup:`2`) beside it, below which the tree is built. A group of n
+registers therefore pays back when
+
+.. math::
+
+   n \cdot 15.25 > 30.84 \; (n \le 4), \qquad n \cdot 15.25 > 30.84 + 14.52 \; (n > 4)
+
+which holds from three registers. A group of three returns 14.9 um\ :sup:`2`, less than the spread
+of the multiplexer's cost between groups (ABC merges some multiplexers into the logic before them),
+and adds a gate enable that must arrive before the early clock at the gate, so the minimum group is
+four. The eleven groups of three that this leaves ungated hold 33 registers.
+
+The gate's latch closes while its clock is high, so the enable must be set up before the rising edge
+at the gate, which comes ahead of the group's registers by the gated subtree's delay. Sign-off times
+the enable at every gate in ``func`` and ``bist``, setup at the slow corner and hold at the fast one.
+In ``shift`` every gate is open through ``test_scan_en``, and in capture the functional enables act.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.0's tree put ``clk_core`` at 2.67 to 3.53 ns at the slow corner (skew 0.86 ns over 5,851
+registers), in 1,933 cells, and hold repair added 464 delay cells. With 5% OCV the unshared part of
+two registers' tree paths costs about a tenth of their mean insertion delay in setup and in hold
+margin, 0.31 ns at 3.1 ns or 4.2% of the ``clk_core`` period. Skew is what the hold delay cells
+repair. The targets at the slow corner, before any delay that the tree stage adds to balance the
+macros or ``clk_axi``, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - target
+   * - register insertion delay of ``clk_core``, mean
+     - about 3.1 ns
+     - at most 2.5 ns, which costs 0.25 ns of OCV margin
+   * - register skew of each clock
+     - 0.86 ns
+     - at most 0.5 ns
+   * - hold delay cells
+     - 464
+     - fewer than 464
+
+Gated and free registers of one clock are balanced to the same target. The tree's leaf clusters
+hold eight sinks at most within 50 um, for the kit's fanout limit.
 
 Resets
 ------

@@ -63,12 +63,71 @@ foreach half {hi lo} {
     dict set switches $half [list $clock_pin $core_pins]
 }
 
+# clock gate outputs
+# The kit's only scan clock gate slews about 0.17 ns at 39 fF, so a gate drives at most four register
+# clock pins itself; a gate with more gets a buffer beside it that drives them, below which the tree
+# is built (design review DR-19). The port B switch gates are balanced by hand below and left alone.
+proc gate_sinks {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {set iterm} else continue
+    }
+}
+set gate_buffers 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_fifo_* [$inst getName]]} {
+        continue
+    }
+    incr gates
+    set sinks [gate_sinks $inst]
+    if {[llength $sinks] <= 4} {
+        continue
+    }
+    set name [string map {. _} [$inst getName]]_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect [[$inst findITerm GCLK] getNet]
+    [$buffer findITerm X] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+}
+puts "cts: $gates clock gates, $gate_buffers of them drive more than four clock pins through a buffer"
+
 # register trees
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most.
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. Levels are
+# balanced across the clock gates, so that gated and free registers of one clock meet one skew target
+# (doc/plan.rst, Clock tree).
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -obstruction_aware
+    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -obstruction_aware -balance_levels
+set direct 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match *u_fifo_* [$inst getName]]} {
+        set registers 0
+        foreach iterm [gate_sinks $inst] {
+            if {[[[$iterm getInst] getMaster] isSequential]} {
+                incr registers
+            }
+        }
+        if {$registers > 4} {
+            puts "cts: [$inst getName] drives $registers register clock pins"
+            incr direct
+        }
+    }
+}
+puts "cts: $direct clock gates drive more than four register clock pins after the tree"
 
 # macro branch
 # A buffer beside each macro drives its clock pins, buffers at the middle of each group of up to

@@ -10,6 +10,74 @@ set dbu [$block getDefUnits]
 set density 0.66
 global_placement -skip_io -density $density
 
+# reset release registers
+# Each local release register of the core reset, with its test multiplexer, stands at the middle of
+# its unit's reset sinks, so that the unit's reset tree starts there and only the one net from the
+# root synchronizer crosses the core. They are held there through the timing-driven placement below
+# and legalized with the rest.
+proc release_groups {} {
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(u_release_[a-z_]+)\.} [$inst getName] -> unit]} {
+            dict lappend groups $unit $inst
+        }
+    }
+    return $groups
+}
+# the cells that a group's outputs drive outside the group, through buffers and inverters
+proc release_sinks {members} {
+    set sinks {}
+    set buffers 0
+    set seen [dict create]
+    set nets {}
+    foreach inst $members {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || $inst in $members || [dict exists $seen [$inst getName]]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                incr buffers
+                set out [[lindex [lmap o [$inst getITerms] {if {[$o isOutputSignal]} {set o} else continue}] 0] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            } else {
+                lappend sinks $inst
+            }
+        }
+    }
+    return [list $sinks $buffers]
+}
+set release_groups [release_groups]
+dict for {unit members} $release_groups {
+    lassign [release_sinks $members] sinks buffers
+    if {[llength $sinks] == 0} {
+        error "place: $unit drives no reset sink"
+    }
+    set xs [lsort -integer [lmap inst $sinks {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $sinks {lindex [$inst getLocation] 1}]]
+    set x [lindex $xs [expr {[llength $xs] / 2}]]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    foreach inst $members {
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+    puts [format "place: %s at (%.1f, %.1f) um, the median of %d reset sinks" $unit \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $sinks]]
+}
+
 # scan chains, stitched in placement order
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -30,6 +98,11 @@ set reset_nets [get_nets -of_objects [get_pins -of_objects [get_cells {u_reset_*
 set_dont_touch $reset_nets
 # Buffers are left to the repair below, which sizes the trees better than the placer's own passes.
 global_placement -density $density -routability_driven -timing_driven -keep_resize_below_overflow 0
+dict for {unit members} $release_groups {
+    foreach inst $members {
+        $inst setPlacementStatus PLACED
+    }
+}
 unset_dont_touch $reset_nets
 
 # repair
@@ -40,6 +113,15 @@ unset_case_analysis [get_ports test_scan_en]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_scan_en]
 repair_timing -setup
+
+# reset trees as buffered
+set release_buffers 0
+dict for {unit members} $release_groups {
+    lassign [release_sinks $members] sinks buffers
+    puts "place: $unit drives [llength $sinks] reset sinks through $buffers buffers"
+    incr release_buffers $buffers
+}
+puts "place: $release_buffers buffers in the reset trees of the release registers"
 
 # detailed placement
 write_db [file join $build 4_place_global.odb]
