@@ -80,6 +80,11 @@ set repair_target [expr {-0.05 * 7.353}]
 leave_switched_clocks_out_of_hold
 set congestion [file join $reports route_congestion_repair.rpt]
 for {set round 1} {$round <= 3} {incr round} {
+    # The router's pin access is taken again after a round's placement changes. Without it the second
+    # round's first repair crashed inside the router's pin access (FlexPA, r55, twice).
+    if {$round > 1} {
+        pin_access
+    }
     global_route -start_incremental
     # The macros' read-data outputs extracted up to 1.2 times their global-route load and broke their
     # 64 fF limit by 13 fF (r47), so loads within a fifth of a limit are repaired here.
