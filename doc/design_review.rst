@@ -443,3 +443,57 @@ C-4 to C-9. Row C-12 is the utilization miss of r49, covered by r50.
      - A tie stage after the ECO stage lets up to eight pins within 50 um share a tie cell. Downsizing
        by slack and area-oriented mapping were tried and not kept, since both cost setup slack.
      - r50: 58.30%, setup +0.096 ns and hold +0.046 ns at sign-off (``runs/r50_area.rst``), open
+
+Review of clock gating
+----------------------
+
+Release 1.0 missed utilization at 58.3%, and the plan added clock gating of the enable registers and
+a planned clock tree. One reviewer who had no part in the change worked cases through the changed
+plan. Each row names the test or run that covers it, and the run record ``runs/r55_route.rst`` gives
+the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - The configuration registers of ``u_regs`` synthesize as enable flops whose synchronous clear
+       outranks the write enable. A gate driven by the enable alone keeps the clear from acting, so
+       after power-up or ``rst_axi_n`` alone the unique-word registers hold random values and frame
+       sync never locks. Equivalence with the gated synthesis netlist would still pass.
+     - high
+     - Synthesis folds every synchronous reset that outranks an enable into D and the enable before
+       gating.
+     - ``scripts/reset_readback.sh`` on the final netlist (every register read back after power-up
+       from a random state and after ``rst_axi_n`` alone, in ``make signoff``; it fails on a netlist
+       with one configuration bit's fold broken), ``gatesim`` and ``rtl``
+   * - DR-17
+     - The egress landing buffer qualifies for gating. A gate in its clock path moves the capture
+       clock of the ``b_rdata`` paths, whose hold against the switched port B clock is balanced by
+       hand at the slow corner only and left out of hold repair.
+     - medium
+     - The registers that take port B read data or drive port B stay ungated, with the port B switch
+       and the sources of listed synchronizers.
+     - the list of ungated enable registers that synthesis writes, and sign-off hold on the
+       ``clk_egr`` and switched clock paths at every corner
+   * - DR-18
+     - Removing the multiplexers alone takes the routed area to about 870,000 um2 (55.2%), and the
+       freed enable buffers and resized tree leaves take it lower, below the 56 +-1% window.
+     - medium
+     - The area account comes first (``runs/r55_area.rst``). Below 55% the outline is derived again;
+       multiplexers are never kept to hold utilization up.
+     - the area table before and after, and the routed utilization check
+   * - DR-19
+     - The kit's only scan clock gate slews about 0.17 ns at 39 fF, and eight scan flop clock pins
+       load it with 23.5 fF before any wire, over the 150 ps clock-pin limit. Tree repair sizes
+       buffers only, so it cannot fix a gate output.
+     - medium
+     - A gate drives at most four register clock pins; a gate with more drives a buffer beside it,
+       which the tree stage adds before the tree is built and counts after it.
+     - the tree stage's count of gates with more than four register clock pins, sign-off's
+       ``clocks`` (clock-pin slew) and ``electrical``

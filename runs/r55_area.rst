@@ -669,3 +669,91 @@ per-unit figures carry ABC's spread of about 0.1% of a unit's area. The classifi
 trees goes by the majority of their loads, so a tree whose loads are mixed is counted whole in one
 class. Enable detection looks at most three cells deep and may miss an enable that ABC spread
 further. Net capacitances are estimates from placement, not extraction, and the tree was not routed.
+
+After gating
+------------
+
+Run r55 builds the gated design from an empty build folder (``make finish THREADS=8`` on the flow of
+commit ``9721f98`` with the pin-access fix of the global-route stage). Synthesis gates 2,511
+registers with 135 new gates and takes 34,125 um\ :sup:`2` off the synthesized area. The cells of
+each database, sorted by ``scripts/area_by_kind.tcl`` (``AREA_DB=<database> openroad -no_init -exit
+scripts/area_by_kind.tcl``), in um\ :sup:`2`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - base tree (``56495a7``)
+     - r55 tree
+     - r56 tree
+     - r55 detailed route
+   * - flip-flops
+     - 413,255
+     - 413,259
+     - 413,257
+     - 413,438
+   * - clock gates
+     - 278
+     - 4,442
+     - 4,442
+     - 4,442
+   * - logic and placement buffers
+     - 408,316
+     - 365,689
+     - 365,700
+     - 366,453
+   * - repair buffers
+     - 21,263
+     - 20,829
+     - 20,791
+     - 36,061
+   * - clock tree
+     - 43,125
+     - 73,922
+     - 45,821
+     - 74,096
+   * - hold delay cells
+     - 1,911
+     - 13,766
+     - 23,979
+     - 28,283
+   * - tie cells
+     - 27,194
+     - 27,194
+     - 27,194
+     - 27,194
+   * - antenna diodes
+     -
+     -
+     -
+     - 800
+   * - total
+     - 915,341
+     - 919,101
+     - 901,183
+     - 950,767
+   * - utilization
+     - 58.07%
+     - 58.31%
+     - 57.17%
+     - 60.32%
+
+Gating returned 42,627 um\ :sup:`2` of logic, as the account above expected. The clock tree and the hold
+repair took more than that back. The tree builder gave each of the 140 gated nets a tree of its own
+from an ``sg13g2_buf_16`` root and balanced their insertion delay against the free registers with
+160 delay buffers of the same size: 633 trunk ``sg13g2_buf_16`` against 147 before, and 30,797
+um\ :sup:`2` more tree. The gated registers of ``clk_core`` then arrived at 3.18 to 3.63 ns at the slow
+corner against 3.21 to 3.48 ns for the free ones, but those of ``clk_egr`` at 1.44 to 1.61 ns against
+2.17 to 2.35 ns, 0.8 ns early. The cause of that gap was not traced; the tree stage's delay at the
+``clk_egr`` root (0.53 ns, for the port B switch) may reach only the free registers. Hold repair added 843 delay cells in the
+tree stage (117 before) and 889 more on the global routes, many on scan data inputs between gated
+and free registers.
+
+Run r56 (tree stage only, on the same placement) built each gated group of up to 64 registers by
+hand, a buffer beside the gate and a leaf buffer for every cluster of up to eight registers, and gave
+the tree builder only the other 17 nets of the clock network. The tree came to 45,821 um\ :sup:`2`,
+about the size of the tree without gates, but the builder then balanced nothing across the gates:
+the gated registers of ``clk_core`` arrived at 2.30 to 4.12 ns (the free ones at 2.71 to 2.98 ns),
+with the large canceller groups late and the hand-built groups early, and hold repair added 1,469
+delay cells. Neither tree meets the targets of the plan, and the area that gating returns is only
+kept with a tree that balances the gated groups without trunks of their own. r56 was not routed.

@@ -151,9 +151,11 @@ corner, supply, chosen = power_supply()
 
 # The targets are stated at the slow corner, while signoff takes power at its own corner, so the drop
 # is held to 2% of the lower of the two supplies.
-drop_limit = DROP_SHARE * min(supply, SLOW_SUPPLY)
+# Each drop is given as a share of that same supply.
+drop_base = min(supply, SLOW_SUPPLY)
+drop_limit = DROP_SHARE * drop_base
 print(f"power corner {corner} ({supply:.2f} V{'' if chosen else ', signoff default'}), "
-      f"currents and drop scaled by {SCALE}, drop limit {DROP_SHARE:.0%} of {min(supply, SLOW_SUPPLY):.2f} V")
+      f"currents and drop scaled by {SCALE}, drop limit {DROP_SHARE:.0%} of {drop_base:.2f} V")
 
 wires, pins, vias = read_shapes(odb_file)
 failures = 0
@@ -228,7 +230,7 @@ for net, kind in NETS.items():
     drop = (supply - min(volts) if kind == "power" else max(volts)) * SCALE
     ok = drop <= drop_limit
     failures += not ok
-    print(f"{'PASS' if ok else 'FAIL'} drop {net}: {drop * 1000:.2f} mV, {drop / supply:.2%} of {supply:.2f} V "
+    print(f"{'PASS' if ok else 'FAIL'} drop {net}: {drop * 1000:.2f} mV, {drop / drop_base:.2%} of {drop_base:.2f} V "
           f"(limit {drop_limit * 1000:.1f} mV)")
 
 print(f"check_power_grid: {'PASS' if failures == 0 else f'FAIL ({failures})'}")
