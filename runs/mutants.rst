@@ -71,8 +71,9 @@ Survivors
      - Same stream order as mutant 21. Outside a frame the side is offered only starts, which it
        takes whatever ``receiving`` holds, and a start sets it anyway.
      - Same invariant as mutant 21. ``tests/proofs/frame_order.sh`` also proves that a
-       ``receiving`` cleared only by reset gives the same word, end and abort takes, and the same
-       ``room`` in every cycle in which it sets ``df_ready``.
+       ``receiving`` set in every cycle but those after a reset or clear, the mutant's as sign-off
+       describes it (the value after the ``take_start`` branch stuck at 1), gives the same word, end
+       and abort takes, and the same ``room`` in every cycle in which it sets ``df_ready``.
    * - 30, all
      - bit 3 of each egress length entry held at 0
      - A pair is committed only at the end of both halves, each of 1024 payload symbols of 2 x b

@@ -218,7 +218,7 @@ shadow = """
 
   assign take_end_anywhere = event_valid && (event_kind == KIND_END);
 
-  // mutant 25, cleared by nothing but the reset
+  // mutant 25, set in every cycle that the reset and clear leave alone
   logic receiving_kept;
   logic take_word_kept;
   logic take_end_kept;
@@ -228,7 +228,9 @@ shadow = """
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       receiving_kept <= 1'b0;
-    end else if (take_start) begin
+    end else if (clear) begin
+      receiving_kept <= 1'b0;
+    end else begin
       receiving_kept <= 1'b1;
     end
   end
