@@ -105,13 +105,11 @@ foreach inst [$block getInsts] {
 puts "cts: $gates clock gates, $gate_buffers of them drive more than four clock pins through a buffer"
 
 # register trees
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. Levels are
-# balanced across the clock gates, so that gated and free registers of one clock meet one skew target
-# (doc/plan.rst, Clock tree).
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -obstruction_aware -balance_levels
+    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 set direct 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match *u_fifo_* [$inst getName]]} {

@@ -755,5 +755,12 @@ the tree builder only the other 17 nets of the clock network. The tree came to 4
 about the size of the tree without gates, but the builder then balanced nothing across the gates:
 the gated registers of ``clk_core`` arrived at 2.30 to 4.12 ns (the free ones at 2.71 to 2.98 ns),
 with the large canceller groups late and the hand-built groups early, and hold repair added 1,469
-delay cells. Neither tree meets the targets of the plan, and the area that gating returns is only
-kept with a tree that balances the gated groups without trunks of their own. r56 was not routed.
+delay cells.
+
+Run r57 (tree stage only, on the same placement, with r55's tree stage but ``-root_buf
+sg13g2_buf_8`` in place of ``sg13g2_buf_16``) kept the builder's balancing and took the tree to
+56,687 um\ :sup:`2` (r55: 73,922), with 991 hold delay cells (16,183 um\ :sup:`2`) and ``clk_core``'s
+registers at a mean of 3.42 ns: 904,250 um\ :sup:`2` of cells, 57.38%, after the tree. Neither r56
+nor r57 was routed, and none of the three trees meets the targets of the plan. The area that gating
+returns is only kept with a tree that balances the gated groups without trunks of their own and
+without leaving the gated ``clk_egr`` registers early.

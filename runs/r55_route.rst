@@ -11,7 +11,10 @@ result, without ``--record``.
 
 Synthesis gates 2,511 enable registers with 135 new clock gates in groups of four or more, and the
 tree stage gives 132 gates with more than four clock pins a buffer beside them. The core release
-registers stand at the median of their units' reset sinks. The area of each kind of cell at each
+registers stand at the median of their units' reset sinks. The tree stage of r55 also passed
+``-obstruction_aware`` and ``-balance_levels`` to the tree builder, which this OpenROAD reports as
+obsolete (CTS-0128, CTS-0132) and ignores, so nothing balanced levels across the gates; both flags
+were taken out after the run, which changes no cell of the tree. The area of each kind of cell at each
 stage is in ``runs/r55_area.rst``.
 
 Stages
@@ -79,3 +82,22 @@ The design was signed off as routed. The gap between global route (+0.018 ns) an
 Utilization on the final database is 60.32% (950,767 um\ :sup:`2` of cells), against 58.08% on r54.
 Gating returned 42,627 um\ :sup:`2` of logic; the tree took 30,971 um\ :sup:`2` more than the base
 tree and hold repair 26,372 um\ :sup:`2` more, and the tie cells were not shared.
+
+Wire estimate against extraction
+--------------------------------
+
+The model of ``scripts/wire_density.py`` was fitted on r52 and met the correlation bar on r54. On
+r55 (commands of ``runs/r54_correlation.rst`` with r55's sign-off folder, ``6_grt.odb`` and its
+``6_grt_density_slow.spef``) it leaves 4 of sign-off's 20 least-slack paths of ``func`` outside the
+bar::
+
+    endpoint                                                                          net   C est    C so  ratio   D est    D so  ratio
+    u_reasm.side_word[0][47]$_DFF_P_                                              _06681_   272.4   271.7   1.00   6.698   7.081   0.95 *
+    u_slicer_h.dec_bits[4]$_DFF_PN0_                                              _10718_   215.3   266.9   0.81   6.094   6.559   0.93 *
+    u_slicer_h.dec_bits[9]$_DFF_PN0_                                             net19873   248.4   265.0   0.94   6.014   6.487   0.93 *
+    u_xpic_v.y_q[4]$_DFF_PN0_                                                     net3896     nan    42.2    nan   6.266   6.374   0.98 *
+
+Capacitance is within 10% on 18 of the 19 nets that both databases hold (``_10718_`` at 0.81), and
+``net3896`` is a net that the route stage made after global routing. The delays of 17 paths lie at
+0.93 to 0.99 of sign-off's, all on the short side, which is the 0.29 ns that setup lost from global
+route to extraction. The bar holds on one run of two since the model was fitted.

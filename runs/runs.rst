@@ -567,3 +567,36 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router); DRC clean, LVS clean
      - 915,372
      - r54_correlation.rst
+   * - r55
+     - 9721f98 (clock gating in synthesis, gate buffers, release registers at their units' sinks) and
+       d598a96 (pin access before each repair round), from empty; make signoff on the same
+     - GDS; ECO and tie changes rejected, final = routed database; make signoff fails on slack,
+       clocks and electrical besides the open mutants; equiv, gatesim, crossings, DRC and LVS pass;
+       utilization 60.32%
+     - -0.272 (sign-off)
+     - -1.519 (sign-off)
+     - -0.146 (sign-off)
+     - 0
+     - 0 (router)
+     - 950,767
+     - r55_route.rst, r55_area.rst
+   * - r56
+     - r55's placement, gated subtrees up to 64 registers built by hand (trial, not on main)
+     - clock tree; gated registers 2.30 to 4.12 ns slow, 1,469 hold delay cells
+     -
+     -
+     -
+     -
+     -
+     - 901,183
+     - r55_area.rst
+   * - r57
+     - r55's placement, tree root buffer sg13g2_buf_8 (trial, not on main)
+     - clock tree; tree 56,687 um2, 991 hold delay cells
+     -
+     -
+     -
+     -
+     -
+     - 904,250
+     - r55_area.rst
