@@ -83,6 +83,113 @@ Utilization on the final database is 60.32% (950,767 um\ :sup:`2` of cells), aga
 Gating returned 42,627 um\ :sup:`2` of logic; the tree took 30,971 um\ :sup:`2` more than the base
 tree and hold repair 26,372 um\ :sup:`2` more, and the tie cells were not shared.
 
+Sign-off
+--------
+
+``make signoff THREADS=14`` on the final database gives::
+
+    FAIL  electrical   25 of 28 items passed, 116 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_reasm.u_bank_v1.u_macro/A_DOUT[23] 69.29 fF (at most 64)
+    FAIL  slack        49 of 57 items passed, 120 s
+            fail setup/func/slow_1p08V_125C: -0.27157 ns (at least 0), u_reasm.read_bank_stage[2][0]$_DFF_P_/Q to u_reasm.side_word[0][47]$_DFF_P_/D; 13 of 14730 endpoints miss, by 1.519 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.14563 ns (at least 0), test_scan_in[3] to u_egress.length_entry[46]$_DFFE_PN0P_/SCD; 50 of 14691 endpoints miss, by 0.7532 ns in all
+    FAIL  clocks       28 of 33 items passed, 242 s
+            fail port_skew/func/slow_1p08V_125C/clk_egr: 0.61604 ns (at most 0.5), u_egress.egr_data[0]$_DFFE_PN0P_/CLK at 1.554, mean 2.17; 36 of 37 port registers over
+            fail slew/func/typ_1p20V_25C: 208.19 ps (at most 150), u_reasm.u_bank_v2.rdata[40]$_DFF_P_/CLK; 9 of 6510 pins over
+    OPEN  mutants      1 of 2 items passed, 571 s
+    FAIL  record       13 of 19 items passed, 0 s
+    SIGNOFF FAIL octans_xpf (not signed off): 26 passed; failed: slack, clocks, electrical, record; open: mutants; not applicable: frozen, rebuilt, levels
+
+The checks of the gating itself pass: ``equiv`` and ``rtl`` prove the final netlist against the RTL,
+``gatesim`` runs all 24 bench items on both netlists, ``crossings`` passes with the gated clocks
+taken as their masters, and DRC (all rules), LVS, antenna and routing are clean. ``record`` fails
+because the figures differ from release 1.0's recorded ones, and the run was not recorded. The
+misses follow from the tree: the egress output registers are gated and arrive 0.62 ns before the
+mean of ``clk_egr``'s port registers, hold at the fast corner misses on scan inputs of gated
+registers, and the routed setup miss is the one that the ECO stage's rejected change had brought to
+-0.053 ns.
+
+The project's own checks in ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r55
+     - release 1.0 (r50)
+   * - scan shift, eight chains of the final netlist
+     - pass (973, 973, 973, 973, 973, 974, 239 and 420 flops)
+     - pass
+   * - four-state simulation, ``make slip``
+     - pass, pass
+     - pass, pass
+   * - utilization
+     - 60.32%, fail
+     - 58.30%, fail
+   * - supply taps
+     - pass
+     - pass
+   * - workload power, typical corner
+     - 65.75 mW
+     - 76.71 mW
+   * - IR drop at 1.25 times, VDD and VSS
+     - 6.40 and 6.55 mV, 0.59% and 0.61% of 1.08 V
+     - 7.04 and 6.63 mV, 0.65% and 0.61% of 1.08 V
+   * - current density at 1.25 times, worst
+     - 45.8% (Metal1, VDD)
+     - 41.6% (Metal1, VSS)
+   * - gate enable setup, slow corner, ``func`` and ``bist``
+     - +0.906 ns worst over 144 gates
+     - no inserted gates
+   * - gate enable hold, fast corner, ``func`` and ``bist``
+     - -0.033 ns at ``u_input.clock_gate_held_h_i``, fail; two more gates at -0.003 ns
+     - no inserted gates
+   * - reset values read back on the final netlist (``make reset-readback``)
+     - 171 passed, 0 failed
+     - not run
+
+Gating took the workload power down by 14%. The gate enable check fails at the fast corner on one
+gate of the input at -0.033 ns, with two more at -0.003 ns, in the same run where sign-off's hold at
+the fast corner misses on 50 endpoints; whether sign-off's list holds these gate pins was not read.
+Its setup side passes on every gate.
+
+Clock tree
+----------
+
+``make clock-report`` on sign-off's parasitics, set against release 1.0 and the targets of the plan
+(slow corner, arrivals without OCV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r50)
+     - r55
+     - target
+   * - tree cells, area
+     - 1,933, 42,945 um2
+     - 2,790, 74,096 um2 (132 gate buffers, 160 delay buffers)
+     - no more than release 1.0
+   * - ``clk_core`` register insertion, min to max (mean)
+     - 2.67 to 3.53 ns
+     - 3.46 to 4.43 ns (3.89)
+     - mean at most 2.5 ns
+   * - ``clk_core`` register skew
+     - 0.86 ns
+     - 0.97 ns
+     - at most 0.5 ns
+   * - ``clk_egr`` register skew
+     -
+     - 1.02 ns
+     - at most 0.5 ns
+   * - hold delay cells
+     - 464
+     - 1,732
+     - fewer than 464
+
+No target is met. The report finds one ``clk_egr`` port register where sign-off's ``clocks`` check
+counts 37, which was not traced.
+
 Wire estimate against extraction
 --------------------------------
 
