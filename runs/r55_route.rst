@@ -144,6 +144,9 @@ The project's own checks in ``make signoff``:
    * - gate enable hold, fast corner, ``func`` and ``bist``
      - -0.033 ns at ``u_input.clock_gate_held_h_i``, fail; two more gates at -0.003 ns
      - no inserted gates
+   * - memory test on the final netlist, both entry paths (``make mbist-gatesim``)
+     - pass, done with no fail on all 12 macros
+     - pass
    * - reset values read back on the final netlist (``make reset-readback``)
      - 171 passed, 0 failed
      - not run
