@@ -760,7 +760,10 @@ delay cells.
 Run r57 (tree stage only, on the same placement, with r55's tree stage but ``-root_buf
 sg13g2_buf_8`` in place of ``sg13g2_buf_16``) kept the builder's balancing and took the tree to
 56,687 um\ :sup:`2` (r55: 73,922), with 991 hold delay cells (16,183 um\ :sup:`2`) and ``clk_core``'s
-registers at a mean of 3.42 ns: 904,250 um\ :sup:`2` of cells, 57.38%, after the tree. Neither r56
-nor r57 was routed, and none of the three trees meets the targets of the plan. The area that gating
+registers at a mean of 3.42 ns: 904,250 um\ :sup:`2` of cells, 57.38%, after the tree. Its global-route
+stage (``make grt THREADS=8``, two repair rounds, overflow 0) ended at 937,470 um\ :sup:`2`, 59.48%
+(r55: 950,463 um\ :sup:`2`, 60.30%), with the tree at 56,840 um\ :sup:`2`, hold delay cells at 32,095
+um\ :sup:`2` (r55: 28,283) and setup at -0.042 ns, fast hold at -0.021 ns. Neither r56 nor r57 was
+routed in detail, and none of the three trees meets the targets of the plan. The area that gating
 returns is only kept with a tree that balances the gated groups without trunks of their own and
 without leaving the gated ``clk_egr`` registers early.

@@ -592,11 +592,12 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - r55_area.rst
    * - r57
      - r55's placement, tree root buffer sg13g2_buf_8 (trial, not on main)
-     - clock tree; tree 56,687 um2, 991 hold delay cells
+     - global route; tree 56,687 um2 and 991 hold delay cells after the tree, 59.48% repaired on the
+       global routes
+     - -0.042 (global route)
+     - -0.042
+     - -0.021 (global route)
+     - 0
      -
-     -
-     -
-     -
-     -
-     - 904,250
+     - 937,470
      - r55_area.rst
