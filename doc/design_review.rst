@@ -448,8 +448,7 @@ Review of clock gating
 ----------------------
 
 Release 1.0 missed utilization at 58.3%, and the plan added clock gating of the enable registers and
-a planned clock tree. One reviewer who had no part in the change worked cases through the changed
-plan. Each row names the test or run that covers it, and the run record ``runs/r55_route.rst`` gives
+a planned clock tree. The plan's review of the change found the cases below. Each row names the test or run that covers it, and the run record ``runs/r55_route.rst`` gives
 the results.
 
 .. list-table::
@@ -493,7 +492,8 @@ the results.
        load it with 23.5 fF before any wire, over the 150 ps clock-pin limit. Tree repair sizes
        buffers only, so it cannot fix a gate output.
      - medium
-     - A gate drives at most four register clock pins; a gate with more drives a buffer beside it,
-       which the tree stage adds before the tree is built and counts after it.
-     - the tree stage's count of gates with more than four register clock pins, sign-off's
-       ``clocks`` (clock-pin slew) and ``electrical``
+     - A gate drives at most four clock pins. Up to r57 the tree stage put a buffer beside every gate
+       with more; since r58 the tree builder's root buffer of each gated net stands beside its gate
+       and is the gate's only load (``runs/r58_tree.rst``).
+     - the tree stage's count of gates with more than four clock pins, which fails the stage,
+       sign-off's ``clocks`` (clock-pin slew) and ``electrical``

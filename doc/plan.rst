@@ -859,17 +859,19 @@ The minimum group follows from the area. Gating the frozen RTL at four registers
 synthesized area down by 34,125 um\ :sup:`2` while it added 135 gates of 30.84 um\ :sup:`2` and took
 the multiplexers off 2,511 registers, so each register's multiplexer costs 15.25 um\ :sup:`2` on
 average. The gate's output slews about 0.17 ns into eight clock pins at the typical corner, over the
-150 ps limit, so a gate drives four register clock pins at most and a gate with more drives a
-``sg13g2_buf_4`` (14.52 um\ :sup:`2`) beside it, below which the tree is built. A group of n
-registers therefore pays back when
+150 ps limit, so a gate drives four clock pins at most. Up to r57 a gate with more drove a
+``sg13g2_buf_4`` (14.52 um\ :sup:`2`) beside it, below which the tree was built; since r58 the tree
+builder gives every gated net a root ``sg13g2_buf_8`` (23.59 um\ :sup:`2`) beside its gate, which is
+the gate's only load (``runs/r58_tree.rst``). A group of n registers therefore pays back when
 
 .. math::
 
-   n \cdot 15.25 > 30.84 \; (n \le 4), \qquad n \cdot 15.25 > 30.84 + 14.52 \; (n > 4)
+   n \cdot 15.25 > 30.84 + 23.59
 
-which holds from three registers. A group of three returns 14.9 um\ :sup:`2`, less than the spread
-of the multiplexer's cost between groups (ABC merges some multiplexers into the logic before them),
-and adds a gate enable that must arrive before the early clock at the gate, so the minimum group is
+which holds from four registers (with the r55 buffer, from three, since a group of up to four had
+none; a group of three would have returned 14.9 um\ :sup:`2`, less than the spread of the
+multiplexer's cost between groups, as ABC merges some multiplexers into the logic before them, and
+added a gate enable that must arrive before the early clock at the gate). The minimum group is
 four. The eleven groups of three that this leaves ungated hold 33 registers.
 
 The gate's latch closes while its clock is high, so the enable must be set up before the rising edge
@@ -904,7 +906,11 @@ macros or ``clk_axi``, are:
      - fewer than 464
 
 Gated and free registers of one clock are balanced to the same target. The tree's leaf clusters
-hold eight sinks at most within 50 um, for the kit's fanout limit.
+hold eight sinks at most within 80 um, for the kit's fanout limit, its buffers stand up to 300 um
+apart on the trunks, every level is ``sg13g2_buf_8`` and the tree builder adds no dummy loads; the
+trials that chose these settings are in ``runs/r58_tree.rst``. The scan chains take the registers
+behind one gate one after the other, so that shift crosses between branches only where a group
+begins or ends.
 
 Resets
 ------

@@ -60,13 +60,15 @@ foreach half {hi lo} {
         error "$prefix.u_macro/B_CLK is not on the switch output"
     }
     $clock_pin disconnect
-    dict set switches $half [list $clock_pin $core_pins]
+    dict set switches $half [list $clock_pin $core_pins [[$block findInst $prefix.u_gate_b.u_cell] findITerm CLK]]
 }
 
 # clock gate outputs
-# The kit's only scan clock gate slews about 0.17 ns at 39 fF, so a gate drives at most four register
-# clock pins itself; a gate with more gets a buffer beside it that drives them, below which the tree
-# is built (design review DR-19). The port B switch gates are balanced by hand below and left alone.
+# The kit's only scan clock gate slews about 0.17 ns at 39 fF, so a gate drives at most four clock
+# pins itself (design review DR-19). The tree builder gives every gated net a root buffer of its own
+# beside the gate (59 um away at most on the r58 trials), so each gate drives that one buffer; the
+# count after the tree below fails the stage otherwise. The port B switch gates are balanced by hand
+# below and left alone.
 proc gate_sinks {gate} {
     set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} {
@@ -76,56 +78,33 @@ proc gate_sinks {gate} {
         if {[$iterm isInputSignal]} {set iterm} else continue
     }
 }
-set gate_buffers 0
-set gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_fifo_* [$inst getName]]} {
-        continue
-    }
-    incr gates
-    set sinks [gate_sinks $inst]
-    if {[llength $sinks] <= 4} {
-        continue
-    }
-    set name [string map {. _} [$inst getName]]_buffer
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$buffer findITerm A] connect [[$inst findITerm GCLK] getNet]
-    [$buffer findITerm X] connect $net
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr gate_buffers
-}
-puts "cts: $gates clock gates, $gate_buffers of them drive more than four clock pins through a buffer"
 
 # register trees
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most.
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. Buffers
+# stand 300 um apart on the trunks and clusters span up to 80 um, and the tree builder adds no dummy
+# loads: on the placement of r58 that gave a tree of 1,549 sg13g2_buf_8 (36,537 um2) with clk_core
+# at 2.08 to 2.73 ns at the slow corner, where 100 um, 50 um and dummy loads gave 2,063 buffers and
+# loads and 2.92 to 3.56 ns, and a root of sg13g2_buf_16 put that cell on every trunk (runs/r58_tree.rst).
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
-set direct 0
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_8 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+    -distance_between_buffers 300 -dont_use_dummy_load -apply_ndr none -repair_clock_nets
+set gates 0
+set crowded 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match *u_fifo_* [$inst getName]]} {
-        set registers 0
-        foreach iterm [gate_sinks $inst] {
-            if {[[[$iterm getInst] getMaster] isSequential]} {
-                incr registers
-            }
-        }
-        if {$registers > 4} {
-            puts "cts: [$inst getName] drives $registers register clock pins"
-            incr direct
+        incr gates
+        set loads [llength [gate_sinks $inst]]
+        if {$loads > 4} {
+            puts "cts: [$inst getName] drives $loads clock pins"
+            incr crowded
         }
     }
 }
-puts "cts: $direct clock gates drive more than four register clock pins after the tree"
+puts "cts: $gates clock gates, $crowded of them drive more than four clock pins after the tree"
+if {$crowded > 0} {
+    error "cts: a clock gate drives more than four clock pins (design review DR-19)"
+}
 
 # macro branch
 # A buffer beside each macro drives its clock pins, buffers at the middle of each group of up to
@@ -221,11 +200,20 @@ dict for {room members} $groups {
 # clk_core from the port, since its read registers come 0.9 ns after B_CLK and must still meet the
 # core registers.
 dict for {half pins} $switches {
-    lassign $pins clock_pin core_pins
+    lassign $pins clock_pin core_pins egress_pin
     set mux [$block findInst u_egress.u_fifo_$half.u_clock_mux]
     lassign [$mux getLocation] x y
     set tap [clock_buffer port_b_clock_$half sg13g2_buf_4 [[$mux findITerm X] getNet] $x $y]
     $clock_pin connect [[$tap findITerm X] getNet]
+    # The gate's clk_egr input leaves the tree and takes a buffer of its own from the port, so that
+    # delay put in for the egress registers reaches every one of them: on r55 the tree hung the gate
+    # on its root buffer together with the gated egress outputs, which that delay then skipped and
+    # left 0.6 ns early (sign-off's port skew of clk_egr). It stays on the tree while the tree is
+    # built, since the tree builder reaches the read registers through it (taken off before, they
+    # hung on the multiplexer unbuffered).
+    $egress_pin disconnect
+    set egress [clock_buffer port_b_egress_$half sg13g2_buf_8 [[$block findBTerm clk_egr] getNet] $x $y]
+    $egress_pin connect [[$egress findITerm X] getNet]
     set core [clock_buffer port_b_core_$half sg13g2_buf_8 $core_net $x $y]
     foreach iterm $core_pins {
         $iterm connect [[$core findITerm X] getNet]
@@ -283,7 +271,14 @@ proc delay_branch {name loads measure needed {location {}}} {
         if {$added == 24} {
             error "cts: $name still misses $missing ns after $added cells"
         }
-        set cell [expr {$missing > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+        # A delay cell gives 0.8 to 1.0 ns at the slow corner there, so it goes in only where more
+        # than that is missing (one for 0.5 ns overshot by 0.48 ns in a trial of r60).
+        set cell [expr {$missing > 1.0 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+        # The first cell drives the branch's loads, so with more than four it is a buffer of the
+        # tree's size: a delay cell on 33 clock pins slewed 1.5 ns in a trial of r59.
+        if {$added == 0 && [llength $loads] > 4} {
+            set cell sg13g2_buf_8
+        }
         set net [expr {[llength $loads] > 1 ? [list -net [get_nets -of_objects [lindex $loads 0]]] : {}}]
         insert_buffer -buffer_cell $cell {*}$net -load_pins $loads -location $location \
             -buffer_name ${name}_$added -net_name ${name}_net
@@ -384,31 +379,43 @@ proc root_branch {clock pin} {
 # missed by 0.07 ns).
 set port_b_lead 0.9
 set switch_tolerance 0.1
+proc switch_location {half} {
+    global block dbu
+    lmap value [[$block findInst u_egress.u_fifo_$half.u_clock_mux] getLocation] {expr {$value / double($dbu)}}
+}
+# B_CLK's lead over each half's read registers
 foreach half {hi lo} {
     set prefix u_egress.u_fifo_$half
-    set location [lmap value [[$block findInst $prefix.u_clock_mux] getLocation] {expr {$value / double($dbu)}}]
     set missing [expr {$port_b_lead - [tap_lead $half]}]
     if {$missing > 0.05} {
         set loads [lmap iterm [[[[$block findInst $prefix.u_clock_mux] findITerm X] getNet] getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "port_b_clock_$half"} continue
             get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }]
-        delay_branch port_b_read_delay_$half $loads [list tap_lead $half] $missing $location
+        delay_branch port_b_read_delay_$half $loads [list tap_lead $half] $missing [switch_location $half]
     }
+}
+# The egress registers follow the later half's read registers, since the port budgets of clk_egr
+# follow its mean arrival; this is done once for both halves before each half's switch is delayed to
+# the egress registers, since a half balanced first was left 0.49 ns early by the other (r60 trial).
+set missing [expr {max([read_register_clock hi clk_egr], [read_register_clock lo clk_egr]) - [egress_arrival]}]
+if {$missing > $switch_tolerance} {
+    set gates [lmap other {hi lo} {root_branch clk_egr [get_pins u_egress.u_fifo_$other.u_gate_b.u_cell/CLK]}]
+    set pin_box [[lindex [[$block findBTerm clk_egr] getBPins] 0] getBBox]
+    set core_box [$block getCoreArea]
+    set margin [expr {8 * $dbu}]
+    set port [list \
+        [expr {min(max([$pin_box xMin], [$core_box xMin] + $margin), [$core_box xMax] - $margin) / double($dbu)}] \
+        [expr {min(max([$pin_box yMin], [$core_box yMin] + $margin), [$core_box yMax] - $margin) / double($dbu)}]]
+    delay_branch clk_egr_register_delay [root_loads clk_egr $gates] egress_arrival $missing $port
+}
+foreach half {hi lo} {
+    set prefix u_egress.u_fifo_$half
+    set location [switch_location $half]
     set missing [expr {[egress_arrival] - [read_register_clock $half clk_egr]}]
     if {$missing > $switch_tolerance} {
         delay_branch port_b_egress_delay_$half [get_pins $prefix.u_gate_b.u_cell/CLK] \
             [list read_register_clock $half clk_egr] $missing $location
-    } elseif {$missing < -$switch_tolerance} {
-        # The egress registers follow, since the port budgets of clk_egr follow its mean arrival.
-        set gates [lmap other {hi lo} {root_branch clk_egr [get_pins u_egress.u_fifo_$other.u_gate_b.u_cell/CLK]}]
-        set pin_box [[lindex [[$block findBTerm clk_egr] getBPins] 0] getBBox]
-        set core_box [$block getCoreArea]
-        set margin [expr {8 * $dbu}]
-        set port [list \
-            [expr {min(max([$pin_box xMin], [$core_box xMin] + $margin), [$core_box xMax] - $margin) / double($dbu)}] \
-            [expr {min(max([$pin_box yMin], [$core_box yMin] + $margin), [$core_box yMax] - $margin) / double($dbu)}]]
-        delay_branch clk_egr_register_delay_$half [root_loads clk_egr $gates] egress_arrival [expr {-$missing}] $port
     }
     set missing [expr {[mean_clock_arrival clk_core slow] - [read_register_clock $half clk_core]}]
     if {$missing < -$switch_tolerance} {

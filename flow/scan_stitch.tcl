@@ -47,18 +47,54 @@ foreach inst [$block getInsts] {
 }
 
 # serpentine order through bands 40 um high
-proc serpentine {flops} {
+proc serpentine_keyed {items} {
     global dbu
     set keyed {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
+    foreach item $items {
+        lassign $item x y
         set band [expr {int($y / (40.0 * $dbu))}]
         set key [expr {$band % 2 == 0 ? $x : -$x}]
-        lappend keyed [list $band $key $inst]
+        lappend keyed [list $band $key $item]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
+}
+
+# The clock gate that drives a flop's clock pin, or "" for a flop on a free branch.
+proc flop_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_*gcp_* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+# The flops behind one clock gate follow each other in a chain, at the place of their mean in the
+# serpentine, so that shift passes between a gated branch and the rest of the tree only where a
+# group begins or ends. Interleaved with free flops, every neighbour pair on two branches needed
+# hold repair on its scan input (526 of 843 hold cells after the tree on r55).
+proc serpentine {flops} {
+    set groups [dict create]
+    set units {}
+    foreach inst $flops {
+        set gate [flop_gate $inst]
+        if {$gate eq ""} {
+            lappend units [list {*}[$inst getLocation] [list $inst]]
+        } else {
+            dict lappend groups $gate $inst
+        }
+    }
+    dict for {gate members} $groups {
+        set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+        set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+        set ordered [lmap item [serpentine_keyed [lmap inst $members {list {*}[$inst getLocation] $inst}]] {lindex $item 2}]
+        lappend units [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+            [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $ordered]
     }
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
+    foreach unit [serpentine_keyed $units] {
+        lappend ordered {*}[lindex $unit 2]
     }
     return $ordered
 }
