@@ -111,6 +111,23 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
 	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null
 	if [ -f $(FLOW_BUILD)/6_eco_trial.odb ]; then $(call eco_measure,6_eco_trial.odb,eco_after,after); fi
 	FLOW_BUILD=$(FLOW_BUILD) tclsh flow/eco_accept.tcl
+	@# A second round starts from an accepted first round that still misses a figure. The first round's
+	@# table and figures are kept as *_round1, and its measured figures after the change are the second
+	@# round's figures before it.
+	R=$(FLOW_BUILD)/reports; \
+	if grep -q '^change accepted' $$R/eco_table.txt && awk -F'\t' '($$1 ~ /WNS/ && $$2 < 0) || ($$1 ~ /over|missed/ && $$2 > 0) {m = 1} END {exit !m}' \
+			$$R/eco_after_slow.txt $$R/eco_after_fast.txt; then \
+		for f in table before_slow before_fast before_fast_hold before_slow_hold after_slow after_fast after_fast_hold after_slow_hold; do \
+			cp $$R/eco_$$f.txt $$R/eco_$${f}_round1.txt || exit 1; done; \
+		for f in slow fast fast_hold slow_hold; do cp $$R/eco_after_$$f.txt $$R/eco_before_$$f.txt || exit 1; done; \
+		rm -f $$R/eco_after_*.txt $(FLOW_BUILD)/6_eco_trial.odb; \
+		for c in slow fast nominal; do cp $(FLOW_BUILD)/eco_after_$$c.spef $(FLOW_BUILD)/eco_round1_$$c.spef || exit 1; done; \
+		FLOW_ECO_INPUT=6_eco.odb FLOW_ECO_INPUT_SPEF=eco_round1 $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco_round2.log flow/eco.tcl > /dev/null || exit 1; \
+		if [ -f $(FLOW_BUILD)/6_eco_trial.odb ]; then $(call eco_measure,6_eco_trial.odb,eco_after,after) || exit 1; fi; \
+		FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO_INPUT=6_eco.odb tclsh flow/eco_accept.tcl || exit 1; \
+	else \
+		echo "eco: no second round"; \
+	fi
 	@# A rejected change copies 6_route.odb, whose date the copy keeps, so the output is dated here: without
 	@# it the stage ran again on the next make (seen on r48).
 	touch $@

@@ -1,7 +1,11 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] backend_setup.tcl]
 source [file join [file dirname [info script]] extracted.tcl]
-load_stage 6_route.odb
+# The first round starts from the routed database and its extraction by the route stage; a second
+# round (flow/backend.mk) starts from the first round's accepted database and its extraction.
+set eco_input [expr {[info exists ::env(FLOW_ECO_INPUT)] ? $::env(FLOW_ECO_INPUT) : "6_route.odb"}]
+set eco_input_spef [expr {[info exists ::env(FLOW_ECO_INPUT_SPEF)] ? $::env(FLOW_ECO_INPUT_SPEF) : "route"}]
+load_stage $eco_input
 free_scan_enable
 leave_switched_clocks_out_of_hold
 set block [ord::get_db_block]
@@ -22,7 +26,7 @@ source [file join [file dirname [info script]] routing.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $corners {
-    set spef [file join $build route_$corner.spef]
+    set spef [file join $build ${eco_input_spef}_$corner.spef]
     if {![file exists $spef]} {
         error "eco: no extraction of the routed database at $spef"
     }

@@ -3,7 +3,7 @@
 set build $::env(FLOW_BUILD)
 set reports [file join $build reports]
 set trial [file join $build 6_eco_trial.odb]
-set routed [file join $build 6_route.odb]
+set routed [file join $build [expr {[info exists ::env(FLOW_ECO_INPUT)] ? $::env(FLOW_ECO_INPUT) : "6_route.odb"}]]
 set final [file join $build 6_eco.odb]
 
 proc figures {name} {
@@ -30,7 +30,9 @@ if {![file exists $trial]} {
     puts $table "no trial database: the change session made no change or rejected its own; routed database kept"
     close $table
     puts "eco accept: no trial database, routed database kept"
-    file copy -force $routed $final
+    if {[file normalize $routed] ne [file normalize $final]} {
+        file copy -force $routed $final
+    }
     exit 0
 }
 
@@ -48,7 +50,12 @@ dict for {name value} $before {
     puts $table [format "%-30s %12s %12s" $name $value $new]
     # slack figures are better larger, counts better smaller
     set larger_is_better [regexp {WNS|TNS} $name]
-    if {($larger_is_better && $new < $value) || (!$larger_is_better && $new > $value)} {
+    # A worst slack may lose up to 10 ps while it stays on the same side of zero: rerouting the touched
+    # nets moves single endpoints by a few ps, and on r55 a change that took setup from -0.272 to
+    # -0.053 ns and the fast hold misses from 48 endpoints (-0.607 ns in all) to 6 (-0.158 ns) was
+    # turned down for 3 ps of fast hold WNS. Totals and counts of misses may not grow at all.
+    set tolerance [expr {[string match *WNS* $name] && ($value < 0) == ($new < 0) ? 0.010 : 0.0}]
+    if {($larger_is_better && $new < $value - $tolerance) || (!$larger_is_better && $new > $value)} {
         lappend worse $name
     } elseif {$new != $value} {
         incr better
@@ -63,7 +70,9 @@ if {[llength $worse] == 0 && $better > 0 && $markers == 0 && $antennas == 0} {
     file copy -force $trial $final
 } else {
     set verdict "change rejected (worse: [join $worse {, }]; $markers DRC markers, $antennas antenna nets), routed database kept"
-    file copy -force $routed $final
+    if {[file normalize $routed] ne [file normalize $final]} {
+        file copy -force $routed $final
+    }
 }
 puts $table $verdict
 close $table
