@@ -297,6 +297,45 @@ proc strengthen_long_drivers {margin} {
     puts "eco drivers: [dict size $changes] drivers to strengthen, $index of them by a buffer"
 }
 
+# macro outputs over their capacitance limit
+# A macro output drives its net itself, so neither sizing nor the driver change above reaches it. On
+# r55 u_reasm.u_bank_v1.u_macro/A_DOUT[23] drove 225 um to its read register, extracted at 69.3 fF at
+# the slow corner against the macro's 64 fF, and sign-off's electrical check failed on that pin. Each
+# macro output pin over its limit at the slow corner gets an sg13g2_buf_4 beside it that drives the
+# net, so the macro sees one input pin and a short wire.
+proc buffer_macro_outputs {} {
+    set file [file join $::reports eco_capacitance_violators.txt]
+    report_check_types -max_capacitance -violators > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set index 0
+    foreach line $lines {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+        set net [$iterm getNet]
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_macro_$index -net_name eco_macro_net_$index
+        puts [format "eco macro: %s over its capacitance limit gets a buffer beside it on %s" $name [$net getName]]
+        incr index
+    }
+    puts "eco macro: $index macro outputs given a buffer"
+}
+
 # The resizes of strengthen_long_drivers, made after every insert_buffer of the change: an insert_buffer
 # after a replace_cell in this session stops with EST-0104 (r52: the third driver's buffer, after two
 # nand2 resizes, rejected the whole change; in sessions on r52's routed database a buffer inserted
@@ -328,6 +367,7 @@ if {[catch {
     set isolated_registers {}
     strengthen_long_drivers 0.05
     isolate_slow_clock_pins
+    buffer_macro_outputs
     apply_driver_resizes
     # Setup is repaired by sizing alone. Nets that repair makes are timed on global-route estimates,
     # which on r49 read the reassembly read select 0.17 ns better than their extraction: a buffer that
