@@ -601,3 +601,47 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      -
      - 937,470
      - r55_area.rst
+   * - r58
+     - scan chains by clock gate (place from r55's synthesis), tree trials A to R2 and a tree stage
+       with the N2 settings (trial)
+     - clock tree; stage stopped after repair with 298 hold delay cells (its script was edited while
+       it ran), database not written
+     -
+     -
+     -
+     -
+     -
+     -
+     - r58_tree.rst
+   * - r59
+     - r58's placement, tree stage with the port B gates' clk_egr input taken off before the tree
+       (trial, 7 threads)
+     - global route; 223 hold delay cells after the tree; 32 read registers unbuffered behind a delay
+       cell (1.5 ns clock-pin slew); 56.33% on the global routes
+     - -0.150 (global route)
+     - -0.499
+     - -0.053 (global route)
+     - 0
+     -
+     - 887,877
+     - r58_tree.rst
+   * - r60
+     - r58's placement, the port B gate taken off after the tree (trial)
+     - clock tree; high half's read registers 0.49 ns before the egress registers
+     -
+     -
+     -
+     -
+     -
+     -
+     - r58_tree.rst
+   * - r61
+     - r58's placement, flow of 271cb5b (trial)
+     - clock tree; 235 hold delay cells, tree 37,344 um2, clk_core 2.62 ns mean at the slow corner
+     -
+     -
+     -
+     -
+     -
+     - 870,819
+     - r58_tree.rst
