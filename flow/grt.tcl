@@ -75,7 +75,10 @@ report_corners "global route"
 # such a path (r47a), so setup repair gets more passes and then a pass by sizing alone. Removing the
 # rebuffer runs, as after the tree, crashes inside the incremental global route
 # (grt::GlobalRouter::removeNet). Each round's repair moved the worst path to another unit (r47a to
-# r47d), so the round is repeated, up to three times, while setup misses the route gate.
+# r47d), so the round is repeated, up to three times, while setup is negative. Detailed routing
+# reads setup worse than the repaired global routes (r55: +0.018 ns repaired, -0.272 ns routed), and
+# r62 stopped after one round at -0.347 ns, inside the route gate, with a path that the next round's
+# estimate could still repair (an sg13g2_buf_1 slewing 1.47 ns into 0.23 pF).
 set repair_target [expr {-0.05 * 7.353}]
 leave_switched_clocks_out_of_hold
 set congestion [file join $reports route_congestion_repair.rpt]
@@ -109,7 +112,7 @@ for {set round 1} {$round <= 3} {incr round} {
     report_corners "global route, repair round $round"
     set repaired_wns [expr {[sta::worst_slack_scene slow max] * 1e9}]
     puts [format "route: repair round %d, overflow %d, setup WNS %.3f ns" $round $overflow $repaired_wns]
-    if {$repaired_wns >= $repair_target} {
+    if {$repaired_wns >= 0} {
         break
     }
 }
