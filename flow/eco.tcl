@@ -336,6 +336,56 @@ proc buffer_macro_outputs {} {
     puts "eco macro: $index macro outputs given a buffer"
 }
 
+# input ports over the slew limit
+# An input port that case analysis holds in every mode (test_mode) drives its loads without a buffer,
+# since repair leaves constant nets alone; on r62 test_mode reached 38 pins across the core from the
+# port, at 2.9 ns of slew against 2.51 ns at the slow corner on 6 of them, and 14 once the change had
+# rerouted it. Each port net with a load over its slew limit gets an sg13g2_buf_8 at the port that
+# drives every load.
+proc buffer_slow_ports {} {
+    set file [file join $::reports eco_port_slew_violators.txt]
+    report_check_types -max_slew -violators > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach line $lines {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [$net getFirstOutput] ne "NULL"} {
+            continue
+        }
+        dict set nets [$net getName] $net
+    }
+    set index 0
+    dict for {name net} $nets {
+        set bterm [lindex [$net getBTerms] 0]
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set margin [expr {8 * $microns}]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin) / double($microns)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin) / double($microns)}]
+        set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_port_$index -net_name eco_port_net_$index
+        puts [format "eco ports: %s drives %d loads over the slew limit's reach, now through a buffer at the port" \
+            [$bterm getName] [llength $loads]]
+        incr index
+    }
+    puts "eco ports: $index input ports given a buffer"
+}
+
 # The resizes of strengthen_long_drivers, made after every insert_buffer of the change: an insert_buffer
 # after a replace_cell in this session stops with EST-0104 (r52: the third driver's buffer, after two
 # nand2 resizes, rejected the whole change; in sessions on r52's routed database a buffer inserted
@@ -368,6 +418,7 @@ if {[catch {
     strengthen_long_drivers 0.05
     isolate_slow_clock_pins
     buffer_macro_outputs
+    buffer_slow_ports
     apply_driver_resizes
     # Setup is repaired by sizing alone. Nets that repair makes are timed on global-route estimates,
     # which on r49 read the reassembly read select 0.17 ns better than their extraction: a buffer that
