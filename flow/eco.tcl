@@ -386,6 +386,79 @@ proc buffer_slow_ports {} {
     puts "eco ports: $index input ports given a buffer"
 }
 
+# clock buffers over the fanout limit
+# The kit's fanout limit of 8 holds on clock nets too. With 300 um between buffers the tree builder
+# puts no buffer at the short branches of a small H-tree, so on r62 the root buffers of five gated
+# nets (both cancellers' coefficient clocks and three more) drove 16 to 32 leaf buffers each. Each
+# clock buffer over the limit keeps at most eight loads: its loads are taken in order of x and split
+# into groups of up to eight, and each group gets an sg13g2_buf_8 at its centre. Every register below
+# such a root moves by the same added stage. A clock port over the limit (clk_core drove 11 loads on
+# r62: the tree's roots and the delay branches of the tree stage) gets its groups' buffers at the port,
+# so that every load moves by the same stage.
+proc split_clock_fanout {} {
+    set file [file join $::reports eco_fanout_violators.txt]
+    report_check_types -max_fanout -violators > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set index 0
+    foreach line $lines {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        # a clock port drives its loads through buffers at the port, a clock buffer through buffers
+        # at the centres of its groups
+        set at_port {}
+        if {[lsearch -exact {clk_core clk_axi clk_egr} $name] >= 0} {
+            set bterm [[ord::get_db_block] findBTerm $name]
+            set net [$bterm getNet]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set core [[ord::get_db_block] getCoreArea]
+            set margin [expr {8 * $microns}]
+            set at_port [list \
+                [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin) / double($microns)}] \
+                [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin) / double($microns)}]]
+        } else {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+        }
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [$load getAvgXY] ok x y
+                lappend loads [list $x $y $load]
+            }
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set first [expr {$group * [llength $loads] / $groups}]
+            set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
+            set members [lrange $loads $first $last]
+            set x [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / double([llength $members]) / $microns}]
+            set y [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / double([llength $members]) / $microns}]
+            set pins [lmap m $members {
+                set load [lindex $m 2]
+                get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }]
+            set location [expr {$at_port ne "" ? $at_port : [list $x $y]}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
+                -buffer_name eco_clock_fanout_$index -net_name eco_clock_fanout_net_$index
+            incr index
+        }
+        puts [format "eco clock fanout: %s drove %d loads, now %d buffers" $name [llength $loads] $groups]
+    }
+    puts "eco clock fanout: $index buffers added"
+}
+
 # The resizes of strengthen_long_drivers, made after every insert_buffer of the change: an insert_buffer
 # after a replace_cell in this session stops with EST-0104 (r52: the third driver's buffer, after two
 # nand2 resizes, rejected the whole change; in sessions on r52's routed database a buffer inserted
@@ -419,6 +492,7 @@ if {[catch {
     isolate_slow_clock_pins
     buffer_macro_outputs
     buffer_slow_ports
+    split_clock_fanout
     apply_driver_resizes
     # Setup is repaired by sizing alone. Nets that repair makes are timed on global-route estimates,
     # which on r49 read the reassembly read select 0.17 ns better than their extraction: a buffer that

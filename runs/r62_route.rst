@@ -1,0 +1,62 @@
+r62: the gated design with the tree of r58, routed
+=================================================
+
+Run r62 builds main from an empty build folder in a clean checkout to GDS with ``make finish`` (8
+threads to the tree and global route, 12 after). It started on commit ``271cb5b`` (the tree and the
+scan chains of ``runs/r58_tree.rst``). Three flow changes went in while it ran, each a stage that
+the run then did again from the stage before it, since every stage is redone when the content of
+its inputs changes:
+
+- ``759cb98``: global-route repair rounds repeat while setup is negative (up to three). The first
+  pass of r62 stopped after one round at -0.347 ns, inside the route gate of -0.368 ns, and its
+  detailed routing was stopped; the global-route stage ran again from the tree's database.
+- ``5d0d176``, ``297ce72`` and ``8f30f80`` (ECO stage): a worst slack may lose up to 10 ps on the same
+  side of zero when no total or count grows, a second round starts from an accepted first round
+  that still misses, a macro output over its capacitance limit gets a buffer, and an input port
+  whose net has a pin over the slew limit gets a buffer at the port. The ECO stage's first pass on
+  r62 took setup from -0.393 to -0.018 ns and the fast hold misses from 3 to 0, and was turned down
+  because the unbuffered ``test_mode`` net had 14 pins over the slew limit after it against 6
+  before; the ECO stage ran again from the routed database.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS slow (ns)
+     - TNS slow (ns)
+     - hold WNS (ns)
+     - notes
+   * - placement
+     - -0.11
+     - -0.67
+     -
+     - scan chains by clock gate
+   * - clock tree, repaired
+     - +0.001
+     - 0
+     - +0.039 slow, +0.041 fast
+     - 235 hold delay cells; ``clk_core`` registers at a mean of 2.62 ns slow (r55: 843 and 3.40 ns)
+   * - global route, before repair
+     - -2.789
+     - -59.154
+     - -0.626 slow, -1.118 fast
+     - overflow 0
+   * - global route, repair rounds 1, 2, 3
+     - -0.347, -0.105, -0.164
+     - -3.675, -0.242, -0.376
+     - +0.039 fast after rounds 2 and 3
+     - overflow 0 in each
+   * - global route, with diodes and fill
+     - -0.185
+     - -0.409
+     - +0.115 slow, -0.009 fast
+     - 891,667 um\ :sup:`2` of cells, 56.57% (r55 at this point: 950,767 um\ :sup:`2` after routing)
+   * - detailed route, extracted (one corner a session)
+     - -0.393
+     - -12.702
+     - -0.015 fast
+     - 0 DRC markers, 0 antenna violations; 93 setup endpoints missed, in the cancellers' MAC
+       adders and the reassembly read select
