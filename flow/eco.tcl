@@ -392,9 +392,29 @@ proc buffer_slow_ports {} {
 # nets (both cancellers' coefficient clocks and three more) drove 16 to 32 leaf buffers each. Each
 # clock buffer over the limit keeps at most eight loads: its loads are taken in order of x and split
 # into groups of up to eight, and each group gets an sg13g2_buf_8 at its centre. Every register below
-# such a root moves by the same added stage. A clock port over the limit (clk_core drove 11 loads on
-# r62: the tree's roots and the delay branches of the tree stage) gets its groups' buffers at the port,
-# so that every load moves by the same stage.
+# such a root moves by the same added stage. Ports are left: clk_core's eleven loads on r62 are five
+# buffers and six antenna diodes, which the limit leaves aside.
+# the registers clocked through a clock net, across buffers
+proc clock_registers {net} {
+    set registers {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            lappend registers $inst
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend registers {*}[clock_registers $out]
+            }
+        }
+    }
+    return $registers
+}
+
 proc split_clock_fanout {} {
     set file [file join $::reports eco_fanout_violators.txt]
     report_check_types -max_fanout -violators > $file
@@ -407,28 +427,31 @@ proc split_clock_fanout {} {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
             continue
         }
-        # a clock port drives its loads through buffers at the port, a clock buffer through buffers
-        # at the centres of its groups
-        set at_port {}
-        if {[lsearch -exact {clk_core clk_axi clk_egr} $name] >= 0} {
-            set bterm [[ord::get_db_block] findBTerm $name]
-            set net [$bterm getNet]
-            set box [[lindex [$bterm getBPins] 0] getBBox]
-            set core [[ord::get_db_block] getCoreArea]
-            set margin [expr {8 * $microns}]
-            set at_port [list \
-                [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin) / double($microns)}] \
-                [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin) / double($microns)}]]
-        } else {
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} {
-                continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        # The registers below this buffer capture one buffer later after the change, so their data
+        # and scan data pins lose that much hold slack, which the list read before the change does
+        # not show (a trial on r62 missed hold by up to 0.09 ns at the slow corner on the cancellers'
+        # coefficient registers). Each such pin within 0.15 ns of the hold margin is listed with its
+        # slack less 0.10 ns, for a delay cell where its setup slack covers one.
+        foreach register [clock_registers $net] {
+            foreach data_pin [get_pins -of_objects [get_cells [$register getName]] -filter "direction==input"] {
+                if {[lsearch -exact {D SCD} [get_property $data_pin lib_pin_name]] < 0} {
+                    continue
+                }
+                set slack [get_property $data_pin slack_min]
+                if {$slack ne "" && $slack ne "INF" && $slack < 0.15} {
+                    lappend ::hold_endpoints [list [get_full_name $data_pin] [expr {$slack - 0.10}]]
+                    puts [format "eco hold: %s listed at %.3f ns, its clock root is split" [get_full_name $data_pin] $slack]
+                }
             }
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} {
-                continue
-            }
-            set net [$iterm getNet]
         }
         set loads {}
         foreach load [$net getITerms] {
@@ -449,8 +472,7 @@ proc split_clock_fanout {} {
                 set load [lindex $m 2]
                 get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
             }]
-            set location [expr {$at_port ne "" ? $at_port : [list $x $y]}]
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location [list $x $y] \
                 -buffer_name eco_clock_fanout_$index -net_name eco_clock_fanout_net_$index
             incr index
         }
