@@ -390,38 +390,17 @@ proc buffer_slow_ports {} {
 # The kit's fanout limit of 8 holds on clock nets too. With 300 um between buffers the tree builder
 # puts no buffer at the short branches of a small H-tree, so on r62 the root buffers of five gated
 # nets (both cancellers' coefficient clocks and three more) drove 16 to 32 leaf buffers each. Each
-# clock buffer over the limit keeps at most eight loads: its loads are taken in order of x and split
-# into groups of up to eight, and each group gets an sg13g2_buf_8 at its centre. Every register below
-# such a root moves by the same added stage. Ports are left: clk_core's eleven loads on r62 are five
-# buffers and six antenna diodes, which the limit leaves aside.
-# the registers clocked through a clock net, across buffers
-proc clock_registers {net} {
-    set registers {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-            continue
-        }
-        set inst [$load getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-            lappend registers $inst
-        } elseif {[string match sg13g2_buf_* [$master getName]]} {
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL"} {
-                lappend registers {*}[clock_registers $out]
-            }
-        }
-    }
-    return $registers
-}
-
+# clock buffer over the limit is copied beside itself on its own input net until every copy drives at
+# most eight loads, its loads taken in order of x and split into groups. No stage is added, so the
+# registers below keep their place in the tree: a buffer added after the root instead (a trial on r62)
+# moved the cancellers' coefficient registers 0.2 ns later and missed hold at the slow corner by 0.08 ns.
 proc split_clock_fanout {} {
     set file [file join $::reports eco_fanout_violators.txt]
     report_check_types -max_fanout -violators > $file
     set channel [open $file]
     set lines [split [read $channel] "\n"]
     close $channel
-    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
     set index 0
     foreach line $lines {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
@@ -435,24 +414,9 @@ proc split_clock_fanout {} {
         if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} {
             continue
         }
+        set buffer [$iterm getInst]
         set net [$iterm getNet]
-        # The registers below this buffer capture one buffer later after the change, so their data
-        # and scan data pins lose that much hold slack, which the list read before the change does
-        # not show (a trial on r62 missed hold by up to 0.09 ns at the slow corner on the cancellers'
-        # coefficient registers). Each such pin within 0.15 ns of the hold margin is listed with its
-        # slack less 0.10 ns, for a delay cell where its setup slack covers one.
-        foreach register [clock_registers $net] {
-            foreach data_pin [get_pins -of_objects [get_cells [$register getName]] -filter "direction==input"] {
-                if {[lsearch -exact {D SCD} [get_property $data_pin lib_pin_name]] < 0} {
-                    continue
-                }
-                set slack [get_property $data_pin slack_min]
-                if {$slack ne "" && $slack ne "INF" && $slack < 0.15} {
-                    lappend ::hold_endpoints [list [get_full_name $data_pin] [expr {$slack - 0.10}]]
-                    puts [format "eco hold: %s listed at %.3f ns, its clock root is split" [get_full_name $data_pin] $slack]
-                }
-            }
-        }
+        set input [[$buffer findITerm A] getNet]
         set loads {}
         foreach load [$net getITerms] {
             if {[$load isInputSignal]} {
@@ -462,23 +426,27 @@ proc split_clock_fanout {} {
         }
         set loads [lsort -integer -index 0 $loads]
         set groups [expr {([llength $loads] + 7) / 8}]
-        for {set group 0} {$group < $groups} {incr group} {
+        lassign [$buffer getLocation] bx by
+        for {set group 1} {$group < $groups} {incr group} {
             set first [expr {$group * [llength $loads] / $groups}]
             set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
-            set members [lrange $loads $first $last]
-            set x [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / double([llength $members]) / $microns}]
-            set y [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / double([llength $members]) / $microns}]
-            set pins [lmap m $members {
-                set load [lindex $m 2]
-                get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
-            }]
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location [list $x $y] \
-                -buffer_name eco_clock_fanout_$index -net_name eco_clock_fanout_net_$index
+            set copy [odb::dbInst_create $block [$buffer getMaster] eco_clock_copy_$index]
+            set copy_net [odb::dbNet_create $block eco_clock_copy_net_$index]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $copy_net
+            foreach member [lrange $loads $first $last] {
+                set load [lindex $member 2]
+                $load disconnect
+                $load connect $copy_net
+            }
+            $copy setLocation $bx $by
+            $copy setPlacementStatus PLACED
             incr index
         }
-        puts [format "eco clock fanout: %s drove %d loads, now %d buffers" $name [llength $loads] $groups]
+        puts [format "eco clock fanout: %s drove %d loads, now %d buffers in parallel" $name [llength $loads] $groups]
     }
-    puts "eco clock fanout: $index buffers added"
+    puts "eco clock fanout: $index buffer copies added"
 }
 
 # The resizes of strengthen_long_drivers, made after every insert_buffer of the change: an insert_buffer

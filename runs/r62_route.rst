@@ -10,13 +10,25 @@ its inputs changes:
 - ``759cb98``: global-route repair rounds repeat while setup is negative (up to three). The first
   pass of r62 stopped after one round at -0.347 ns, inside the route gate of -0.368 ns, and its
   detailed routing was stopped; the global-route stage ran again from the tree's database.
-- ``5d0d176``, ``297ce72`` and ``8f30f80`` (ECO stage): a worst slack may lose up to 10 ps on the same
-  side of zero when no total or count grows, a second round starts from an accepted first round
-  that still misses, a macro output over its capacitance limit gets a buffer, and an input port
-  whose net has a pin over the slew limit gets a buffer at the port. The ECO stage's first pass on
-  r62 took setup from -0.393 to -0.018 ns and the fast hold misses from 3 to 0, and was turned down
-  because the unbuffered ``test_mode`` net had 14 pins over the slew limit after it against 6
-  before; the ECO stage ran again from the routed database.
+- ECO stage, in four passes on the routed database of r62:
+
+  1. ``5d0d176`` and ``297ce72``: a worst slack may lose up to 10 ps on the same side of zero when
+     no total or count of misses grows; a second round starts from an accepted first round that
+     still misses; a macro output over its capacitance limit gets a buffer. The change took setup
+     from -0.393 to -0.018 ns and the fast hold misses from 3 to 0, and was turned down because the
+     unbuffered ``test_mode`` net had 14 pins over the slew limit after it against 6 before.
+  2. ``8f30f80``: an input port whose net has a pin over the slew limit gets a buffer at the port.
+     Setup -0.014 ns, slew 0 pins over: accepted, and stopped during its second round once the
+     fanout of clock roots was seen (below).
+  3. ``2d61288``: clock buffers and ports over the fanout limit of 8 split their loads. With 300 um
+     between tree buffers the tree builder put no buffer at the short branches of small H-trees, so
+     the roots of five gated nets drove 16 to 32 leaf buffers, which sign-off's electrical check
+     counts on clocks too. Setup +0.025 ns with no endpoint missed, but hold got worse (slow -0.088
+     ns on the cancellers' coefficient registers below the split roots, fast -0.038 ns at a deframer
+     macro's inputs after the port's split), and the change was turned down.
+  4. ``4335c59``: ports are left (``clk_core``'s loads beyond five are antenna diodes, which the
+     limit leaves aside), and the data pins of the registers below a split root within 0.15 ns of
+     the hold margin are listed for delay cells.
 
 Stages
 ------
