@@ -57,7 +57,7 @@ $(FLOW_BUILD)/6_ties.md5: $(FLOW_BUILD)/6_eco.odb flow/ties.tcl flow/ties_accept
 		flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/eco_measure.tcl flow/eco_accept.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
+$(FLOW_BUILD)/6_eco.md5: $(FLOW_BUILD)/6_route.odb flow/clock_fanout.tcl flow/eco.tcl flow/eco_measure.tcl flow/eco_accept.tcl flow/extracted.tcl flow/routing.tcl flow/backend_setup.tcl flow/layer_rc.tcl $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 # stages
@@ -107,10 +107,11 @@ define eco_measure
 endef
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.md5
 	rm -f $(FLOW_BUILD)/reports/eco_*.txt $(FLOW_BUILD)/6_eco_trial.odb
-	$(call eco_measure,6_route.odb,route,before)
-	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null
+	$(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_clock_fanout.log flow/clock_fanout.tcl > /dev/null
+	$(call eco_measure,6_route_fanout.odb,route_fanout,before)
+	FLOW_ECO_INPUT=6_route_fanout.odb FLOW_ECO_INPUT_SPEF=route_fanout $(BACKEND_OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl > /dev/null
 	if [ -f $(FLOW_BUILD)/6_eco_trial.odb ]; then $(call eco_measure,6_eco_trial.odb,eco_after,after); fi
-	FLOW_BUILD=$(FLOW_BUILD) tclsh flow/eco_accept.tcl
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO_INPUT=6_route_fanout.odb tclsh flow/eco_accept.tcl
 	@# A second round starts from an accepted first round that still misses a figure. The first round's
 	@# table and figures are kept as *_round1, and its measured figures after the change are the second
 	@# round's figures before it.

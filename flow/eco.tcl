@@ -386,69 +386,6 @@ proc buffer_slow_ports {} {
     puts "eco ports: $index input ports given a buffer"
 }
 
-# clock buffers over the fanout limit
-# The kit's fanout limit of 8 holds on clock nets too. With 300 um between buffers the tree builder
-# puts no buffer at the short branches of a small H-tree, so on r62 the root buffers of five gated
-# nets (both cancellers' coefficient clocks and three more) drove 16 to 32 leaf buffers each. Each
-# clock buffer over the limit is copied beside itself on its own input net until every copy drives at
-# most eight loads, its loads taken in order of x and split into groups. No stage is added, so the
-# registers below keep their place in the tree: a buffer added after the root instead (a trial on r62)
-# moved the cancellers' coefficient registers 0.2 ns later and missed hold at the slow corner by 0.08 ns.
-proc split_clock_fanout {} {
-    set file [file join $::reports eco_fanout_violators.txt]
-    report_check_types -max_fanout -violators > $file
-    set channel [open $file]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set block [ord::get_db_block]
-    set index 0
-    foreach line $lines {
-        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} {
-            continue
-        }
-        set buffer [$iterm getInst]
-        set net [$iterm getNet]
-        set input [[$buffer findITerm A] getNet]
-        set loads {}
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} {
-                lassign [$load getAvgXY] ok x y
-                lappend loads [list $x $y $load]
-            }
-        }
-        set loads [lsort -integer -index 0 $loads]
-        set groups [expr {([llength $loads] + 7) / 8}]
-        lassign [$buffer getLocation] bx by
-        for {set group 1} {$group < $groups} {incr group} {
-            set first [expr {$group * [llength $loads] / $groups}]
-            set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
-            set copy [odb::dbInst_create $block [$buffer getMaster] eco_clock_copy_$index]
-            set copy_net [odb::dbNet_create $block eco_clock_copy_net_$index]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect $input
-            [$copy findITerm X] connect $copy_net
-            foreach member [lrange $loads $first $last] {
-                set load [lindex $member 2]
-                $load disconnect
-                $load connect $copy_net
-            }
-            $copy setLocation $bx $by
-            $copy setPlacementStatus PLACED
-            incr index
-        }
-        puts [format "eco clock fanout: %s drove %d loads, now %d buffers in parallel" $name [llength $loads] $groups]
-    }
-    puts "eco clock fanout: $index buffer copies added"
-}
-
 # The resizes of strengthen_long_drivers, made after every insert_buffer of the change: an insert_buffer
 # after a replace_cell in this session stops with EST-0104 (r52: the third driver's buffer, after two
 # nand2 resizes, rejected the whole change; in sessions on r52's routed database a buffer inserted
@@ -482,7 +419,6 @@ if {[catch {
     isolate_slow_clock_pins
     buffer_macro_outputs
     buffer_slow_ports
-    split_clock_fanout
     apply_driver_resizes
     # Setup is repaired by sizing alone. Nets that repair makes are timed on global-route estimates,
     # which on r49 read the reassembly read select 0.17 ns better than their extraction: a buffer that

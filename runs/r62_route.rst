@@ -3,7 +3,7 @@ r62: the gated design with the tree of r58, routed
 
 Run r62 builds main from an empty build folder in a clean checkout to GDS with ``make finish`` (8
 threads to the tree and global route, 12 after). It started on commit ``271cb5b`` (the tree and the
-scan chains of ``runs/r58_tree.rst``). Three flow changes went in while it ran, each a stage that
+scan chains of ``runs/r58_tree.rst``). Flow changes went in while it ran, each a stage that
 the run then did again from the stage before it, since every stage is redone when the content of
 its inputs changes:
 
@@ -28,7 +28,14 @@ its inputs changes:
      macro's inputs after the port's split), and the change was turned down.
   4. ``4335c59``: ports are left (``clk_core``'s loads beyond five are antenna diodes, which the
      limit leaves aside), and the data pins of the registers below a split root within 0.15 ns of
-     the hold margin are listed for delay cells.
+     the hold margin are listed for delay cells (130 pins). Setup -0.025 ns on 16 endpoints, fast
+     hold clean, but the coefficient registers of ``u_xpic_h``, which the list had not reached,
+     missed hold at the slow corner by 0.081 ns, as the added stage had moved them 0.2 ns later;
+     turned down.
+  5. ``8afd34c``: a clock buffer over the fanout limit is copied beside itself on its own input net
+     instead, each copy driving up to eight of its loads, so that no stage is added. In a session on
+     the routed database the split left the slow hold of ``u_xpic_h.coef_re`` at +0.02 ns (+0.03
+     before).
 
 Stages
 ------
