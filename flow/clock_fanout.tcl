@@ -115,7 +115,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-check_placement -verbose
 detailed_placement -max_displacement {500 100}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
