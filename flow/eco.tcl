@@ -77,6 +77,20 @@ foreach line [split [string trim [read $channel]] "\n"] {
     }
 }
 close $channel
+# Data and scan data pins under the margin at the slow corner join the list with their slow-corner
+# slack, where the fast corner's list does not hold them already: on r62 the clock fanout step left
+# hold at the slow corner at -0.035 ns on the cancellers' coefficient registers, which the fast list
+# did not reach. A delay cell chosen for a shortfall at the fast corner gives more at the slow one.
+set listed [lmap entry $hold_endpoints {lindex $entry 0}]
+set channel [open [file join $reports eco_before_slow_hold.txt]]
+foreach line [split [string trim [read $channel]] "\n"] {
+    lassign [split $line "\t"] name slack
+    if {$line ne "" && [regexp {/(D|SCD)$} $name] && [lsearch -exact $listed $name] < 0} {
+        lappend hold_endpoints [list $name $slack]
+        puts "eco hold: $name listed from the slow corner at $slack ns"
+    }
+}
+close $channel
 
 # scan inputs
 # Sign-off measures hold at the scan inputs from the mean clock arrival, which it finds at each corner
