@@ -33,9 +33,15 @@ its inputs changes:
      missed hold at the slow corner by 0.081 ns, as the added stage had moved them 0.2 ns later;
      turned down.
   5. ``8afd34c``: a clock buffer over the fanout limit is copied beside itself on its own input net
-     instead, each copy driving up to eight of its loads, so that no stage is added. In a session on
-     the routed database the split left the slow hold of ``u_xpic_h.coef_re`` at +0.02 ns (+0.03
-     before).
+     instead, each copy driving up to eight of its loads, so that no stage is added. Setup -0.007
+     ns on 2 endpoints, fast hold clean, but hold at the slow corner -0.066 ns on the same
+     coefficient registers, whose launching tap registers the copies had made earlier; turned down.
+  6. ``026e4b1`` and ``d63b929``: the clock fanout repair becomes the first step of the ECO stage
+     (``flow/clock_fanout.tcl``), routed and extracted before the ECO stage measures, so that the
+     misses it moves are in the ECO's lists. After it: setup -0.394 ns on 127 endpoints, hold -0.035
+     ns at the slow corner and -0.015 ns at the fast one.
+  7. ``9841d35``: the hold list of the ECO stage takes the data and scan data pins under the margin at the slow
+     corner too, since the fast corner's list did not hold the slow corner's misses.
 
 Stages
 ------
@@ -79,3 +85,83 @@ Stages
      - -0.015 fast
      - 0 DRC markers, 0 antenna violations; 93 setup endpoints missed, in the cancellers' MAC
        adders and the reassembly read select
+   * - clock fanout step (``flow/clock_fanout.tcl``)
+     - -0.394
+     - -16.150
+     - -0.035 slow, -0.015 fast
+     - five roots split into 16 buffers in parallel (11 copies), 21 nets routed again, 0 markers
+   * - ECO, round 1 (accepted)
+     - -0.008
+     - -0.013
+     - +0.029 slow, +0.013 fast
+     - 127 setup endpoints missed before, 2 after; ``test_mode`` buffered at its port (slew pins
+       over 6 to 0); 13 pins from the slow corner's hold list
+   * - ECO, round 2 (accepted)
+     - +0.006
+     - 0
+     - +0.029 slow, +0.013 fast
+     - no endpoint missed; clock pins over 0.20 ns at the slow corner 2 to 0
+   * - shared ties (accepted)
+     - +0.006
+     - 0
+     - +0.027 slow, +0.012 fast
+     - 3,747 tie cells (27,194 um\ :sup:`2`) to 676 (4,906 um\ :sup:`2`)
+
+The ECO stage's figures are its own one-corner measures on its own extraction (``flow/eco_measure.tcl``).
+The first round's table and figures are kept as ``eco_*_round1.txt`` in the build's reports.
+
+Area
+----
+
+``scripts/check_utilization.tcl`` on ``7_final.odb``::
+
+    PASS utilization 55.28%, target 56 +-1 (871382 um2 of cells over 2613132 um2 of core less 1036955 um2 of macros, build/flow/7_final.odb)
+
+``scripts/area_by_kind.tcl`` on the same database, against r55 (routed, ``runs/r55_area.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - r55 um\ :sup:`2`
+     - r62 cells
+     - r62 um\ :sup:`2`
+   * - flops
+     - 413,259 (tree stage)
+     - 6,510
+     - 413,438
+   * - logic
+     - 366,453
+     - 41,934
+     - 367,957
+   * - clock tree
+     - 74,096
+     - 1,616
+     - 37,583
+   * - hold delay cells (named by repair)
+     - 28,283
+     - 511
+     - 8,344
+   * - repair buffers
+     -
+     - 2,021
+     - 33,639
+   * - tie cells
+     - 27,194 (tie change rejected)
+     - 676
+     - 4,906
+   * - clock gates
+     - 4,442
+     - 144
+     - 4,442
+   * - antenna diodes
+     -
+     - 197
+     - 1,072
+   * - total
+     - 950,767
+     -
+     - 871,382
+
+The ECO stage's delay cells (``eco_hold_*``), its clock buffer copies (``eco_clock_copy_*``) and its
+port buffer fall under logic in this script's kinds, which it tells from instance names.
