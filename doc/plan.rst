@@ -912,6 +912,11 @@ trials that chose these settings are in ``runs/r58_tree.rst``. The scan chains t
 behind one gate one after the other, so that shift crosses between branches only where a group
 begins or ends.
 
+On sign-off's extraction of r62 (release 1.1) the tree meets the bound on cells and area (1,627
+cells, 37,842 um\ :sup:`2`) and ``clk_egr``'s skew (0.23 ns), and misses the mean insertion of
+``clk_core`` (3.03 ns), its skew (1.05 ns) and the count of hold delay cells (584); on the tree
+stage's own estimate it stood at a mean of 2.45 to 2.51 ns (``runs/r62_route.rst``, Clock tree).
+
 Resets
 ------
 

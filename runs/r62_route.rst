@@ -165,3 +165,110 @@ Area
 
 The ECO stage's delay cells (``eco_hold_*``), its clock buffer copies (``eco_clock_copy_*``) and its
 port buffer fall under logic in this script's kinds, which it tells from instance names.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=14`` in the same checkout (commit ``9841d35``) ended::
+
+    SIGNOFF FAIL octans_xpf (not signed off): 28 passed; failed: clocks; open: mutants; not applicable: frozen, rebuilt, levels, record
+    figures: ... cell_area_um2=8.7138e+05 ... power_mw=56.304 ... setup_slack_ns=0.006 hold_slack_ns=0.011655 ...
+
+``clocks`` failed on one item in each mode::
+
+    fail slew/func/typ_1p20V_25C: 152.55 ps (at most 150), u_reasm.u_side_v.event_data[56]$_DFFE_PP_/CLK; 6 of 6510 pins over
+
+Port skew of every clock passes in every mode and corner, where r55 failed ``clk_egr``. ``slack``
+passes 57 of 57 items: setup +0.006 ns at the slow corner (``u_xpic_h.update_sign_q[4]`` to
+``u_xpic_h.tap_re[26]``), recovery +1.974 ns, hold +0.027 ns slow, +0.046 ns typical and +0.012 ns
+fast (``u_deframe_v.u_buffer.op_men`` to its macro's ``A_BIST_MEN``), the same in ``bist`` and
+``shift``. ``electrical`` passes: the worst slew is the ``test_mode`` net at 2.381 ns against 2.507
+ns, the worst capacitance a bank output at 60.2 fF against 64 fF. Equivalence, RTL match, the bench
+runs on both netlists (24 of 24), crossings, DRC, LVS, antennas, routing, power (56.3 mW on the
+workload at the typical corner) and IR pass.
+
+The project's checks in the same ``make signoff`` all pass: scan shift through all eight chains, the
+four-state simulation, ``make slip``, utilization 55.28%, the supply taps, the grid (5.41 mV VDD and
+6.03 mV VSS at 1.25 times the workload power, 0.50% and 0.56% of 1.08 V; current density 42.7% of the
+LEF's limit at worst, Metal1 of VSS), the enable timing at 144 clock gates (setup +0.824 ns slow,
+hold +0.060 ns fast, ``func`` and ``bist``) and the reset read-back (171 of 171); ``make signoff``
+fails on the sign-off command's verdict alone.
+
+Clock tree
+----------
+
+``make clock-report`` on sign-off's parasitics of r62, set against release 1.0, r55 and the targets of
+the plan (slow corner, arrivals without OCV; ``build/clock_report/clock_arrival.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r50)
+     - r55
+     - r62
+     - target
+   * - tree cells, area
+     - 1,933, 42,945 um2
+     - 2,790, 74,096 um2
+     - 1,627, 37,842 um2 (with the 11 root copies of the clock fanout step)
+     - no more than release 1.0: met
+   * - ``clk_core`` register insertion, min to max (mean)
+     - 2.67 to 3.53 ns
+     - 3.46 to 4.43 ns (3.89)
+     - 2.63 to 3.69 ns (3.03)
+     - mean at most 2.5 ns: missed
+   * - ``clk_core`` register skew
+     - 0.86 ns
+     - 0.97 ns
+     - 1.05 ns
+     - at most 0.5 ns: missed
+   * - ``clk_egr`` register skew
+     -
+     - 1.02 ns
+     - 0.23 ns
+     - at most 0.5 ns: met
+   * - hold delay cells
+     - 464
+     - 1,732
+     - 584 (511 from repair, 73 from the ECO stage)
+     - fewer than 464: missed
+
+The tree stage's own estimate put ``clk_core``'s registers at 1.75 to 2.81 ns (mean 2.45 ns for the
+gated, 2.51 ns for the free ones; ``runs/r58_tree.rst``), inside the insertion target; the routed
+extraction puts them 0.4 to 0.9 ns later and spreads them to 1.05 ns. The tree's trunks of 300 um
+between ``sg13g2_buf_8`` are where the estimate and the extraction part most, and the fast corner's
+spread is 0.50 ns. The tree targets therefore stand missed on the sign-off extraction; the planned
+tree meets them only on the estimate it was built on.
+
+Wire estimate against extraction
+--------------------------------
+
+The commands of ``runs/r52_correlation.rst`` on r62's sign-off folder, ``6_grt.odb`` and its
+``6_grt_density_slow.spef`` (endpoints in ``/tmp/corr62``), give 8 of 20 paths outside the bar
+(``scripts/correlation.py`` exits 1)::
+
+    endpoint                                  net       C est    C so  ratio   D est    D so  ratio
+    u_xpic_h.y_q[4]$_DFF_PN0_                 _20648_   140.8   208.7   0.67   6.388   6.355   1.01 *
+    u_xpic_h.y_q[3]$_DFF_PN0_                 _20648_   140.8   208.7   0.67   6.354   6.355   1.00 *
+    u_xpic_v.tap_re[43]$_DFF_PN0_             net3969    80.0    89.3   0.90   6.118   6.260   0.98 *
+    u_xpic_h.tap_re[61]$_DFF_PN0_             net3939    86.6    98.0   0.88   5.975   5.977   1.00 *
+    u_deframe_v.pack_acc[29]$_DFFE_PN0P_      net17974  158.7   182.6   0.87   6.121   6.203   0.99 *
+    u_deframe_v.pack_acc[23]$_DFFE_PN0P_      net17974  158.7   182.6   0.87   6.129   6.200   0.99 *
+    u_xpic_h.y_q[9]$_DFF_PN0_                 _20648_   140.8   208.7   0.67   6.352   6.339   1.00 *
+    u_xpic_h.tap_re[60]$_DFF_PN0_             net3939    86.6    98.0   0.88   5.981   5.973   1.00 *
+
+Every path's delay is within 3% of sign-off's (0.97 to 1.01); the misses are on the capacitance of
+four nets, one of which (``_20648_``) is estimated at 0.67 of its extraction. The model, fitted on
+r52, met the bar on r54 only; on r55 and r62 it holds for delay and misses for the capacitance of a
+few nets. It was not fitted again.
+
+Memory test on the final netlist
+--------------------------------
+
+``make mbist-gatesim`` on r62's ``final.v``::
+
+      38288.6 ns mbist: port-started test done after 2565 clk_axi cycles
+     330235.2 ns mbist: register-started test ran from slot 9 to slot 10, MBIST 00000001
+    mbist_gatesim: MBIST 00000001: done 1, busy 0, fail 0, macros failing none of 12
+    mbist_gatesim: PASS on build/flow/final.v

@@ -645,3 +645,17 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      -
      - 870,819
      - r58_tree.rst
+   * - r62
+     - main from an empty build folder in a clean checkout: 271cb5b to the route stage, 759cb98 from
+       global route, 9841d35 from the ECO stage; make signoff SIGNOFF_ARGS=--record on the same, and
+       make release on 18a03a6 (release 1.1)
+     - GDS; clock fanout step, two ECO rounds and shared ties accepted; make signoff fails on
+       clocks (6 clock pins at 152.55 ps against 150 ps) besides the open mutants; every timing,
+       electrical, layout and power check passes; utilization 55.28%, met; power 56.30 mW
+     - +0.006 (sign-off)
+     - 0 (sign-off)
+     - +0.012 (sign-off)
+     - 0
+     - 0 (router); DRC clean, LVS clean
+     - 871,382
+     - r62_route.rst, r58_tree.rst
