@@ -1,5 +1,5 @@
 r62: the gated design with the tree of r58, routed
-=================================================
+==================================================
 
 Run r62 builds main from an empty build folder in a clean checkout to GDS with ``make finish`` (8
 threads to the tree and global route, 12 after). It started on commit ``271cb5b`` (the tree and the
