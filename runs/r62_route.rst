@@ -178,6 +178,13 @@ Sign-off
 
     fail slew/func/typ_1p20V_25C: 152.55 ps (at most 150), u_reasm.u_side_v.event_data[56]$_DFFE_PP_/CLK; 6 of 6510 pins over
 
+The flow's stand-in for this limit is 0.20 ns at the slow corner, which the ECO stage measures and
+repairs with a buffer per pin; it counted none over. On sign-off's layout and slow extraction
+(``layout/final.odb``, ``parasitics/slow_1p08V_125C.spef``, ``func.sdc``) the failing pin reads 0.193
+ns and the worst register clock pin 0.198 ns, all in the event registers of ``u_reasm``'s sides and
+one bank's read registers; a stand-in of 0.18 ns would take every failing pin. That ECO run was not
+made.
+
 Port skew of every clock passes in every mode and corner, where r55 failed ``clk_egr``. ``slack``
 passes 57 of 57 items: setup +0.006 ns at the slow corner (``u_xpic_h.update_sign_q[4]`` to
 ``u_xpic_h.tap_re[26]``), recovery +1.974 ns, hold +0.027 ns slow, +0.046 ns typical and +0.012 ns
