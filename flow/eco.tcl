@@ -192,13 +192,18 @@ proc hold_delay_cells {endpoints margin} {
 # clock pins over the slew limit
 # The tree builder hung some registers on a branch net among the next level's buffers (r48:
 # u_reasm.u_bank_h3.rdata[26], 170 um from its sg13g2_buf_8, 252.4 ps at the typical corner against
-# 150 ps). Each register clock pin over 0.20 ns at the slow corner gets a buffer of its own beside
-# it, so the long net ends on a buffer input and the register sees a sharp edge.
+# 150 ps). Each register clock pin over 0.18 ns at the slow corner gets a buffer of its own beside
+# it, so the long net ends on a buffer input and the register sees a sharp edge. The stand-in was
+# 0.20 ns, from the buffers' own tables (1.54 times as slow at the slow corner); on leaf nets whose
+# slew is mostly wire the ratio is lower: r62's sign-off extraction read its six failing pins at
+# 150.0 to 152.6 ps typical against 0.190 to 0.193 ns slow, and no register clock pin over 0.125 ns
+# typical had a ratio under 1.248, so 150 ps typical starts at 0.187 ns slow, and 0.18 ns keeps a
+# margin (the same figure in eco_measure.tcl).
 proc isolate_slow_clock_pins {} {
     set index 0
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= 0.20} {
+        if {$slew eq "" || $slew <= 0.18} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]

@@ -26,13 +26,13 @@ proc count_violators {check} {
     return $count
 }
 
-# register clock pins over 0.20 ns of slew at the slow corner, the flow's stand-in for sign-off's
-# 150 ps at the typical corner (repair_clock_slew in backend_setup.tcl)
+# register clock pins over 0.18 ns of slew at the slow corner, the flow's stand-in for sign-off's
+# 150 ps at the typical corner (isolate_slow_clock_pins in eco.tcl gives its derivation)
 proc clock_pins_over {} {
     set count 0
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > 0.20} {
+        if {$slew ne "" && $slew > 0.18} {
             incr count
         }
     }
@@ -48,7 +48,7 @@ if {$corner eq "slow"} {
     foreach {check name} {-max_slew "slew pins over" -max_capacitance "capacitance pins over" -max_fanout "fanout pins over"} {
         dict set figures $name [count_violators $check]
     }
-    dict set figures "clock pins over 0.20 ns slew" [clock_pins_over]
+    dict set figures "clock pins over 0.18 ns slew" [clock_pins_over]
 } else {
     dict set figures "hold WNS fast (ns)" [format %.3f [expr {[sta::worst_slack_scene fast min] * 1e9}]]
     dict set figures "hold TNS fast (ns)" [format %.3f [expr {[sta::total_negative_slack_scene_cmd fast min] * 1e9}]]
