@@ -1256,6 +1256,13 @@ slew 1.54 times as slowly at the slow corner as at the typical one (``sg13g2_buf
 whose pins see more than 0.20 ns at the slow corner is replaced by the next larger buffer. The tree
 keeps the kit's fanout limit of 8 with clusters of 8 sinks and avoids the macros.
 
+That ratio holds where the buffer sets the slew. On the routed leaf nets of clusters up to 80 um
+across, much of the slew is wire, which slows less at the slow corner: on r62's sign-off extraction
+the register clock pins over 125 ps typical slewed 1.248 to 1.47 times as slowly at the slow corner,
+and six pins at 0.190 to 0.193 ns slow broke 150 ps typical. The ECO stage therefore gives every
+register clock pin over 0.18 ns at the slow corner a buffer of its own beside it (150 ps times 1.248
+is 0.187 ns, so 0.18 ns leaves 4% for nets with a lower ratio).
+
 Detailed routing starts only from global routes with no overflow and a repaired setup WNS no worse
 than 5% of the ``clk_core`` period (-0.368 ns).
 

@@ -187,7 +187,10 @@ Utilization's lower bound is 55%. r62 stands 4,485 um\ :sup:`2` above it (55.28%
 um\ :sup:`2`), and the trial recovers 13,535 um\ :sup:`2`, three times that, which takes the design to
 54.43%, below the band of 56 +-1% in the specification. Accepting the change would therefore call for
 a smaller outline derived again from the new cell area, that is, a full rerun from the floorplan.
-This record does not decide between that and leaving the step out.
+The step is therefore left out of the ECO stage for release 1.2. Taken together with a new outline,
+it would return about 1.5% of the cell area and under 1% of the estimated power, and the worst path
+would stand at +0.002 ns before its wires are routed again. It stays an open item for the next
+outline.
 
 Check of the acceptance
 -----------------------

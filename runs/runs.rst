@@ -659,3 +659,16 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router); DRC clean, LVS clean
      - 871,382
      - r62_route.rst, r58_tree.rst
+   * - r63
+     - r62's build folder up to detailed routing; ec511de from the ECO stage (clock-pin stand-in
+       0.18 ns); make signoff SIGNOFF_ARGS=--record on 8f39673
+     - GDS; 33 register clock pins given a buffer in two ECO rounds; clock-pin slew 134.3 ps at worst,
+       0 of 6,510 over; make signoff fails only on the stale clocks row, removed with the record,
+       besides the open mutants; utilization 55.36%; power 56.31 mW
+     - +0.007 (sign-off)
+     - 0 (sign-off)
+     - +0.011 (sign-off)
+     - 0
+     - 0 (router); DRC clean, LVS clean
+     - 872,569
+     - r63_route.rst
