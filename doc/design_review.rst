@@ -497,3 +497,12 @@ the results.
        and is the gate's only load (``runs/r58_tree.rst``).
      - the tree stage's count of gates with more than four clock pins, which fails the stage,
        sign-off's ``clocks`` (clock-pin slew) and ``electrical``
+   * - DR-20
+     - The ECO stage stood in for the 150 ps clock-pin limit at the typical corner with 0.20 ns at the
+       slow corner, the ratio of the tree buffers' own tables. On leaf nets whose slew is mostly wire
+       the ratio falls to 1.25, and six pins at 0.190 to 0.193 ns slow failed ``clocks`` on r62.
+     - medium
+     - The stand-in is 0.18 ns (``doc/plan.rst``, Wire estimate and repair limits); the ECO stage gave 33 register
+       clock pins a buffer of their own on r63.
+     - sign-off's ``clocks`` on r63 (134.3 ps at worst, none of 6,510 over) and the ECO stage's count
+       of clock pins over the stand-in (29 before, 0 after)

@@ -7,11 +7,10 @@ signals on Metal1 to Metal5. Its supply grid uses Metal5, TopMetal1 and TopMetal
 chip's core ring at pins on TopMetal2. The ports and registers are specified in the Octans-XPF
 interface, and the function in the Octans-XPF specification.
 
-The views of release 1.1 (run r62) come from a block that is not signed off. Its sign-off passes
-every timing, electrical, layout and power check, fails the clock-pin slew limit on 6 of 6,510
-register clock pins (152.55 ps at the typical corner against 150 ps), and leaves the mutant check of
-the testbench open (25 of 30 against 26); its utilization is 55.28% against 56 +-1%. Release 1.0
-(commit ``4a9b4a1``, run r50) is described in the README.
+The views of release 1.2 (run r63) come from a block that is not signed off. Its sign-off passes
+every timing, clock, electrical, layout and power check and leaves the mutant check of the testbench
+open (25 of 30 against 26); its utilization is 55.36% against 56 +-1%. Releases 1.1 (commit
+``18a03a6``, run r62) and 1.0 (commit ``4a9b4a1``, run r50) are described in the README.
 
 Hand-off views
 --------------
@@ -64,7 +63,7 @@ The SPEF files are sign-off's own extraction, taken from ``build/signoff/octans_
 when the report of that sign-off run names the same final database. The slow corner has the
 capacitance scaled by 1.12 and the fast corner by 0.88. When the report names another database, or
 there is none, ``make views`` extracts each corner in a session of its own with the same rules and
-scaling, and the manifest says so. The views of r62 come from sign-off's extraction.
+scaling, and the manifest says so. The views of r63 come from sign-off's extraction.
 
 The SDC files are the block's own constraints, with every clock propagated. Their port delays are
 referenced to the register clock pin nearest the mean clock arrival of the port's clock, because the
@@ -98,7 +97,7 @@ of consecutive bits. Positions are the pin centres in um from the die origin, al
 
 .. begin generated pins
 
-.. csv-table:: Signal pins, run r62
+.. csv-table:: Signal pins, run r63
    :header: "edge", "order", "pins", "layer", "at (um)"
    :widths: 8 6 50 10 26
 
@@ -305,7 +304,7 @@ analysis.
 
 .. begin generated taps
 
-.. list-table:: Supply pins, run r62
+.. list-table:: Supply pins, run r63
    :header-rows: 1
 
    * - net
@@ -385,7 +384,7 @@ sign-off computed from it, and the share of the block's limit that the drop take
 
 .. begin generated power
 
-.. list-table:: Workload power and static drop, run r62
+.. list-table:: Workload power and static drop, run r63
    :header-rows: 1
    :widths: 30 25 45
 
@@ -405,7 +404,7 @@ sign-off computed from it, and the share of the block's limit that the drop take
      - 0.36 % (4.33 mV)
      - 23 % of the block's 1.6 % at this power, near ``clkbuf_6_38__f_clk_core_regs``
    * - worst static drop on ``VSS``
-     - 0.40 % (4.82 mV)
+     - 0.40 % (4.83 mV)
      - 25 % of the block's 1.6 % at this power, near ``clkbuf_6_38__f_clk_core_regs``
 
 .. end generated power
@@ -447,7 +446,7 @@ and the skew is the largest less the smallest delay.
 
 .. begin generated clocks
 
-.. list-table:: Clock insertion delay, run r62
+.. list-table:: Clock insertion delay, run r63
    :header-rows: 1
 
    * - clock
@@ -470,9 +469,9 @@ and the skew is the largest less the smallest delay.
      - slow
      - all
      - 5851
-     - 2.632
-     - 3.033
-     - 3.686
+     - 2.633
+     - 3.034
+     - 3.687
      - 1.054
    * - ``clk_axi``
      - slow
@@ -696,7 +695,7 @@ Both paths need ``clk_core``, ``clk_axi`` and ``rst_core_n`` released.
 netlist: a start from the test port, then one from the register over live traffic with ``clk_egr``
 running, on all 12 macros. The netlist runs in Verilator with cells built from the kit's Liberty and
 the kit's behavioural models of the macros, from a random start. It prints each ``MBIST`` word that
-the testbench read, decoded into done, busy and the fail bits. On r62 (as on r50) the port-started test was done
+the testbench read, decoded into done, busy and the fail bits. On r63 (as on r62 and r50) the port-started test was done
 after 2565 ``clk_axi`` cycles, and the register-started one ended with ``MBIST`` 0x0000_0001 (done,
 no macro failing).
 
@@ -711,7 +710,7 @@ the clock that its flops see in ``shift``, traced through the final database.
 
 .. begin generated chains
 
-.. list-table:: Scan chains, run r62
+.. list-table:: Scan chains, run r63
    :header-rows: 1
 
    * - chain
@@ -768,7 +767,7 @@ Figures and their run
 ---------------------
 
 The five tables titled with a run (signal pins, supply pins, workload power and drop, clock
-insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r62``
+insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r63``
 (``scripts/layout_tables.tcl`` and ``scripts/integration_tables.py``), after ``make signoff`` of that
 run. It reads the final database, runs ``make clock-report`` on sign-off's parasitics, and reads
 the sign-off report. For a release it is run again with the release run's name, which renews every

@@ -13,7 +13,7 @@ stand-in. The flow's own extraction of the same database read the same slews as 
 picosecond.
 
 The stand-in is now 0.18 ns in both the change and the measure of the ECO stage (commit
-``ec511de``; ``doc/plan.rst``, Timing closure). Run r63 is r62's build folder with that change: every
+``ec511de``; ``doc/plan.rst``, Wire estimate and repair limits). Run r63 is r62's build folder with that change: every
 stage up to detailed routing kept its database, since none of its inputs changed, and the clock
 fanout step, both ECO rounds, the tie stage and the final stage ran again (``make finish``, 12
 threads, 25 minutes).
@@ -106,3 +106,43 @@ four-state simulation, ``make slip``, utilization 55.36%, the supply taps, the g
 6.03 mV VSS at 1.25 times the workload power, 0.50% and 0.56% of 1.08 V; current density 42.7% of the
 LEF's limit at worst, Metal1 of VSS), the enable timing at 144 clock gates (setup +0.818 ns slow,
 hold +0.061 ns fast, ``func`` and ``bist``) and the reset read-back (171 of 171).
+
+Clock tree
+----------
+
+``make clock-report`` on sign-off's parasitics of r63 (slow corner, arrivals without OCV) puts
+``clk_core``'s 5,851 registers at 2.633 to 3.687 ns (mean 3.034 ns, skew 1.054 ns), 1 ps later than
+on r62 at each figure, ``clk_egr``'s 356 at 1.967 to 2.199 ns (skew 0.232 ns) and ``clk_axi``'s 239
+within 0.060 ns. The registers behind the 33 clock pin buffers set neither end of the spread. The plan's targets for
+``clk_core`` (mean at most 2.5 ns, skew at most 0.5 ns) and for hold delay cells (fewer than 464)
+stay missed: the hold delay cells are 644, 511 from repair and 133 from the ECO stage (``eco_hold_*``
+on ``7_final.odb``), against 584 on r62.
+
+A count of the cells between the ``clk_core`` port and each register clock pin on sign-off's layout
+shows where the insertion delay goes. 2,766 free registers stand 14 cells deep, and the gated ones 8
+to 17 deep (938 at 15, 466 at 16), because a trunk buffer follows every 300 um of the tree. The
+latest registers are small gated groups of ``u_regs`` (``counter``), ``u_sync`` (``candidate_*``,
+``last_pass_*``) and ``u_mbist`` (``address``), 14 to 15 cells deep; the earliest are the macros'
+clock pins on their own branch (6 cells) and the gated groups of 8 to 9 cells. The tree stage's
+estimate put the mean 0.5 to 0.6 ns earlier than this extraction.
+
+Memory test on the final netlist
+--------------------------------
+
+``make mbist-gatesim`` on r63's ``final.v`` passed from both entry paths::
+
+      38288.6 ns mbist: port-started test done after 2565 clk_axi cycles
+     330235.2 ns mbist: register-started test ran from slot 9 to slot 10, MBIST 00000001
+    mbist_gatesim: MBIST 00000001: done 1, busy 0, fail 0, macros failing none of 12
+    mbist_gatesim: PASS on build/flow/final.v
+
+``make views`` built every hand-off view from sign-off's extraction of r63, each corner in a session
+of its own, and its view check passed (``views: PASS``). The release run is recorded in
+``runs/r63_release.rst``.
+
+Not checked
+-----------
+
+The wire-estimate correlation was not run again, since r63 keeps r62's global routes
+(``runs/r62_route.rst``). The stand-in of 0.18 ns rests on the slow-to-typical ratio of r62's leaf
+nets; the ECO stage does not time the typical corner itself.

@@ -661,7 +661,8 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - r62_route.rst, r58_tree.rst
    * - r63
      - r62's build folder up to detailed routing; ec511de from the ECO stage (clock-pin stand-in
-       0.18 ns); make signoff SIGNOFF_ARGS=--record on 8f39673
+       0.18 ns); make signoff SIGNOFF_ARGS=--record on 8f39673, and make release on b3885e5
+       (release 1.2: fails on the open mutants alone)
      - GDS; 33 register clock pins given a buffer in two ECO rounds; clock-pin slew 134.3 ps at worst,
        0 of 6,510 over; make signoff fails only on the stale clocks row, removed with the record,
        besides the open mutants; utilization 55.36%; power 56.31 mW
@@ -671,4 +672,4 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0
      - 0 (router); DRC clean, LVS clean
      - 872,569
-     - r63_route.rst
+     - r63_route.rst, r63_release.rst
