@@ -126,6 +126,41 @@ latest registers are small gated groups of ``u_regs`` (``counter``), ``u_sync`` 
 clock pins on their own branch (6 cells) and the gated groups of 8 to 9 cells. The tree stage's
 estimate put the mean 0.5 to 0.6 ns earlier than this extraction.
 
+Two causes of the insertion delay show on single paths, read stage by stage on the tree stage's
+estimate (``5_cts.odb``, placement parasitics) and on sign-off's slow extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point on the path
+     - estimate (ns)
+     - extraction (ns)
+   * - output of the tree's root ``clkbuf_0_clk_core``, the first cell after the port
+     - 0.740
+     - 1.028
+   * - output of ``delaybuf_70_clk_core``, the first cell toward the free registers
+     - 0.647
+     - 0.751
+   * - output of ``clkbuf_regs_0_clk_core``, after six balancing buffers ``delaybuf_70`` to ``_75``
+     - 1.454
+     - 1.800
+   * - ``u_input.port_v_i[8]``, a free port register, 14 cells deep
+     - 2.749
+     - 3.022
+   * - ``u_regs.counter[150]``, gated, behind six balancing buffers
+     - 3.068
+     - 3.839
+
+The port's net runs from the south edge to the tree's root near the middle of the core (a box of
+about 590 by 670 um) behind the SDC's driving cell, ``sg13g2_buf_4``, so 0.65 to 1.03 ns pass
+before the first tree buffer has switched. The tree builder's latency balancing then pads the free
+registers' tree with six ``sg13g2_buf_8`` ahead of its root (the five after the first add 0.69 ns
+on the estimate and 0.93 ns on the extraction) to match the deepest gated branches,
+which themselves carry balancing buffers, and the spread of the gated branches is left at about 1
+ns on the estimate already (1.75 to 2.81 ns, ``runs/r62_route.rst``). A buffer at the port and a
+tree whose gated branches need no padding are the changes these paths point to; neither was built
+in this run.
+
 Memory test on the final netlist
 --------------------------------
 
