@@ -161,6 +161,39 @@ ns on the estimate already (1.75 to 2.81 ns, ``runs/r62_route.rst``). A buffer a
 tree whose gated branches need no padding are the changes these paths point to; neither was built
 in this run.
 
+Trial r64: a buffer at the port
+-------------------------------
+
+Run r64 ran the tree stage alone (``flow/cts.tcl``, 8 threads) on r62's placement with one change:
+before the tree builder, ``insert_buffer`` put an ``sg13g2_buf_16`` 8 um inside the core at the
+``clk_core`` pin, driving every load of the port's net. The stage's own figures, against r62's tree
+stage on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (tree stage estimate)
+     - r62
+     - r64
+   * - tree root's output after the port
+     - 0.740 ns
+     - 0.491 ns
+   * - ``clk_core`` register mean, slow
+     - 2.616 ns
+     - 3.296 ns
+   * - ``clk_axi`` register mean, slow (delayed to ``clk_core``)
+     - 2.622 ns (9 delay cells)
+     - 3.400 ns (12 delay cells)
+   * - hold delay cells
+     - 235
+     - 343
+
+The buffer took 0.25 ns off the root, but the tree builder's latency balancing then put 16
+``delaybuf`` cells ahead of the free registers' tree (6 on r62) and 13 on the path to
+``u_regs.clock_gate_counter_11`` (6 on r62), so every register came 0.68 ns later. The padding follows
+the deepest gated branch, not the port, and a faster root only moved the balancing point. The change
+was not kept, and the run stopped after the tree stage.
+
 Memory test on the final netlist
 --------------------------------
 

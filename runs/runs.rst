@@ -673,3 +673,15 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router); DRC clean, LVS clean
      - 872,569
      - r63_route.rst, r63_release.rst
+   * - r64
+     - r62's placement, tree stage of 171b876 with an sg13g2_buf_16 at the clk_core pin ahead of
+       the tree builder (trial)
+     - clock tree; clk_core mean 3.296 ns at the slow corner against 2.616 ns, 343 hold delay cells
+       against 235, as the latency balancing added delay buffers; not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - r63_route.rst
