@@ -217,12 +217,9 @@ module xpf_egress (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int k = 0; k < LENGTH_DEPTH; k++) begin
-        length_entry[k] <= '0;
-      end
-    end else if (len_push && !core_clear) begin
+  // the egress reads an entry directly, so a core reset leaves the entries alone
+  always_ff @(posedge clk_core) begin
+    if (len_push && !core_clear) begin
       length_entry[length_wr[2:0]] <= len_words;
     end
   end

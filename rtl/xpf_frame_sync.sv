@@ -33,6 +33,7 @@ module xpf_frame_sync (
   } state_t;
 
   localparam logic [10:0] LAST_POSITION = 11'd1071;
+  localparam logic [10:0] EARLY_POSITION = 11'd30;
   localparam logic [10:0] CHECK_POSITION = 11'd31;
   localparam logic [10:0] HEADER_POSITION = 11'd32;
   localparam logic [10:0] RELEASE_POSITION = 11'd47;
@@ -63,6 +64,10 @@ module xpf_frame_sync (
   logic [3:0]  miss_count;
   logic        hold_h;
   logic        hold_v;
+  logic        early_h;
+  logic        early_v;
+  logic        shifted_h;
+  logic        shifted_v;
 
   // correlators
   logic [6:0] threshold;
@@ -152,6 +157,10 @@ module xpf_frame_sync (
   logic        reload_v;
   logic        missed;
   logic        miss_out;
+  logic        seen_h;
+  logic        seen_v;
+  logic        later_h;
+  logic        later_v;
   logic [10:0] position_next;
 
   assign any_h = |pass_h;
@@ -168,6 +177,11 @@ module xpf_frame_sync (
   assign reload_v = ~pass_v[rot_v] & any_v & last_pass_v[first_v];
   assign missed = ~(any_h | any_v);
   assign miss_out = ({1'b0, miss_count} + 5'd1) >= {1'b0, cfg_miss_limit};
+  // in lock, a word one pair off position 31 on one polarization while the other is seen there
+  assign seen_h = |last_pass_h;
+  assign seen_v = |last_pass_v;
+  assign later_h = (~seen_h & seen_v & any_h) | (~seen_v & seen_h & early_v);
+  assign later_v = (~seen_v & seen_h & any_v) | (~seen_h & seen_v & early_h);
   assign position_next = (position == LAST_POSITION) ? 11'd0 : position + 11'd1;
 
   // state update, one result per pair
@@ -185,6 +199,10 @@ module xpf_frame_sync (
       miss_count <= '0;
       hold_h <= 1'b0;
       hold_v <= 1'b0;
+      early_h <= 1'b0;
+      early_v <= 1'b0;
+      shifted_h <= 1'b0;
+      shifted_v <= 1'b0;
       rot_h <= '0;
       rot_v <= '0;
       slip_h <= 1'b0;
@@ -203,6 +221,10 @@ module xpf_frame_sync (
       miss_count <= '0;
       hold_h <= 1'b0;
       hold_v <= 1'b0;
+      early_h <= 1'b0;
+      early_v <= 1'b0;
+      shifted_h <= 1'b0;
+      shifted_v <= 1'b0;
       rot_h <= '0;
       rot_v <= '0;
       slip_h <= 1'b0;
@@ -220,6 +242,8 @@ module xpf_frame_sync (
         before_v <= 1'b0;
         hold_h <= 1'b0;
         hold_v <= 1'b0;
+        shifted_h <= 1'b0;
+        shifted_v <= 1'b0;
         lock_lost <= locked;
       end else if (result_valid) begin
         position <= position_next;
@@ -265,12 +289,18 @@ module xpf_frame_sync (
                 miss_count <= '0;
                 last_pass_h <= '0;
                 last_pass_v <= '0;
+                shifted_h <= 1'b0;
+                shifted_v <= 1'b0;
               end
             end
           end
 
           // flywheel
           default: begin
+            if (position == EARLY_POSITION) begin
+              early_h <= any_h;
+              early_v <= any_v;
+            end
             if (position == RELEASE_POSITION) begin
               hold_h <= hold_h & ~last_pass_h[rot_h];
               hold_v <= hold_v & ~last_pass_v[rot_v];
@@ -295,6 +325,23 @@ module xpf_frame_sync (
                 lock_lost <= 1'b1;
               end else begin
                 miss_count <= miss_count + 4'd1;
+              end
+            end
+
+            // A polarization that lost a symbol while it arrived first pairs one symbol off for
+            // good. After two such frames the lock is given up and the later polarization slips.
+            if (position == HEADER_POSITION) begin
+              shifted_h <= later_h & ~later_v;
+              shifted_v <= later_v & ~later_h;
+              if ((later_h & ~later_v & shifted_h) | (later_v & ~later_h & shifted_v)) begin
+                state <= SEARCH;
+                slip_h <= later_h;
+                slip_v <= later_v;
+                shifted_h <= 1'b0;
+                shifted_v <= 1'b0;
+                hold_h <= 1'b0;
+                hold_v <= 1'b0;
+                lock_lost <= 1'b1;
               end
             end
           end

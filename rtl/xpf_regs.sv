@@ -163,14 +163,23 @@ module xpf_regs (
 
   // command toggle
   // A write of CMD flips the toggle only while the core is out of reset. Its bits stay put until
-  // the core has echoed the toggle, because the next write waits for that echo.
+  // the core has echoed the toggle, because the next write waits for that echo. The core samples
+  // the bits directly, so an AXI reset leaves them alone and the core's own flag blocks them.
+  logic cmd_write;
+
+  assign cmd_write = write_take && write_index == INDEX_CMD && axi_wstrb[0] && axi_wdata[3:0] != 4'd0
+                     && !core_in_reset;
+
   always_ff @(posedge clk_axi or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       cmd_toggle <= 1'b0;
-      cmd_bits <= 4'd0;
-    end else if (write_take && write_index == INDEX_CMD && axi_wstrb[0] && axi_wdata[3:0] != 4'd0
-                 && !core_in_reset) begin
+    end else if (cmd_write) begin
       cmd_toggle <= !cmd_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (cmd_write) begin
       cmd_bits <= axi_wdata[3:0];
     end
   end
@@ -417,6 +426,17 @@ module xpf_regs (
     end
   end
 
+  // read index
+  // The core copies the coefficient that read_index selects on every cycle, so an AXI reset loads
+  // it on clock edges only, as it does the configuration registers.
+  always_ff @(posedge clk_axi) begin
+    if (config_settle) begin
+      read_index <= 10'd0;
+    end else if (read_state == READ_IDLE && read_take) begin
+      read_index <= read_port_index;
+    end
+  end
+
   // read sequencing
   // Core values are sampled in the second cycle after the handshake (coef_sel has settled by then)
   // and answered in the fifth, so that core_in_reset has caught up with a reset asserted before
@@ -424,7 +444,6 @@ module xpf_regs (
   always_ff @(posedge clk_axi or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       read_state <= READ_IDLE;
-      read_index <= 10'd0;
       read_core <= 1'b0;
       read_local <= 1'b0;
       read_error <= 1'b0;
@@ -436,7 +455,6 @@ module xpf_regs (
         READ_IDLE: begin
           if (read_take) begin
             read_state <= READ_WAIT;
-            read_index <= read_port_index;
             read_core <= is_core(read_port_index);
             read_local <= is_local(read_port_index);
             read_error <= core_in_reset;
