@@ -168,8 +168,9 @@ Second review
      - A corrupted V header that passes CRC-8 by chance carries a far sequence number and stops
        payload for tens of milliseconds.
      - medium
-     - A sequence is accepted only when it continues that polarization's history. Any other is
-       accepted only when the next header continues it.
+     - A sequence is accepted only when it continues that polarization's history. Any other becomes
+       the candidate, and a later passing header equal to the candidate plus one, whatever the frame
+       starts since, is accepted.
      - bench run ``bonding`` (false header); message model
    * - S-6
      - A plain I/Q swap sees a mirrored constellation, not a rotation, so +90 and -90 degrees score 32

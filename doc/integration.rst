@@ -630,7 +630,7 @@ edges.
      - first transfers after it ends
      - effect of this reset alone
    * - ``rst_core_n``
-     - Symbols are taken from the third ``clk_core`` edge after the pin rises (the fourth when the
+     - Symbols are taken from the fourth ``clk_core`` edge after the pin rises (the fifth when the
        synchronizer resolves late). Core-owned registers answer SLVERR until four to five
        ``clk_axi`` edges after the pin rises.
      - The datapath returns to its reset state: symbols are ignored, the lock is lost without a

@@ -297,9 +297,9 @@ channels are independent.
 
 * Write address and data are taken together. ``axi_awready`` and ``axi_wready`` rise for one cycle,
   one cycle after both valids are high, when no write is in progress and no write response waits.
-* The write response follows two cycles after the handshake for a register owned by ``clk_axi``, six
-  cycles after it for a register owned by ``clk_core``, and for a ``CMD`` write only after the core has
-  taken the command, typically seven cycles after it.
+* The write response follows two cycles after the handshake for a register owned by ``clk_axi`` or an
+  unmapped address, six cycles after it for a register owned by ``clk_core``, and for a ``CMD`` write
+  only after the core has taken the command, typically seven cycles after it.
 * ``axi_arready`` rises for one cycle, one cycle after ``axi_arvalid``, when no read is in progress and
   no read response waits. The read response follows six cycles after the handshake.
 * ``axi_bready`` and ``axi_rready`` drive the enables of the response registers directly, so a
@@ -518,7 +518,8 @@ Where requests meet
    * - ``CMD.clear_counters`` and a counted event in the same core cycle
      - The clear wins and the event is not counted.
    * - Several ``CMD`` bits in one write
-     - All are taken in the same core cycle.
+     - All are taken in the same core cycle. A loss of lock by relock is counted in the next cycle,
+       after the clear.
    * - ``CMD`` written while the core is in reset
      - SLVERR, and the command is not taken. When the core reset asserts while a ``CMD`` write is in
        flight the response is also SLVERR. The command may then have been taken before the reset,

@@ -494,7 +494,8 @@ Deframer
 --------
 
 Each deframer takes its slicer's decisions with their positions while the sync is locked. A position
-jump is a decision whose position is not the previous one plus one (modulo 1072).
+jump is a decision whose position is not the previous one plus one (modulo 1072). The first decision
+after a lock is not a jump.
 
 Header check
 ~~~~~~~~~~~~
@@ -523,8 +524,9 @@ the number of frame starts (position 0) since then.
   test, after a loss of lock and after 64 frame starts without an accepted header.
 * With history, a passing header is accepted when it equals the expected sequence.
 * Otherwise it becomes the candidate, its frame is dropped and it is counted in ``SEQ_REJECT_H`` or
-  ``SEQ_REJECT_V``. A later passing header that equals the candidate plus one is accepted, and the
-  history restarts from it. Each new rejected header replaces the candidate.
+  ``SEQ_REJECT_V``. A later passing header that equals the candidate plus one, whatever the frame
+  starts since, is accepted, and the history restarts from it. Each new rejected header replaces the
+  candidate. An accepted header clears the candidate.
 
 The history is lost at the 64th frame start without an accepted header and on a loss of lock, once
 per history, and each loss sends a history-lost strobe to the reassembly. Halves that the other
@@ -573,7 +575,7 @@ The merge takes one action at a time, in this order of priority:
 #. A committed head that is flushed, or that has been held longer than the age limit, is discarded.
 #. While a flushed head is still being received, no other action is taken.
 #. With no expected sequence, or with both heads older than s, and a head on both sides, s becomes
-   the older of the two heads.
+   the older of the two heads (the H head when they are exactly 2048 apart).
 #. A committed head older than s is discarded.
 #. When both heads equal s and are committed, the pair is merged. The merge pushes the pair's length
    (H length plus V length, in words) into the egress length FIFO, reads the H half and then the V
