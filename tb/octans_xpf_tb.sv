@@ -250,6 +250,7 @@ module octans_xpf_tb;
   int rot_at [int];
   int omit_at [int];
   int late_at [int];
+  int offset_at [int];
 
   // plans keyed by slot
   int restart_gen_at [int];
@@ -609,6 +610,34 @@ module octans_xpf_tb;
     end
   endtask
 
+  // planned strobe offsets from the first pair of a slot, after idle cycles that keep each
+  // polarization's strobes at least four cycles apart
+  task automatic move_offsets(int slot);
+    port_cycle_t entry;
+    int idle;
+    idle = 0;
+    for (int pol = 0; pol < 2; pol++) begin
+      if (!offset_at.exists(slot * 2 + pol))
+        continue;
+      if (tx_offset[pol] - offset_at[slot * 2 + pol] > idle)
+        idle = tx_offset[pol] - offset_at[slot * 2 + pol];
+      tx_offset[pol] = offset_at[slot * 2 + pol];
+    end
+    for (int c = 0; c < idle; c++) begin
+      entry.end_slot = 1'b0;
+      entry.release_core = 1'b0;
+      entry.slot = slot;
+      entry.pos = 0;
+      entry.h_valid = 1'b0;
+      entry.v_valid = 1'b0;
+      entry.h_i = 10'(next_random(tx_random));
+      entry.h_q = 10'(next_random(tx_random));
+      entry.v_i = 10'(next_random(tx_random));
+      entry.v_q = 10'(next_random(tx_random));
+      tx_queue.push_back(entry);
+    end
+  endtask
+
   task automatic tx_run();
     int first;
     build_next(-1);
@@ -620,6 +649,7 @@ module octans_xpf_tb;
     first = FRAME_SYMBOLS - tx_preamble;
     tx_build_slot = -1;
     forever begin
+      move_offsets(tx_build_slot);
       for (int n = first; n < FRAME_SYMBOLS; n++) begin
         logic [9:0] h_i;
         logic [9:0] h_q;
@@ -655,6 +685,13 @@ module octans_xpf_tb;
   task automatic wait_slot(int slot, int pos = 0);
     while (!(tx_slot > slot || (tx_slot == slot && tx_pos >= pos)))
       #(16 * core_period);
+  endtask
+
+  // waits until a frame sent by the slot or later has left whole, or the transmitter reaches the limit
+  task automatic wait_frame_from(int slot, int limit_slot, int limit_pos, output bit seen);
+    while (last_good_slot < slot && !(tx_slot > limit_slot || (tx_slot == limit_slot && tx_pos >= limit_pos)))
+      #(16 * core_period);
+    seen = last_good_slot >= slot;
   endtask
 
   task automatic wait_frame_open();
@@ -874,6 +911,7 @@ module octans_xpf_tb;
   bit abort_allowed = 1'b0;
   int skips_allowed = 0;
   bit measure = 1'b0;
+  int last_good_slot = -1000;
   realtime sof_times [$];
   int sof_bits [$];
 
@@ -1024,6 +1062,7 @@ module octans_xpf_tb;
 
     if (!aborted && mismatches == 0) begin
       frames_good++;
+      last_good_slot = expected[index].slot;
       if (measure) begin
         sof_times.push_back(sof_time);
         sof_bits.push_back(64 * (length_h + length_v));
@@ -1658,10 +1697,12 @@ module octans_xpf_tb;
   endtask
 
   // acquisition after a reset released between H and V, rotation slips in lock,
-  // flywheel over missed words, loss of lock, a counted pair drop and a failed confirmation
+  // flywheel over missed words, loss of lock, a counted pair drop, a symbol lost in lock by the
+  // polarization that arrives first at each skew, and a failed confirmation
   task automatic run_sync();
     int locked_slot;
     int relock_slot;
+    bit recovered;
     logic [31:0] status;
     set_coupling(1'b0);
     tx_profile = '{1, 1};
@@ -1693,14 +1734,6 @@ module octans_xpf_tb;
       not_ok_at[slot] = 1'b1;
     epoch_step_at[22] = 1'b1;
     omit_at[22 * 2 + 1] = 600;
-
-    // after a relock, V misses its unique word in the first confirming frame and H falls one symbol
-    // behind, so H passes alone on the pair after a check that V missed
-    relock_slot = 29;
-    late_at[(relock_slot + 1) * 2] = 600;
-    uw_bad_at[(relock_slot + 2) * 2 + 1] = 1'b1;
-    for (int slot = relock_slot; slot <= relock_slot + 7; slot++)
-      not_ok_at[slot] = 1'b1;
 
     bring_up();
 
@@ -1750,6 +1783,25 @@ module octans_xpf_tb;
     check_range(REG_PAIR_DROP, 1, 1, "PAIR_DROP");
     check_range(REG_LOCK_LOSS, 1, 1, "LOCK_LOSS");
 
+    // leading symbol lost at each skew, ending at the run's own offsets
+    recovered = 1'b1;
+    for (int skew = 3; skew >= 1 && recovered; skew--) begin
+      lose_leading_symbol(3, 3 - skew, recovered);
+      if (recovered)
+        lose_leading_symbol(3 - skew, 3, recovered);
+    end
+
+    // counters of the relock alone
+    command(0);
+
+    // after a relock, V misses its unique word in the first confirming frame and H falls one symbol
+    // behind, so H passes alone on the pair after a check that V missed
+    relock_slot = tx_build_slot;
+    late_at[(relock_slot + 1) * 2] = 600;
+    uw_bad_at[(relock_slot + 2) * 2 + 1] = 1'b1;
+    for (int slot = relock_slot; slot <= relock_slot + 7; slot++)
+      not_ok_at[slot] = 1'b1;
+
     // relock, confirmation lost with no V pass at the check
     // The lone H pass on the next pair is no near miss, because V did not pass on the pair before.
     // The near miss of the next frame starts the watch, H slips a frame later, and a joint pass and
@@ -1770,8 +1822,65 @@ module octans_xpf_tb;
     check_locked(1'b1, 2, 3, "sync after the H slip");
     wait_slot(relock_slot + 10);
     drain(9000);
-    check_range(REG_PAIR_DROP, 1, 1, "PAIR_DROP after the H slip");
-    check_range(REG_LOCK_LOSS, 2, 2, "LOCK_LOSS after the relock");
+    check_range(REG_PAIR_DROP, 0, 0, "PAIR_DROP after the H slip");
+    check_range(REG_LOCK_LOSS, 1, 1, "LOCK_LOSS after the relock");
+  endtask
+
+  // The polarization that arrives first loses the symbol at position 0 of a slot, and its word then
+  // passes one pair before every check. Two such checks lose the lock and slip the other polarization,
+  // search finds the next word and two more confirm, so the first frame out is that of the second
+  // confirming word. It must have left within five and a half frame times of the lost symbol, which
+  // leaves half a frame for the merge and the egress.
+  task automatic lose_leading_symbol(int offset_h, int offset_v, output bit recovered);
+    logic [31:0] losses;
+    logic [31:0] drops;
+    string name;
+    int lead;
+    int slot;
+    bit seen;
+    lead = offset_h < offset_v ? 0 : 1;
+    name = $sformatf("%s leading at skew %0d", lead == 0 ? "H" : "V",
+                     lead == 0 ? offset_v - offset_h : offset_h - offset_v);
+    recovered = 1'b1;
+    read_reg(REG_LOCK_LOSS, losses);
+    read_reg(REG_PAIR_DROP, drops);
+
+    // new skew from the next slot built, and the lost symbol one slot later
+    slot = tx_build_slot + 1;
+    offset_at[(slot - 1) * 2] = offset_h;
+    offset_at[(slot - 1) * 2 + 1] = offset_v;
+    omit_at[slot * 2 + lead] = 0;
+    for (int s = slot; s <= slot + 3; s++)
+      not_ok_at[s] = 1'b1;
+    note($sformatf("sync, %s: symbol withheld at position 0 of slot %0d", name, slot));
+
+    // frames again without a command
+    wait_frame_from(slot + 4, slot + 5, FRAME_SYMBOLS / 2, seen);
+    if (seen)
+      note($sformatf("sync, %s: frame of slot %0d out in slot %0d at position %0d", name, last_good_slot,
+                     tx_slot, tx_pos));
+    else
+      fail($sformatf("sync, %s: no frame out by slot %0d position %0d, the last was sent by slot %0d", name,
+                     slot + 5, FRAME_SYMBOLS / 2, last_good_slot));
+    check_range(REG_LOCK_LOSS, int'(losses[15:0]) + 1, int'(losses[15:0]) + 1, $sformatf("LOCK_LOSS, %s", name));
+    check_range(REG_PAIR_DROP, int'(drops[15:0]), int'(drops[15:0]), $sformatf("PAIR_DROP, %s", name));
+    if (seen) begin
+      check_locked(1'b1, tx_rot[0], tx_rot[1], $sformatf("sync, %s", name));
+      return;
+    end
+
+    // A relock lets the next case start in lock. The watch slips the later polarization within two
+    // frames, and three more lock again.
+    demote_pending();
+    for (int s = tx_slot; s <= tx_slot + 8; s++)
+      not_ok_at[s] = 1'b1;
+    slot = tx_slot;
+    command(2);
+    wait_frame_from(slot + 1, slot + 8, 0, seen);
+    if (!seen) begin
+      fail($sformatf("sync, %s: no frame out after CMD.relock in slot %0d", name, slot));
+      recovered = 1'b0;
+    end
   endtask
 
   // rotation slips in lock at 64-QAM and 256-QAM with the reset step size
@@ -2650,7 +2759,7 @@ module octans_xpf_tb;
       "workload":     limit_us = 800;
       "profiles":     limit_us = 800;
       "convergence":  limit_us = 600;
-      "sync":         limit_us = 1700;
+      "sync":         limit_us = 4400;
       "slip":         limit_us = 800;
       "bonding":      limit_us = 1000;
       "outage":       limit_us = 4800;
