@@ -270,7 +270,9 @@ Symbol inputs
 Each polarization offers at most one symbol every four ``clk_core`` cycles, with its own valid. The
 H and V symbols of one pair may arrive up to three cycles apart in either order. A symbol is dropped
 and counted in ``PAIR_DROP`` only when its polarization offers the next symbol before the other
-polarization has offered the partner. Symbols offered while ``CTRL.enable`` is 0, while the core is in
+polarization has offered the partner. A symbol lost by the polarization that arrives first leaves
+the pairs one symbol apart, and the sync then gives up its lock within two frames and slips the later
+polarization, counting one ``LOCK_LOSS``. Symbols offered while ``CTRL.enable`` is 0, while the core is in
 reset, or while the memory test owns the datapath are ignored.
 
 Egress stream
@@ -440,7 +442,7 @@ and ignore writes.
    * - 0x05C
      - ``LOCK_LOSS``
      - RO
-     - [15:0] losses of lock by missed frames or ``CMD.relock``
+     - [15:0] losses of lock by missed frames, by a polarization one pair off or by ``CMD.relock``
      - 0
      - ``clk_core``
    * - 0x060
@@ -530,7 +532,7 @@ Where requests meet
      - Not accepted. The ready outputs are low.
    * - ``CMD`` and a write of ``CTRL`` or ``SYNC_CFG`` in flight when ``rst_axi_n`` asserts
      - No response. The configuration returns to its reset values and a command not yet taken by the
-       core is lost. No command is ever taken twice or invented.
+       core is lost whole, its bits together. No command is ever taken twice, in part or invented.
    * - ``CMD.mbist_start`` and a ``test_mbist_start`` edge together
      - Exactly one test runs. It is the register start when ``test_mbist_mode`` is 0 and the
        test-port start when it is 1. The other start is ignored, and the ``CMD`` write still answers

@@ -249,6 +249,10 @@ Pairing works on the port-register outputs:
   with a skew of at most three cycles a symbol four cycles younger than the held one cannot be its
   partner.
 
+A symbol lost by the polarization that arrives first, at a skew of one to three cycles, is not seen
+here: its partner is held and pairs with the next symbol, and every later pair is one symbol apart.
+The frame sync finds this in lock and slips the later polarization (see Tracking).
+
 Pairs therefore leave at least four cycles apart. A pair carries both the raw symbols, for the
 correlators, and the rotation-removed symbols, for the cancellers, on one ``pair_valid`` strobe. The
 rotation loaded by the frame sync applies from the next pair on.
@@ -489,6 +493,22 @@ frames in a row the lock is lost, counted in ``LOCK_LOSS``, and the sync returns
 and 1 both lose the lock at the first miss. The command ``CMD.relock`` returns the sync to search at
 once and discards the result of that cycle, and it counts a loss of lock when the sync was locked.
 Rotations are kept until the next lock loads new ones.
+
+A polarization that loses a symbol in lock while it arrives first passes one pair before position
+31 from then on, because every later pair holds its next symbol. At the result of the
+pair at position 32 the sync takes a polarization as later when
+
+* it is not seen at position 31 but passes at position 32 while the other is seen at 31, or
+* the other passed at position 30 and is not seen at 31 while this one is seen at 31.
+
+When the same polarization, and only that one, is later at two successive frames, the lock is lost,
+counted in ``LOCK_LOSS``, the input drops the next symbol of the later polarization, as in watch, and
+the sync returns to search. It locks again by acquisition, and frames leave the egress again with no
+command. Either polarization passes here at any rotation. A frame at which neither or both are later
+starts the count again, and so do a lock and ``CMD.relock``. The rule needs a unique word whose
+scores one pair off stay below ``trk_thr`` at every rotation, and the reset words score at most 34 of
+64 there. A symbol lost at position 48 or later also corrupts that frame's payload half,
+which no check can see.
 
 Deframer
 --------
@@ -969,6 +989,14 @@ domain as a flag, made by an ``xpf_reset_sync`` of the raw foreign reset on the 
 falls four edges after it is released. While a flag is high the running domain blocks the strobes and
 FIFO flags that come from the other domain and clears its own copies synchronously. Toggle and
 pointer paths pass one more register stage than the flag, which is therefore seen first.
+
+A register that another domain samples directly has no asynchronous clear, since its own reset could
+change it inside the sampling edge's window. The ``CMD`` bits keep their value through an AXI reset
+and are loaded only by a ``CMD`` write, and the core blocks them through ``axi_in_reset``, so a
+command in flight is taken whole or lost whole. The read index, which selects the coefficient that the
+core copies on every cycle, takes its reset value on ``clk_axi`` edges, as the configuration registers
+do. The egress length entries keep their value through a core reset and are read only once the
+length pointer shows them written.
 
 .. list-table::
    :header-rows: 1
