@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan alone. Each row below is a fault that they showed with a concrete case, the
 change made to the plan, and the test or run that covers it. Rows R-1 to R-12 come from the first
 review of the plan, rows S-1 to S-6 from a second review of the plan and the requirements, in which
-nothing was run. Rows D-1 to D-8 are faults found later, by the reassembly models, by simulation of
+nothing was run. Rows D-1 to D-10 are faults found later, by the reassembly models, by simulation of
 the RTL and by reading it. Rows R-13 to R-15 come from a review of two changes made after the first
 routed passes, the distributed memory test and the tree of core reset release registers. Whether each
 covering run exists and passes is stated in the run table.
@@ -258,6 +258,28 @@ Found during design
        channel each that is open at its east end. The deframe buffers and the egress pair moved so
        that no macro closes a channel mouth.
      - run table, first full pass (global route without overflow)
+   * - D-9
+     - In lock, the polarization that arrives first, one to three cycles ahead, loses one symbol. Its
+       partner is held and pairs with the next symbol, nothing is counted, and that polarization's
+       word passes one pair before the check from then on. The other polarization holds the lock,
+       every header of the shifted one fails, and no frame leaves until ``CMD.relock``.
+     - high
+     - In lock, a polarization whose word passes one pair off position 31 at two successive frames,
+       while the other is seen there, gives up the lock and slips the later polarization, and the sync
+       locks again by acquisition (specification, Tracking).
+     - bench run ``sync``: H and V leading at skews of 1, 2 and 3 cycles, frames out within five and
+       a half frame times with no command (failed on every case before the change)
+   * - D-10
+     - The ``CMD`` bits were cleared asynchronously by ``rst_axi_n`` while the core's command
+       registers sample them directly, and the core's flag blocks them only from the second
+       ``clk_core`` edge after the reset. A reset inside a sampling edge's window could take some
+       bits of a command and lose others, or leave a command register metastable. The read index
+       that selects the coefficient copied by the core, and the egress length entries read by
+       ``clk_egr``, had the same kind of clear.
+     - medium
+     - The ``CMD`` bits and the length entries keep no reset, and the read index takes its reset on
+       ``clk_axi`` edges (specification, Resets).
+     - reading the RTL; sign-off's ``crossings``
 
 Review of the changes after routing
 -----------------------------------
