@@ -87,6 +87,12 @@ set touched_nets {}
 foreach net [$block getNets] {
     set touched([$net getName]) [llength [$net getITerms]]
 }
+# The incremental router routes only the nets whose connections change after it starts, so it starts
+# before the copies are made. Started after them, it left two copies' nets with neither guides nor
+# wires (r65).
+remove_fillers
+source [file join [file dirname [info script]] routing.tcl]
+global_route -start_incremental
 split_clock_fanout
 set changed {}
 foreach net [$block getNets] {
@@ -103,9 +109,6 @@ if {[llength $changed] == 0} {
     }
     exit
 }
-remove_fillers
-source [file join [file dirname [info script]] routing.tcl]
-global_route -start_incremental
 join_regions
 set locked {}
 foreach inst [$block getInsts] {
@@ -150,6 +153,20 @@ for {set round 1} {$round <= 3} {incr round} {
 set markers [drc_markers $drc_report]
 if {$markers > 0} {
     error "clock fanout: $markers DRC markers after routing the change"
+}
+
+# unrouted nets
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] > 0} {
+    error "clock fanout: [llength $unrouted] nets without wires, first [lindex $unrouted 0]"
 }
 write_db $output
 read_extracted route_fanout
