@@ -510,14 +510,20 @@ if {[catch {
     set drc_report [file join $reports eco_drc.rpt]
     set route_rounds 16
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
-    for {set round 1} {$round <= 3} {incr round} {
+    # A diode beside the gate left one scan data pin's Metal2 run at a ratio of 227 through three
+    # rounds on r65, so the last round may also hop the wire to a higher layer.
+    for {set round 1} {$round <= 4} {incr round} {
         set antennas [check_antennas]
         puts "eco: $antennas antenna violations before repair round $round"
         if {$antennas == 0} {
             break
         }
         remove_fillers
-        repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+        if {$round < 4} {
+            repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+        } else {
+            repair_antennas sg13g2_antennanp -ratio_margin 10
+        }
         filler_placement $fillers
         check_placement -verbose
         connect_supplies
