@@ -2704,7 +2704,7 @@ module octans_xpf_tb;
     tx_seq = '{1200, 1202};
 
     // pairs after the first reset are shorter, so a length left from before the pulse would show
-    for (int slot = 9; slot <= 20; slot++) begin
+    for (int slot = 9; slot <= 15; slot++) begin
       profile_at[slot * 2] = 2;
       profile_at[slot * 2 + 1] = 3;
     end
@@ -2747,6 +2747,22 @@ module octans_xpf_tb;
     check_range(REG_LOCK_LOSS, 0, 0, "LOCK_LOSS");
     check_range(REG_OVERFLOW_H, 0, 0, "OVERFLOW_H");
     check_range(REG_OVERFLOW_V, 0, 0, "OVERFLOW_V");
+
+    // pair held across an egress reset
+    // The release is timed so that the merge starts as H writes its next half into the bank where the
+    // held H half starts. The first read then waits a cycle behind that write, and at this clk_egr
+    // phase the reader would reach the FIFO before the first word if it waited only for the length.
+    wait_slot(16, 1040);
+    @(posedge clk_core);
+    #0.2 rst_egr_n = 1'b0;
+    wait_slot(17, 52);
+    while (tx_pos < 60)
+      @(posedge clk_core);
+    repeat (23) @(posedge clk_core);
+    #0.2 rst_egr_n = 1'b1;
+    wait_slot(19);
+    drain(9000);
+    check_range(REG_EGR_DROP, 0, 2, "EGR_DROP");
   endtask
 
   // run selection and watchdog
@@ -2768,7 +2784,7 @@ module octans_xpf_tb;
       "mbist":        limit_us = 1400;
       "reset_core":   limit_us = 1000;
       "reset_axi":    limit_us = 600;
-      "reset_egr":    limit_us = 600;
+      "reset_egr":    limit_us = 700;
       default:        limit_us = 10;
     endcase
     fork

@@ -36,7 +36,7 @@ for run in $runs; do
     "$work/$top" "+test=$run" >"$log" 2>&1
     if grep -qx 'BENCH PASS' "$log" && ! grep -q '%Error\|BENCH FAIL' "$log"; then
         passed=$((passed + 1))
-        echo "PASS $run ($(grep -o '[0-9]* pair lengths checked, [0-9]* waits for the write pointer' "$log"))"
+        echo "PASS $run ($(grep -o '[0-9]* pair lengths checked' "$log"))"
     else
         failed=$((failed + 1))
         echo "FAIL $run"

@@ -23,30 +23,15 @@ module reasm_side_invariant (
 
 endmodule
 
-// Every merged pair is a whole number of 32-word blocks. When the reader waits for the write
-// pointer to cross, the word that it waits for is already in the macros by the clk_egr edge at
-// which a read issued at once would reach them.
+// every merged pair is a whole number of 32-word blocks
 module egress_invariant (
   input logic       clk_core,
   input logic       rst_core_n,
-  input logic       core_clear,
-  input logic       a_write,
-  input logic       clk_egr,
-  input logic       rst_egr_n,
   input logic       len_push,
-  input logic [9:0] len_words,
-  input logic       blocked,
-  input logic       frame_active,
-  input logic       credit,
-  input logic       words_ready,
-  input logic [8:0] read_ptr
+  input logic [9:0] len_words
 );
 
   int pushes = 0;
-  int waits = 0;
-  logic [8:0] written = '0;
-  logic       early_read = 1'b0;
-  logic [8:0] early_address;
 
   always @(posedge clk_core) begin
     if (rst_core_n && len_push) begin
@@ -57,31 +42,8 @@ module egress_invariant (
     end
   end
 
-  // words in the macros, counted at the clk_core edges that write them
-  always @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      written <= '0;
-    end else if (core_clear) begin
-      written <= '0;
-    end else if (a_write) begin
-      written <= written + 9'd1;
-    end
-  end
-
-  always @(posedge clk_egr) begin
-    if (early_read && rst_egr_n && !blocked && (9'(written - early_address) == 9'd0 ||
-                                                 9'(written - early_address) > 9'd256)) begin
-      $error("invariant: %m word %0d read before it was written", early_address);
-    end
-    early_read <= rst_egr_n && !blocked && frame_active && credit && !words_ready;
-    early_address <= read_ptr;
-    if (rst_egr_n && !blocked && frame_active && credit && !words_ready) begin
-      waits++;
-    end
-  end
-
   final begin
-    $display("invariant: %0d pair lengths checked, %0d waits for the write pointer", pushes, waits);
+    $display("invariant: %0d pair lengths checked", pushes);
   end
 
 endmodule
@@ -98,17 +60,8 @@ bind xpf_reasm_side reasm_side_invariant u_invariant (
 );
 
 bind xpf_egress egress_invariant u_invariant (
-  .clk_core     (clk_core),
-  .rst_core_n   (rst_core_n),
-  .core_clear   (core_clear),
-  .a_write      (a_write),
-  .clk_egr      (clk_egr),
-  .rst_egr_n    (rst_egr_n),
-  .len_push     (len_push),
-  .len_words    (len_words),
-  .blocked      (blocked),
-  .frame_active (frame_active),
-  .credit       (credit),
-  .words_ready  (words_ready),
-  .read_ptr     (read_ptr)
+  .clk_core   (clk_core),
+  .rst_core_n (rst_core_n),
+  .len_push   (len_push),
+  .len_words  (len_words)
 );

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Proofs behind mutants 21 and 25 of the mutant check, in two steps. The deframer is shown to offer
+# Proofs behind two mutants of xpf_reasm_side that no bench can catch (an end taken outside a frame,
+# and receiving set in every cycle after a reset or clear), in two steps. The deframer is shown to offer
 # a start only outside a frame and a word, end or abort only inside one. Under that order, the signals
 # of xpf_reasm_side that either mutant changes are shown to equal the design's wherever they are used.
 set -euo pipefail
@@ -213,12 +214,12 @@ shadow = """
     end
   end
 
-  // mutant 21
+  // end taken outside a frame
   logic take_end_anywhere;
 
   assign take_end_anywhere = event_valid && (event_kind == KIND_END);
 
-  // mutant 25, set in every cycle that the reset and clear leave alone
+  // receiving set in every cycle that the reset and clear leave alone
   logic receiving_kept;
   logic take_word_kept;
   logic take_end_kept;
