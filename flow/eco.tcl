@@ -510,10 +510,12 @@ if {[catch {
     set drc_report [file join $reports eco_drc.rpt]
     set route_rounds 16
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
-    # A diode beside the gate left one scan data pin's Metal2 run at a ratio of 227 through three
-    # rounds on r65, so the last round may also hop the wire to a higher layer.
+    # On r65 the diodes that three rounds put beside one scan data pin joined its net above the Metal2
+    # run that fed the pin (ratio 227), and jumper insertion made no change. A fourth round routes the
+    # nets still in violation afresh, with their diodes in place.
     for {set round 1} {$round <= 4} {incr round} {
-        set antennas [check_antennas]
+        set antenna_report [file join $reports eco_antennas_round$round.rpt]
+        set antennas [check_antennas -report_file $antenna_report]
         puts "eco: $antennas antenna violations before repair round $round"
         if {$antennas == 0} {
             break
@@ -522,7 +524,20 @@ if {[catch {
         if {$round < 4} {
             repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
         } else {
-            repair_antennas sg13g2_antennanp -ratio_margin 10
+            set channel [open $antenna_report]
+            set names [regexp -all -inline -line {^Net:\s+(\S+)} [read $channel]]
+            close $channel
+            foreach {line name} $names {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL"} {
+                    error "eco: no net $name of the antenna report"
+                }
+                puts "eco: [$net getName] routed afresh"
+                odb::dbWire_destroy [$net getWire]
+            }
         }
         filler_placement $fillers
         check_placement -verbose

@@ -16,13 +16,48 @@ report_corners "$::env(FLOW_ECO_DB) on $spef"
 # The hold repair of the ECO stage aims this far above zero, as the earlier stages do.
 set hold_margin 0.05
 
+# Sign-off leaves antenna diodes out of a pin's fanout, and repair gives a net up to five of them, so
+# they are taken off the fanout count here too. On r65 four diodes on one net turned down a change.
 proc count_violators {check} {
     global reports corner
     set file [file join $reports eco_violators_$corner.txt]
     report_check_types $check -violators > $file
     set channel [open $file]
-    set count [regexp -all -line {VIOLATED} [read $channel]]
+    set lines [split [read $channel] "\n"]
     close $channel
+    set count 0
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*VIOLATED} $line -> name limit fanout]} {
+            if {[regexp {VIOLATED} $line]} {
+                if {$check eq "-max_fanout"} {
+                    error "eco measure: unparsed fanout line '$line'"
+                }
+                incr count
+            }
+            continue
+        }
+        if {$check ne "-max_fanout"} {
+            incr count
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+        } else {
+            error "eco measure: no pin or port '$name' of the fanout report"
+        }
+        set diodes 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_antennanp]} {
+                incr diodes
+            }
+        }
+        if {$fanout - $diodes > $limit} {
+            incr count
+        }
+    }
     return $count
 }
 
