@@ -405,6 +405,67 @@ proc buffer_slow_ports {} {
     puts "eco ports: $index input ports given a buffer"
 }
 
+# gate pins still in violation after the diode rounds, each behind a buffer at its cell
+proc buffer_antenna_pins {report} {
+    set block [ord::get_db_block]
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pins {}
+    set current ""
+    foreach line $lines {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set current $name
+        } elseif {[regexp {VIOLATED} $line] && $current ne "" && [lsearch -exact $pins $current] < 0} {
+            lappend pins $current
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "eco: no violating pin read from $report"
+    }
+    global_route -start_incremental
+    set before [net_pins]
+    check_placement -verbose
+    set microns [$block getDbUnitsPerMicron]
+    set index 0
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "eco: no pin $name of the antenna report"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -load_pins $pin \
+            -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+            -buffer_name eco_antenna_$index -net_name eco_antenna_net_$index
+        puts "eco: $name behind a buffer of its own"
+        incr index
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_antenna_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {500 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    connect_supplies
+    dict for {name pins_now} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins_now} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion
+}
+
 # The resizes of strengthen_long_drivers, made after every insert_buffer of the change: an insert_buffer
 # after a replace_cell in this session stops with EST-0104 (r52: the third driver's buffer, after two
 # nand2 resizes, rejected the whole change; in sessions on r52's routed database a buffer inserted
@@ -510,10 +571,12 @@ if {[catch {
     set drc_report [file join $reports eco_drc.rpt]
     set route_rounds 16
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_rounds
-    # On r65 the diodes that three rounds put beside one scan data pin joined its net above the Metal2
-    # run that fed the pin (ratio 227), and jumper insertion made no change. A fourth round routes the
-    # nets still in violation afresh, with their diodes in place.
-    for {set round 1} {$round <= 4} {incr round} {
+    # On r65 the diodes that three rounds put beside one scan data pin joined its net above a Metal2
+    # run of 258 um that fed only that pin (ratio 227), and neither jumper insertion nor routing the net
+    # afresh changed the run. A fourth round therefore puts an sg13g2_buf_8, whose input has 3.2 times
+    # the gate area of a scan flop's data pin, in front of each pin still in violation, and a fifth
+    # round places diodes again.
+    for {set round 1} {$round <= 5} {incr round} {
         set antenna_report [file join $reports eco_antennas_round$round.rpt]
         set antennas [check_antennas -report_file $antenna_report]
         puts "eco: $antennas antenna violations before repair round $round"
@@ -521,23 +584,10 @@ if {[catch {
             break
         }
         remove_fillers
-        if {$round < 4} {
+        if {$round != 4} {
             repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
         } else {
-            set channel [open $antenna_report]
-            set names [regexp -all -inline -line {^Net:\s+(\S+)} [read $channel]]
-            close $channel
-            foreach {line name} $names {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} {
-                    set net [$block findNet [string map {\\ {}} $name]]
-                }
-                if {$net eq "NULL"} {
-                    error "eco: no net $name of the antenna report"
-                }
-                puts "eco: [$net getName] routed afresh"
-                odb::dbWire_destroy [$net getWire]
-            }
+            buffer_antenna_pins $antenna_report
         }
         filler_placement $fillers
         check_placement -verbose
