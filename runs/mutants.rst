@@ -1,3 +1,75 @@
+Mutant check of the lost-symbol mend
+====================================
+
+The mutant check was run again on the RTL with the lock rule for a polarization one pair off and the
+registers sampled across domains without an asynchronous clear (commit ``3ff7c83``), with the bench
+of commit ``5bb9757``, whose run ``sync`` holds the six lost-symbol cases. The draw follows each
+expression's text, so the RTL change renumbered it, and the mutants of the earlier record below keep
+their old numbers there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bar
+     - bench of ``5bb9757``
+     - with run ``reset_egr``'s check for mutant 91
+   * - all modules
+     - 26 of 30
+     - 26 of 30
+     - 26 of 30
+   * - control logic
+     - 14 of 20
+     - 18 of 20
+     - 19 of 20
+
+Both runs pass the check. One mutant of each draw was set aside by the command's own rule and
+redrawn, as before. Mutants 7 and 10 survive as described in the earlier record below. The other
+survivors of the first run are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 44 22
+
+   * - mutant
+     - change
+     - why the top bench does not see it
+     - check or test
+   * - 22, all
+     - ``u_side_h`` takes an end of frame outside a frame
+     - The deframer offers a start only outside a frame and a word, end or abort only inside one, and
+       both units share their reset and ``dp_clear``. An end therefore always finds ``receiving`` set.
+     - ``tests/proofs/frame_order.sh`` proves this order of the deframer by induction. Under it, the
+       proof also shows that an end taken without ``receiving`` equals ``take_end`` in every cycle.
+   * - 27, all
+     - ``u_side_v.receiving`` set in every cycle after a reset or clear, whatever the events
+     - Outside a frame the side is offered only starts, which it takes without looking at
+       ``receiving``. With no event on offer, ``room`` does not depend on it either.
+     - The same proof shows that the word, end and abort takes are unchanged, and so is ``room``
+       in every cycle in which it can raise ``df_ready``.
+   * - 91, control
+     - the egress reader takes the FIFO as never empty
+     - The length is pushed five cycles before the first word, and the reader loses most of that
+       lead while the length crosses. A bank write from H delays the first merge read by one cycle,
+       and at some ``clk_egr`` phases the reader then reaches the FIFO before the word. The runs
+       never started a pair in such a cycle with the reader idle.
+     - Run ``reset_egr`` now releases an egress reset that held a finished pair in that cycle. On the
+       mutant the pair leaves with a stale first word ("does not start with an H half").
+   * - 104, control
+     - ``u_sync.candidate_h`` loaded in every cycle of search and watch
+     - It is read only in the confirming states, entered only on a joint result that loads it in
+       both. The extra loads come in search and watch and are overwritten before any read.
+     - ``tests/proofs/candidate_update.sh`` proves by induction that a register loaded the mutant's way
+       equals ``candidate_h`` in both confirming states.
+
+The earlier record argued mutant 91 away with an invariant of ``tests/run_invariants.sh``, that the
+word the egress reader waits for is always in the macros by the time an immediate read would reach
+them. The new case of run ``reset_egr`` breaks that invariant on the design itself, where
+``words_ready`` holds the reader until the word is written, so the invariant was wrong and is
+removed, and the mutant is now caught by the bench. The case is placed to the cycle and the
+``clk_egr`` phase (one of 104 release times tried exposes it), so an edit to run ``reset_egr`` before
+slot 17 can stop it catching the mutant.
+
 Mutant check after the distributed memory test
 ==============================================
 

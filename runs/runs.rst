@@ -685,3 +685,15 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      -
      -
      - r63_route.rst
+   * - r65
+     - 3ff7c83 (the lost-symbol mend) from an empty build folder; the ECO stage again on 43f4722,
+       6a6a222, 6b30971 and 36d3378
+     - detailed route without marker or antenna; clock fanout step; ECO changes turned down three
+       times for one scan data pin's antenna and once for a fanout count that held diodes
+     - -0.272 (ECO measure)
+     - -4.862 (ECO measure)
+     - -0.007 (ECO measure)
+     - 0
+     - 0 (router)
+     -
+     - r65_route.rst
