@@ -5,8 +5,8 @@ Run r65 builds main from an empty build folder to GDS with ``make finish`` (8 th
 and global route, 12 after) on the RTL of commit ``3ff7c83``: in lock, a polarization whose unique
 word passes one pair off position 31 at two successive frames, while the other is seen there, gives
 up the lock and slips the later polarization (design review row D-9), and the ``CMD`` bits, the
-egress length entries and the read index lose their asynchronous clear (row D-10). The change adds
-seven cells to the synthesized netlist (43,295 against 43,288 for r63). Every stage up to detailed
+egress length entries and the read index lose their asynchronous clear (row D-10). Sign-off's count of
+the synthesized netlist is 43,283 cells against 43,290 for r63. Every stage up to detailed
 routing ran once. The ECO stage ran four times, each time after a flow change:
 
 1. ``3ff7c83``: the clock fanout step made its ten buffer copies before it started the incremental
@@ -77,4 +77,3 @@ are the ECO stage's one-corner measures on its own extraction (``flow/eco_measur
      - -4.869
      - +0.070 slow, -0.007 fast
      - four roots split into 14 buffers in parallel (10 copies), 18 nets routed again
-ECO_ROWS

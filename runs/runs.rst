@@ -687,13 +687,15 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - r63_route.rst
    * - r65
      - 3ff7c83 (the lost-symbol mend) from an empty build folder; the ECO stage again on 43f4722,
-       6a6a222, 6b30971 and 36d3378
-     - detailed route without marker or antenna; clock fanout step; ECO changes turned down three
-       times for one scan data pin's antenna and once for a fanout count that held diodes
-     - -0.272 (ECO measure)
-     - -4.862 (ECO measure)
-     - -0.007 (ECO measure)
+       6a6a222, 6b30971 and 36d3378; make signoff SIGNOFF_ARGS=--record on 36d3378
+     - GDS; ECO changes turned down three times for one scan data pin's antenna and once for a
+       fanout count that held diodes, then two rounds and shared ties accepted; make signoff
+       SIGNOFF PASS with 30 checks passed and every project check passed; utilization 55.53%;
+       power 56.71 mW
+     - +0.027 (sign-off)
+     - 0 (sign-off)
+     - +0.033 (sign-off)
      - 0
-     - 0 (router)
-     -
+     - 0 (router); DRC clean, LVS clean
+     - 875,227
      - r65_route.rst
