@@ -7,10 +7,9 @@ signals on Metal1 to Metal5. Its supply grid uses Metal5, TopMetal1 and TopMetal
 chip's core ring at pins on TopMetal2. The ports and registers are specified in the Octans-XPF
 interface, and the function in the Octans-XPF specification.
 
-The views of release 1.2 (run r63) come from a block that is not signed off. Its sign-off passes
-every timing, clock, electrical, layout and power check and leaves the mutant check of the testbench
-open (25 of 30 against 26); its utilization is 55.36% against 56 +-1%. Releases 1.1 (commit
-``18a03a6``, run r62) and 1.0 (commit ``4a9b4a1``, run r50) are described in the README.
+The views of release 1.3 (commit ``cd8ebd0``, run r65) come from a signed-off block. Its release
+run passes every check of the sign-off command, and every figure in these notes is r65's. Earlier
+releases are described in the README.
 
 Hand-off views
 --------------
@@ -63,7 +62,7 @@ The SPEF files are sign-off's own extraction, taken from ``build/signoff/octans_
 when the report of that sign-off run names the same final database. The slow corner has the
 capacitance scaled by 1.12 and the fast corner by 0.88. When the report names another database, or
 there is none, ``make views`` extracts each corner in a session of its own with the same rules and
-scaling, and the manifest says so. The views of r63 come from sign-off's extraction.
+scaling, and the manifest says so. The views of r65 come from sign-off's extraction.
 
 The SDC files are the block's own constraints, with every clock propagated. Their port delays are
 referenced to the register clock pin nearest the mean clock arrival of the port's clock, because the
@@ -97,186 +96,187 @@ of consecutive bits. Positions are the pin centres in um from the die origin, al
 
 .. begin generated pins
 
-.. csv-table:: Signal pins, run r63
+.. csv-table:: Signal pins, run r65
    :header: "edge", "order", "pins", "layer", "at (um)"
    :widths: 8 6 50 10 26
 
-   "west", "1", "``sym_v_valid``", "Metal3", "661.08"
-   "", "2", "``sym_h_valid``", "Metal3", "665.28"
-   "", "3", "``sym_h_i[0]``", "Metal3", "679.98"
-   "", "4", "``sym_h_q[1]`` to ``sym_h_q[0]``", "Metal3", "686.28 to 690.48"
-   "", "5", "``sym_h_i[1]`` to ``sym_h_i[2]``", "Metal3", "696.78 to 698.88"
-   "", "6", "``sym_h_q[2]``", "Metal3", "700.98"
-   "", "7", "``sym_h_i[4]``", "Metal3", "707.28"
-   "", "8", "``sym_h_q[4]``", "Metal3", "709.38"
-   "", "9", "``sym_h_i[3]``", "Metal3", "711.48"
-   "", "10", "``sym_h_q[3]``", "Metal3", "715.68"
-   "", "11", "``sym_h_i[5]``", "Metal3", "717.78"
-   "", "12", "``sym_h_q[6]`` to ``sym_h_q[5]``", "Metal3", "719.88 to 728.28"
-   "", "13", "``sym_h_i[6]`` to ``sym_h_i[7]``", "Metal3", "730.38 to 736.68"
-   "", "14", "``sym_h_q[9]``", "Metal3", "738.78"
-   "", "15", "``sym_h_q[7]``", "Metal3", "745.08"
-   "", "16", "``sym_h_i[9]`` to ``sym_h_i[8]``", "Metal3", "747.18 to 755.58"
-   "", "17", "``sym_h_q[8]``", "Metal3", "757.68"
-   "", "18", "``sym_v_q[1]``", "Metal3", "761.88"
-   "", "19", "``sym_v_i[0]`` to ``sym_v_i[1]``", "Metal3", "766.08 to 772.38"
-   "", "20", "``sym_v_q[0]``", "Metal3", "776.58"
-   "", "21", "``sym_v_q[2]``", "Metal3", "778.68"
-   "", "22", "``sym_v_i[2]``", "Metal3", "782.88"
-   "", "23", "``sym_v_q[3]`` to ``sym_v_q[4]``", "Metal3", "787.08 to 789.18"
-   "", "24", "``sym_v_i[3]`` to ``sym_v_i[6]``", "Metal3", "793.38 to 803.88"
+   "west", "1", "``sym_v_valid``", "Metal3", "688.38"
+   "", "2", "``sym_h_valid``", "Metal3", "694.68"
+   "", "3", "``sym_h_q[1]``", "Metal3", "696.78"
+   "", "4", "``sym_h_i[0]``", "Metal3", "700.98"
+   "", "5", "``sym_h_q[0]``", "Metal3", "703.08"
+   "", "6", "``sym_h_i[1]``", "Metal3", "709.38"
+   "", "7", "``sym_h_q[2]`` to ``sym_h_q[4]``", "Metal3", "711.48 to 719.88"
+   "", "8", "``sym_h_i[3]`` to ``sym_h_i[2]``", "Metal3", "724.08 to 728.28"
+   "", "9", "``sym_h_i[4]``", "Metal3", "730.38"
+   "", "10", "``sym_h_i[6]`` to ``sym_h_i[5]``", "Metal3", "736.68 to 738.78"
+   "", "11", "``sym_h_q[6]`` to ``sym_h_q[5]``", "Metal3", "745.08 to 747.18"
+   "", "12", "``sym_h_i[9]``", "Metal3", "751.38"
+   "", "13", "``sym_h_i[7]`` to ``sym_h_i[8]``", "Metal3", "753.48 to 755.58"
+   "", "14", "``sym_h_q[9]``", "Metal3", "761.88"
+   "", "15", "``sym_h_q[7]`` to ``sym_h_q[8]``", "Metal3", "763.98 to 766.08"
+   "", "16", "``sym_v_i[1]``", "Metal3", "770.28"
+   "", "17", "``sym_v_q[0]`` to ``sym_v_q[1]``", "Metal3", "772.38 to 778.68"
+   "", "18", "``sym_v_i[0]``", "Metal3", "780.78"
+   "", "19", "``sym_v_q[2]``", "Metal3", "782.88"
+   "", "20", "``sym_v_i[2]``", "Metal3", "789.18"
+   "", "21", "``sym_v_q[3]``", "Metal3", "791.28"
+   "", "22", "``sym_v_i[3]``", "Metal3", "797.58"
+   "", "23", "``sym_v_q[4]``", "Metal3", "799.68"
+   "", "24", "``sym_v_i[4]``", "Metal3", "803.88"
    "", "25", "``sym_v_q[9]``", "Metal3", "805.98"
-   "", "26", "``sym_v_q[5]`` to ``sym_v_q[6]``", "Metal3", "812.28 to 814.38"
-   "", "27", "``sym_v_i[9]``", "Metal3", "818.58"
-   "", "28", "``sym_v_i[7]`` to ``sym_v_i[8]``", "Metal3", "820.68 to 826.98"
-   "", "29", "``sym_v_q[7]`` to ``sym_v_q[8]``", "Metal3", "831.18 to 833.28"
-   "south", "1", "``rst_axi_n``", "Metal2", "1605.12"
-   "", "2", "``clk_axi``", "Metal2", "1607.52"
-   "", "3", "``clk_core``", "Metal2", "1609.92"
-   "", "4", "``rst_core_n``", "Metal2", "1612.32"
-   "", "5", "``axi_rdata[20]``", "Metal2", "1665.12"
-   "", "6", "``axi_araddr[8]``", "Metal2", "1667.52"
-   "", "7", "``axi_rdata[30]`` to ``axi_rdata[31]``", "Metal2", "1669.92 to 1672.32"
-   "", "8", "``axi_rdata[7]``", "Metal2", "1674.72"
-   "", "9", "``axi_wdata[24]``", "Metal2", "1677.12"
-   "", "10", "``axi_rdata[29]``", "Metal2", "1679.52"
-   "", "11", "``axi_rdata[10]``", "Metal2", "1681.92"
-   "", "12", "``axi_wdata[20]``", "Metal2", "1684.32"
-   "", "13", "``axi_rdata[27]``", "Metal2", "1686.72"
-   "", "14", "``test_mbist_done``", "Metal2", "1689.12"
-   "", "15", "``axi_wdata[25]``", "Metal2", "1691.52"
-   "", "16", "``axi_rdata[23]``", "Metal2", "1693.92"
-   "", "17", "``axi_wdata[21]``", "Metal2", "1696.32"
-   "", "18", "``axi_rdata[18]``", "Metal2", "1698.72"
-   "", "19", "``axi_araddr[11]``", "Metal2", "1701.12"
-   "", "20", "``axi_rdata[26]``", "Metal2", "1703.52"
-   "", "21", "``test_scan_in[2]``", "Metal2", "1705.92"
-   "", "22", "``axi_rdata[25]``", "Metal2", "1708.32"
-   "", "23", "``axi_wdata[27]``", "Metal2", "1710.72"
-   "", "24", "``axi_rdata[1]``", "Metal2", "1713.12"
-   "", "25", "``axi_rdata[16]``", "Metal2", "1715.52"
-   "", "26", "``axi_rdata[5]``", "Metal2", "1717.92"
-   "", "27", "``axi_wstrb[2]``", "Metal2", "1720.32"
-   "", "28", "``axi_araddr[5]``", "Metal2", "1722.72"
-   "", "29", "``axi_rvalid``", "Metal2", "1725.12"
-   "", "30", "``axi_wdata[29]``", "Metal2", "1727.52"
-   "", "31", "``axi_rdata[28]``", "Metal2", "1729.92"
-   "", "32", "``axi_rresp[1]``", "Metal2", "1732.32"
-   "", "33", "``axi_wvalid``", "Metal2", "1734.72"
-   "", "34", "``axi_wdata[16]``", "Metal2", "1737.12"
-   "", "35", "``axi_wready``", "Metal2", "1739.52"
-   "", "36", "``axi_bresp[1]``", "Metal2", "1741.92"
-   "", "37", "``axi_awready``", "Metal2", "1744.32"
-   "", "38", "``axi_rdata[15]``", "Metal2", "1746.72"
-   "", "39", "``axi_wdata[18]``", "Metal2", "1749.12"
-   "", "40", "``axi_rresp[0]``", "Metal2", "1751.52"
-   "", "41", "``test_scan_in[7]``", "Metal2", "1753.92"
-   "", "42", "``axi_rdata[6]``", "Metal2", "1756.32"
-   "", "43", "``axi_wstrb[0]``", "Metal2", "1758.72"
-   "", "44", "``axi_awaddr[6]``", "Metal2", "1761.12"
-   "", "45", "``axi_wdata[19]``", "Metal2", "1763.52"
-   "", "46", "``axi_awaddr[4]``", "Metal2", "1765.92"
-   "", "47", "``axi_rdata[11]``", "Metal2", "1768.32"
-   "", "48", "``axi_araddr[2]`` to ``axi_araddr[3]``", "Metal2", "1770.72 to 1773.12"
-   "", "49", "``axi_wdata[23]``", "Metal2", "1775.52"
-   "", "50", "``axi_arvalid``", "Metal2", "1777.92"
-   "", "51", "``axi_awaddr[7]``", "Metal2", "1780.32"
-   "", "52", "``axi_awaddr[10]``", "Metal2", "1782.72"
-   "", "53", "``axi_rdata[24]``", "Metal2", "1785.12"
-   "", "54", "``axi_awaddr[11]``", "Metal2", "1787.52"
-   "", "55", "``axi_wstrb[1]``", "Metal2", "1789.92"
-   "", "56", "``axi_awaddr[2]``", "Metal2", "1792.32"
-   "", "57", "``axi_araddr[9]``", "Metal2", "1794.72"
-   "", "58", "``axi_wdata[28]``", "Metal2", "1797.12"
-   "", "59", "``axi_rdata[4]``", "Metal2", "1799.52"
-   "", "60", "``axi_rdata[9]``", "Metal2", "1801.92"
-   "", "61", "``axi_wdata[26]``", "Metal2", "1804.32"
-   "", "62", "``axi_wdata[7]``", "Metal2", "1806.72"
-   "", "63", "``axi_wdata[31]``", "Metal2", "1809.12"
-   "", "64", "``axi_wstrb[3]``", "Metal2", "1811.52"
-   "", "65", "``test_mbist_start``", "Metal2", "1813.92"
-   "", "66", "``axi_awaddr[8]``", "Metal2", "1816.32"
-   "", "67", "``axi_rdata[0]``", "Metal2", "1818.72"
-   "", "68", "``axi_rdata[13]``", "Metal2", "1821.12"
-   "", "69", "``axi_wdata[5]``", "Metal2", "1823.52"
-   "", "70", "``axi_rdata[17]``", "Metal2", "1825.92"
-   "", "71", "``axi_rdata[21]``", "Metal2", "1828.32"
-   "", "72", "``axi_wdata[4]``", "Metal2", "1830.72"
-   "", "73", "``axi_araddr[7]``", "Metal2", "1833.12"
-   "", "74", "``test_scan_in[0]``", "Metal2", "1835.52"
-   "", "75", "``axi_bready``", "Metal2", "1837.92"
-   "", "76", "``axi_rdata[2]`` to ``axi_rdata[3]``", "Metal2", "1840.32 to 1842.72"
-   "", "77", "``axi_rdata[8]``", "Metal2", "1845.12"
-   "", "78", "``axi_wdata[10]``", "Metal2", "1847.52"
-   "", "79", "``axi_araddr[10]``", "Metal2", "1849.92"
-   "", "80", "``axi_araddr[6]``", "Metal2", "1852.32"
-   "", "81", "``axi_arready``", "Metal2", "1854.72"
-   "", "82", "``axi_awaddr[3]``", "Metal2", "1857.12"
-   "", "83", "``axi_rready``", "Metal2", "1859.52"
-   "", "84", "``axi_wdata[1]``", "Metal2", "1861.92"
-   "", "85", "``axi_wdata[13]``", "Metal2", "1864.32"
-   "", "86", "``axi_wdata[3]``", "Metal2", "1866.72"
-   "", "87", "``axi_wdata[14]``", "Metal2", "1869.12"
-   "", "88", "``axi_wdata[2]``", "Metal2", "1871.52"
-   "", "89", "``axi_wdata[15]``", "Metal2", "1873.92"
-   "", "90", "``axi_wdata[12]``", "Metal2", "1876.32"
-   "", "91", "``axi_wdata[8]``", "Metal2", "1878.72"
-   "", "92", "``axi_wdata[0]``", "Metal2", "1881.12"
-   "", "93", "``axi_wdata[11]``", "Metal2", "1883.52"
-   "", "94", "``axi_bvalid``", "Metal2", "1885.92"
-   "", "95", "``axi_wdata[22]``", "Metal2", "1888.32"
-   "", "96", "``test_scan_in[6]``", "Metal2", "1890.72"
-   "", "97", "``test_mbist_mode``", "Metal2", "1893.12"
-   "", "98", "``axi_wdata[30]``", "Metal2", "1895.52"
-   "", "99", "``axi_wdata[9]``", "Metal2", "1897.92"
-   "", "100", "``test_scan_in[5]``", "Metal2", "1900.32"
-   "", "101", "``axi_rdata[12]``", "Metal2", "1902.72"
-   "", "102", "``axi_rdata[19]``", "Metal2", "1905.12"
-   "", "103", "``axi_araddr[4]``", "Metal2", "1907.52"
-   "", "104", "``axi_awaddr[5]``", "Metal2", "1909.92"
-   "", "105", "``axi_wdata[17]``", "Metal2", "1912.32"
-   "", "106", "``axi_wdata[6]``", "Metal2", "1914.72"
-   "", "107", "``test_scan_in[4]``", "Metal2", "1917.12"
-   "", "108", "``axi_rdata[22]``", "Metal2", "1919.52"
-   "", "109", "``axi_awaddr[9]``", "Metal2", "1921.92"
-   "", "110", "``test_scan_out[0]`` to ``test_scan_out[5]``", "Metal2", "1924.32 to 1936.32"
-   "", "111", "``test_mbist_fail``", "Metal2", "1938.72"
-   "", "112", "``test_scan_out[7]`` to ``test_scan_out[6]``", "Metal2", "1941.12 to 1943.52"
-   "", "113", "``axi_rdata[14]``", "Metal2", "1945.92"
-   "", "114", "``axi_awvalid``", "Metal2", "1948.32"
-   "", "115", "``axi_bresp[0]``", "Metal2", "1950.72"
-   "", "116", "``test_mode``", "Metal2", "1953.12"
-   "", "117", "``test_scan_en``", "Metal2", "1955.52"
-   "", "118", "``axi_awaddr[0]``", "Metal2", "1957.92"
-   "", "119", "``axi_araddr[0]``", "Metal2", "1960.32"
-   "", "120", "``axi_awaddr[1]``", "Metal2", "1962.72"
-   "", "121", "``axi_araddr[1]``", "Metal2", "1965.12"
-   "", "122", "``test_scan_in[3]``", "Metal2", "2001.12"
-   "", "123", "``test_scan_in[1]``", "Metal2", "2003.52"
-   "east", "1", "``egr_data[31]``", "Metal3", "579.18"
-   "", "2", "``egr_data[26]``", "Metal3", "581.28"
-   "", "3", "``egr_data[0]``", "Metal3", "583.38"
-   "", "4", "``egr_data[24]``", "Metal3", "585.48"
-   "", "5", "``egr_data[19]`` to ``egr_data[20]``", "Metal3", "587.58 to 589.68"
-   "", "6", "``egr_data[28]``", "Metal3", "591.78"
-   "", "7", "``egr_data[12]``", "Metal3", "593.88"
+   "", "26", "``sym_v_q[6]``", "Metal3", "810.18"
+   "", "27", "``sym_v_i[5]`` to ``sym_v_i[6]``", "Metal3", "812.28 to 818.58"
+   "", "28", "``sym_v_q[5]``", "Metal3", "820.68"
+   "", "29", "``sym_v_i[7]`` to ``sym_v_i[9]``", "Metal3", "824.88 to 831.18"
+   "", "30", "``sym_v_q[7]`` to ``sym_v_q[8]``", "Metal3", "833.28 to 837.48"
+   "south", "1", "``clk_axi``", "Metal2", "1605.12"
+   "", "2", "``clk_core``", "Metal2", "1607.52"
+   "", "3", "``rst_core_n``", "Metal2", "1609.92"
+   "", "4", "``rst_axi_n``", "Metal2", "1662.72"
+   "", "5", "``axi_rdata[8]``", "Metal2", "1665.12"
+   "", "6", "``axi_rdata[13]``", "Metal2", "1667.52"
+   "", "7", "``axi_rdata[31]``", "Metal2", "1669.92"
+   "", "8", "``axi_araddr[11]``", "Metal2", "1672.32"
+   "", "9", "``axi_rvalid``", "Metal2", "1674.72"
+   "", "10", "``axi_rresp[1]``", "Metal2", "1677.12"
+   "", "11", "``axi_wdata[29]``", "Metal2", "1679.52"
+   "", "12", "``axi_rready``", "Metal2", "1681.92"
+   "", "13", "``test_scan_in[3]``", "Metal2", "1684.32"
+   "", "14", "``test_mbist_done``", "Metal2", "1686.72"
+   "", "15", "``axi_wdata[25]``", "Metal2", "1689.12"
+   "", "16", "``axi_rdata[4]``", "Metal2", "1691.52"
+   "", "17", "``axi_wdata[28]``", "Metal2", "1693.92"
+   "", "18", "``axi_rdata[26]``", "Metal2", "1696.32"
+   "", "19", "``axi_awvalid``", "Metal2", "1698.72"
+   "", "20", "``axi_wvalid``", "Metal2", "1701.12"
+   "", "21", "``axi_wready``", "Metal2", "1703.52"
+   "", "22", "``axi_bvalid``", "Metal2", "1705.92"
+   "", "23", "``axi_araddr[8]``", "Metal2", "1708.32"
+   "", "24", "``axi_rdata[20]``", "Metal2", "1710.72"
+   "", "25", "``test_scan_in[1]``", "Metal2", "1713.12"
+   "", "26", "``axi_araddr[5]``", "Metal2", "1715.52"
+   "", "27", "``test_mbist_start``", "Metal2", "1717.92"
+   "", "28", "``axi_wdata[21]``", "Metal2", "1720.32"
+   "", "29", "``axi_araddr[4]``", "Metal2", "1722.72"
+   "", "30", "``axi_wdata[24]``", "Metal2", "1725.12"
+   "", "31", "``axi_rdata[10]``", "Metal2", "1727.52"
+   "", "32", "``axi_araddr[10]``", "Metal2", "1729.92"
+   "", "33", "``axi_wdata[31]``", "Metal2", "1732.32"
+   "", "34", "``axi_araddr[2]``", "Metal2", "1734.72"
+   "", "35", "``axi_rdata[18]``", "Metal2", "1737.12"
+   "", "36", "``axi_rdata[1]``", "Metal2", "1739.52"
+   "", "37", "``axi_rdata[21]``", "Metal2", "1741.92"
+   "", "38", "``axi_rdata[17]``", "Metal2", "1744.32"
+   "", "39", "``axi_rdata[25]``", "Metal2", "1746.72"
+   "", "40", "``axi_rdata[22]``", "Metal2", "1749.12"
+   "", "41", "``axi_rdata[11]``", "Metal2", "1751.52"
+   "", "42", "``axi_wdata[26]``", "Metal2", "1753.92"
+   "", "43", "``axi_rdata[27]``", "Metal2", "1756.32"
+   "", "44", "``test_scan_in[7]``", "Metal2", "1758.72"
+   "", "45", "``axi_wdata[17]``", "Metal2", "1761.12"
+   "", "46", "``axi_rdata[5]``", "Metal2", "1763.52"
+   "", "47", "``test_mbist_fail``", "Metal2", "1765.92"
+   "", "48", "``axi_wdata[27]``", "Metal2", "1768.32"
+   "", "49", "``axi_araddr[9]``", "Metal2", "1770.72"
+   "", "50", "``axi_awready``", "Metal2", "1773.12"
+   "", "51", "``axi_rdata[9]``", "Metal2", "1775.52"
+   "", "52", "``test_scan_in[6]``", "Metal2", "1777.92"
+   "", "53", "``axi_wdata[16]``", "Metal2", "1780.32"
+   "", "54", "``axi_wdata[19]``", "Metal2", "1782.72"
+   "", "55", "``axi_wdata[23]``", "Metal2", "1785.12"
+   "", "56", "``axi_awaddr[5]``", "Metal2", "1787.52"
+   "", "57", "``axi_rdata[23]``", "Metal2", "1789.92"
+   "", "58", "``axi_rdata[2]``", "Metal2", "1792.32"
+   "", "59", "``axi_awaddr[6]``", "Metal2", "1794.72"
+   "", "60", "``axi_awaddr[11]``", "Metal2", "1797.12"
+   "", "61", "``axi_rdata[15]`` to ``axi_rdata[14]``", "Metal2", "1799.52 to 1801.92"
+   "", "62", "``axi_awaddr[2]``", "Metal2", "1804.32"
+   "", "63", "``axi_awaddr[7]``", "Metal2", "1806.72"
+   "", "64", "``axi_rdata[7]``", "Metal2", "1809.12"
+   "", "65", "``axi_awaddr[3]``", "Metal2", "1811.52"
+   "", "66", "``axi_awaddr[8]``", "Metal2", "1813.92"
+   "", "67", "``axi_awaddr[10]``", "Metal2", "1816.32"
+   "", "68", "``axi_rdata[30]``", "Metal2", "1818.72"
+   "", "69", "``test_scan_in[5]``", "Metal2", "1821.12"
+   "", "70", "``axi_bresp[1]``", "Metal2", "1823.52"
+   "", "71", "``axi_rdata[12]``", "Metal2", "1825.92"
+   "", "72", "``axi_rdata[16]``", "Metal2", "1828.32"
+   "", "73", "``axi_rdata[19]``", "Metal2", "1830.72"
+   "", "74", "``test_scan_in[4]``", "Metal2", "1833.12"
+   "", "75", "``axi_wstrb[1]`` to ``axi_wstrb[0]``", "Metal2", "1835.52 to 1837.92"
+   "", "76", "``axi_arready``", "Metal2", "1840.32"
+   "", "77", "``axi_rdata[28]``", "Metal2", "1842.72"
+   "", "78", "``axi_wdata[7]``", "Metal2", "1845.12"
+   "", "79", "``axi_rresp[0]``", "Metal2", "1847.52"
+   "", "80", "``axi_araddr[3]``", "Metal2", "1849.92"
+   "", "81", "``axi_araddr[7]``", "Metal2", "1852.32"
+   "", "82", "``axi_rdata[3]``", "Metal2", "1854.72"
+   "", "83", "``axi_awaddr[4]``", "Metal2", "1857.12"
+   "", "84", "``axi_awaddr[9]``", "Metal2", "1859.52"
+   "", "85", "``axi_wdata[14]``", "Metal2", "1861.92"
+   "", "86", "``axi_wdata[9]``", "Metal2", "1864.32"
+   "", "87", "``axi_wdata[18]``", "Metal2", "1866.72"
+   "", "88", "``axi_wdata[22]``", "Metal2", "1869.12"
+   "", "89", "``axi_wdata[15]``", "Metal2", "1871.52"
+   "", "90", "``axi_wdata[30]``", "Metal2", "1873.92"
+   "", "91", "``axi_wdata[3]``", "Metal2", "1876.32"
+   "", "92", "``axi_wstrb[2]``", "Metal2", "1878.72"
+   "", "93", "``test_scan_in[2]``", "Metal2", "1881.12"
+   "", "94", "``axi_rdata[24]``", "Metal2", "1883.52"
+   "", "95", "``axi_rdata[6]``", "Metal2", "1885.92"
+   "", "96", "``axi_bready``", "Metal2", "1888.32"
+   "", "97", "``axi_wdata[2]``", "Metal2", "1890.72"
+   "", "98", "``axi_wdata[0]``", "Metal2", "1893.12"
+   "", "99", "``axi_araddr[6]``", "Metal2", "1895.52"
+   "", "100", "``axi_arvalid``", "Metal2", "1897.92"
+   "", "101", "``axi_wdata[13]``", "Metal2", "1900.32"
+   "", "102", "``axi_wdata[5]`` to ``axi_wdata[4]``", "Metal2", "1902.72 to 1905.12"
+   "", "103", "``axi_rdata[0]``", "Metal2", "1907.52"
+   "", "104", "``axi_wdata[6]``", "Metal2", "1909.92"
+   "", "105", "``axi_wdata[1]``", "Metal2", "1912.32"
+   "", "106", "``test_mbist_mode``", "Metal2", "1914.72"
+   "", "107", "``axi_rdata[29]``", "Metal2", "1917.12"
+   "", "108", "``axi_wdata[11]`` to ``axi_wdata[10]``", "Metal2", "1919.52 to 1921.92"
+   "", "109", "``axi_wdata[12]``", "Metal2", "1924.32"
+   "", "110", "``test_scan_out[1]``", "Metal2", "1926.72"
+   "", "111", "``axi_wdata[8]``", "Metal2", "1929.12"
+   "", "112", "``test_scan_out[3]`` to ``test_scan_out[2]``", "Metal2", "1931.52 to 1933.92"
+   "", "113", "``test_scan_out[5]`` to ``test_scan_out[4]``", "Metal2", "1936.32 to 1938.72"
+   "", "114", "``test_scan_out[7]`` to ``test_scan_out[6]``", "Metal2", "1941.12 to 1943.52"
+   "", "115", "``test_scan_out[0]``", "Metal2", "1945.92"
+   "", "116", "``axi_wstrb[3]``", "Metal2", "1948.32"
+   "", "117", "``axi_wdata[20]``", "Metal2", "1950.72"
+   "", "118", "``axi_bresp[0]``", "Metal2", "1953.12"
+   "", "119", "``axi_awaddr[0]`` to ``axi_awaddr[1]``", "Metal2", "1955.52 to 1957.92"
+   "", "120", "``test_scan_en``", "Metal2", "1960.32"
+   "", "121", "``test_mode``", "Metal2", "1962.72"
+   "", "122", "``axi_araddr[0]`` to ``axi_araddr[1]``", "Metal2", "1965.12 to 1967.52"
+   "", "123", "``test_scan_in[0]``", "Metal2", "1972.32"
+   "east", "1", "``egr_data[0]``", "Metal3", "579.18"
+   "", "2", "``egr_data[31]``", "Metal3", "581.28"
+   "", "3", "``egr_data[26]``", "Metal3", "583.38"
+   "", "4", "``egr_data[28]``", "Metal3", "585.48"
+   "", "5", "``egr_data[24]``", "Metal3", "587.58"
+   "", "6", "``egr_data[20]``", "Metal3", "589.68"
+   "", "7", "``egr_data[13]`` to ``egr_data[12]``", "Metal3", "591.78 to 593.88"
    "", "8", "``egr_data[2]``", "Metal3", "595.98"
    "", "9", "``egr_valid``", "Metal3", "598.08"
-   "", "10", "``egr_data[13]``", "Metal3", "600.18"
+   "", "10", "``egr_data[18]``", "Metal3", "600.18"
    "", "11", "``egr_err``", "Metal3", "602.28"
-   "", "12", "``egr_data[18]``", "Metal3", "604.38"
+   "", "12", "``egr_data[27]``", "Metal3", "604.38"
    "", "13", "``egr_data[23]``", "Metal3", "606.48"
    "", "14", "``egr_data[8]``", "Metal3", "608.58"
    "", "15", "``egr_data[4]`` to ``egr_data[5]``", "Metal3", "610.68 to 612.78"
    "", "16", "``egr_data[21]``", "Metal3", "614.88"
-   "", "17", "``egr_data[27]``", "Metal3", "616.98"
-   "", "18", "``egr_ready``", "Metal3", "619.08"
+   "", "17", "``egr_data[9]``", "Metal3", "616.98"
+   "", "18", "``egr_data[19]``", "Metal3", "619.08"
    "", "19", "``rst_egr_n``", "Metal3", "621.18"
    "", "20", "``egr_data[11]``", "Metal3", "623.28"
    "", "21", "``egr_data[14]``", "Metal3", "625.38"
    "", "22", "``egr_data[17]``", "Metal3", "627.48"
    "", "23", "``egr_data[1]``", "Metal3", "629.58"
-   "", "24", "``egr_data[9]``", "Metal3", "631.68"
+   "", "24", "``egr_data[16]``", "Metal3", "631.68"
    "", "25", "``egr_data[25]``", "Metal3", "633.78"
    "", "26", "``egr_data[29]``", "Metal3", "635.88"
    "", "27", "``egr_data[3]``", "Metal3", "637.98"
@@ -286,9 +286,10 @@ of consecutive bits. Positions are the pin centres in um from the die origin, al
    "", "31", "``egr_data[22]``", "Metal3", "646.38"
    "", "32", "``egr_data[30]``", "Metal3", "648.48"
    "", "33", "``egr_data[6]``", "Metal3", "650.58"
-   "", "34", "``egr_eof``", "Metal3", "652.68"
-   "", "35", "``egr_data[16]`` to ``egr_data[15]``", "Metal3", "654.78 to 656.88"
-   "", "36", "``clk_egr``", "Metal3", "658.98"
+   "", "34", "``egr_data[15]``", "Metal3", "652.68"
+   "", "35", "``egr_ready``", "Metal3", "654.78"
+   "", "36", "``egr_eof``", "Metal3", "656.88"
+   "", "37", "``clk_egr``", "Metal3", "658.98"
 
 .. end generated pins
 
@@ -304,7 +305,7 @@ analysis.
 
 .. begin generated taps
 
-.. list-table:: Supply pins, run r63
+.. list-table:: Supply pins, run r65
    :header-rows: 1
 
    * - net
@@ -384,7 +385,7 @@ sign-off computed from it, and the share of the block's limit that the drop take
 
 .. begin generated power
 
-.. list-table:: Workload power and static drop, run r63
+.. list-table:: Workload power and static drop, run r65
    :header-rows: 1
    :widths: 30 25 45
 
@@ -392,20 +393,20 @@ sign-off computed from it, and the share of the block's limit that the drop take
      - value
      - note
    * - workload power
-     - 56.3 mW
+     - 56.7 mW
      - run ``test=workload``, mode ``func``, corner ``typ_1p20V_25C``
    * - clock network
      - 17.2 mW
      -
    * - internal, switching, leakage
-     - 35.8, 20.5, 0.014 mW
+     - 35.8, 20.9, 0.014 mW
      -
    * - worst static drop on ``VDD``
-     - 0.36 % (4.33 mV)
-     - 23 % of the block's 1.6 % at this power, near ``clkbuf_6_38__f_clk_core_regs``
+     - 0.42 % (5.10 mV)
+     - 27 % of the block's 1.6 % at this power, near ``clk_core_macro_group_0``
    * - worst static drop on ``VSS``
-     - 0.40 % (4.83 mV)
-     - 25 % of the block's 1.6 % at this power, near ``clkbuf_6_38__f_clk_core_regs``
+     - 0.35 % (4.18 mV)
+     - 22 % of the block's 1.6 % at this power, near ``fanout7754``
 
 .. end generated power
 
@@ -446,7 +447,7 @@ and the skew is the largest less the smallest delay.
 
 .. begin generated clocks
 
-.. list-table:: Clock insertion delay, run r63
+.. list-table:: Clock insertion delay, run r65
    :header-rows: 1
 
    * - clock
@@ -461,98 +462,98 @@ and the skew is the largest less the smallest delay.
      - slow
      - port
      - 42
-     - 2.878
-     - 2.921
-     - 2.937
-     - 0.059
+     - 2.845
+     - 2.869
+     - 2.914
+     - 0.069
    * - ``clk_core``
      - slow
      - all
-     - 5851
-     - 2.633
-     - 3.034
-     - 3.687
-     - 1.054
+     - 5855
+     - 2.660
+     - 3.046
+     - 3.380
+     - 0.720
    * - ``clk_axi``
      - slow
      - port
      - 149
-     - 2.568
-     - 2.596
-     - 2.621
-     - 0.053
+     - 2.733
+     - 2.776
+     - 2.813
+     - 0.081
    * - ``clk_axi``
      - slow
      - all
      - 239
-     - 2.568
-     - 2.599
-     - 2.628
-     - 0.060
+     - 2.733
+     - 2.772
+     - 2.813
+     - 0.081
    * - ``clk_egr``
      - slow
      - port
      - 1
-     - 2.106
-     - 2.106
-     - 2.106
+     - 2.158
+     - 2.158
+     - 2.158
      - 0.000
    * - ``clk_egr``
      - slow
      - all
      - 356
-     - 1.967
-     - 2.083
-     - 2.199
-     - 0.232
+     - 2.019
+     - 2.179
+     - 2.257
+     - 0.237
    * - ``clk_core``
      - fast
      - port
      - 42
-     - 1.098
-     - 1.118
-     - 1.123
+     - 1.080
+     - 1.089
+     - 1.105
      - 0.025
    * - ``clk_core``
      - fast
      - all
-     - 5851
-     - 1.033
-     - 1.229
-     - 1.529
-     - 0.497
+     - 5855
+     - 1.017
+     - 1.220
+     - 1.392
+     - 0.375
    * - ``clk_axi``
      - fast
      - port
      - 149
-     - 1.060
-     - 1.071
-     - 1.085
-     - 0.025
+     - 1.123
+     - 1.137
+     - 1.150
+     - 0.027
    * - ``clk_axi``
      - fast
      - all
      - 239
-     - 1.060
-     - 1.073
-     - 1.088
-     - 0.028
+     - 1.123
+     - 1.137
+     - 1.150
+     - 0.027
    * - ``clk_egr``
      - fast
      - port
      - 1
-     - 0.834
-     - 0.834
-     - 0.834
+     - 0.865
+     - 0.865
+     - 0.865
      - 0.000
    * - ``clk_egr``
      - fast
      - all
      - 356
-     - 0.770
-     - 0.821
-     - 0.857
-     - 0.087
+     - 0.806
+     - 0.872
+     - 0.911
+     - 0.105
 
 .. end generated clocks
 
@@ -695,7 +696,7 @@ Both paths need ``clk_core``, ``clk_axi`` and ``rst_core_n`` released.
 netlist: a start from the test port, then one from the register over live traffic with ``clk_egr``
 running, on all 12 macros. The netlist runs in Verilator with cells built from the kit's Liberty and
 the kit's behavioural models of the macros, from a random start. It prints each ``MBIST`` word that
-the testbench read, decoded into done, busy and the fail bits. On r63 (as on r62 and r50) the port-started test was done
+the testbench read, decoded into done, busy and the fail bits. On r65 the port-started test was done
 after 2565 ``clk_axi`` cycles, and the register-started one ended with ``MBIST`` 0x0000_0001 (done,
 no macro failing).
 
@@ -710,7 +711,7 @@ the clock that its flops see in ``shift``, traced through the final database.
 
 .. begin generated chains
 
-.. list-table:: Scan chains, run r63
+.. list-table:: Scan chains, run r65
    :header-rows: 1
 
    * - chain
@@ -726,22 +727,22 @@ the clock that its flops see in ``shift``, traced through the final database.
    * - 1
      - ``test_scan_in[1]``
      - ``test_scan_out[1]``
-     - 973
+     - 974
      - ``clk_core``
    * - 2
      - ``test_scan_in[2]``
      - ``test_scan_out[2]``
-     - 973
+     - 974
      - ``clk_core``
    * - 3
      - ``test_scan_in[3]``
      - ``test_scan_out[3]``
-     - 973
+     - 974
      - ``clk_core``
    * - 4
      - ``test_scan_in[4]``
      - ``test_scan_out[4]``
-     - 973
+     - 974
      - ``clk_core``
    * - 5
      - ``test_scan_in[5]``
@@ -767,12 +768,10 @@ Figures and their run
 ---------------------
 
 The five tables titled with a run (signal pins, supply pins, workload power and drop, clock
-insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r63``
+insertion delay, scan chains) are written into this document by ``make integration-tables RUN=r65``
 (``scripts/layout_tables.tcl`` and ``scripts/integration_tables.py``), after ``make signoff`` of that
 run. It reads the final database, runs ``make clock-report`` on sign-off's parasitics, and reads
 the sign-off report. For a release it is run again with the release run's name, which renews every
 figure and title.
 
-The block is not signed off yet. Until a sign-off run passes, the figures are those of the run named
-in each table, and every target that is still missed is listed in the run table with its figure.
 Figures that rest on the typical-only or abstract models of the SRAM macros are estimates.

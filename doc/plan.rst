@@ -990,8 +990,9 @@ falls four edges after it is released. While a flag is high the running domain b
 FIFO flags that come from the other domain and clears its own copies synchronously. Toggle and
 pointer paths pass one more register stage than the flag, which is therefore seen first.
 
-A register that another domain samples directly has no asynchronous clear, since its own reset could
-change it inside the sampling edge's window. The ``CMD`` bits keep their value through an AXI reset
+A register that another domain samples directly has no asynchronous clear, unless that domain
+discards the sample when the register's reset asserts, as a read of a core-owned register does by
+answering SLVERR (the Octans-XPF interface, AXI4-Lite). The ``CMD`` bits keep their value through an AXI reset
 and are loaded only by a ``CMD`` write, and the core blocks them through ``axi_in_reset``, so a
 command in flight is taken whole or lost whole. The read index, which selects the coefficient that the
 core copies on every cycle, takes its reset value on ``clk_axi`` edges, as the configuration registers

@@ -688,11 +688,12 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
    * - r65
      - 3ff7c83 (the lost-symbol mend) from an empty build folder; the ECO stage again on 43f4722,
        6a6a222, 6b30971 and 36d3378; make signoff SIGNOFF_ARGS=--record on 36d3378, and make release
-       on cd8ebd0 (release 1.3: SIGNOFF PASS, 31 checks)
+       on cd8ebd0 (release 1.3: SIGNOFF PASS, 31 checks); make views, make integration-tables RUN=r65
+       and make mbist-gatesim on its final database
      - GDS; ECO changes turned down three times for one scan data pin's antenna and once for a
        fanout count that held diodes, then two rounds and shared ties accepted; make signoff
        SIGNOFF PASS with 30 checks passed and every project check passed; utilization 55.53%;
-       power 56.71 mW
+       power 56.71 mW; views pass, memory test done from both entry paths with no macro failing
      - +0.027 (sign-off)
      - 0 (sign-off)
      - +0.033 (sign-off)
