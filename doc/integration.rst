@@ -8,8 +8,8 @@ chip's core ring at pins on TopMetal2. The ports and registers are specified in 
 interface, and the function in the Octans-XPF specification.
 
 The views of release 1.3 (commit ``cd8ebd0``, run r65) come from a signed-off block. Its release
-run passes every check of the sign-off command, and every figure in these notes is r65's. Earlier
-releases are described in the README.
+run passes every check of the sign-off command. The tables titled with a run and the memory test on
+the final netlist give r65's figures. Earlier releases are described in the README.
 
 Hand-off views
 --------------

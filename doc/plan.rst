@@ -992,9 +992,9 @@ pointer paths pass one more register stage than the flag, which is therefore see
 
 A register that another domain samples directly has no asynchronous clear, unless that domain
 discards the sample when the register's reset asserts, as a read of a core-owned register does by
-answering SLVERR (the Octans-XPF interface, AXI4-Lite). The ``CMD`` bits keep their value through an AXI reset
-and are loaded only by a ``CMD`` write, and the core blocks them through ``axi_in_reset``, so a
-command in flight is taken whole or lost whole. The read index, which selects the coefficient that the
+answering SLVERR (the Octans-XPF interface, AXI4-Lite). The ``CMD`` bits keep their value through an
+AXI reset and are loaded only by a ``CMD`` write, and the core blocks them through ``axi_in_reset``,
+so a command in flight is taken whole or lost whole. The read index, which selects the coefficient that the
 core copies on every cycle, takes its reset value on ``clk_axi`` edges, as the configuration registers
 do. The egress length entries keep their value through a core reset and are read only once the
 length pointer shows them written.
