@@ -119,3 +119,8 @@ reason = "port B read data; the landing buffer takes it three clk_egr cycles aft
 patch = "tests/faults/fourstate_lost_reset.patch"
 command = "bash scripts/fourstate.sh"
 says = "fourstate: 0 passed, 1 failed"
+
+# the bench's check of the AXI outputs during an AXI reset, with the write response code's reset taken out
+[[fault]]
+patch = "tests/faults/bench_lost_bresp_reset.patch"
+fails = "bench:run/test=reset_axi"

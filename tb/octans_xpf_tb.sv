@@ -2634,6 +2634,27 @@ module octans_xpf_tb;
     tx_seq = '{3000, 3001};
     bring_up();
 
+    // After a write and a read that answer SLVERR, an AXI reset: while it is asserted every AXI
+    // output shows the reset value of the interface's port table, whatever was answered before
+    // (printed in the order awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp).
+    axi_write(12'h014, 32'hFFFF_FFFF, 4'hF, response);
+    if (response !== SLVERR)
+      fail($sformatf("reset_axi: write to unmapped 014 answered %b", response));
+    axi_read(12'h014, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("reset_axi: read of unmapped 014 answered %b", response));
+    repeat (3) @(posedge clk_axi);
+    #1.0 rst_axi_n = 1'b0;
+    repeat (4) @(posedge clk_axi);
+    #1.0;
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 || axi_bresp !== OKAY ||
+        axi_arready !== 1'b0 || axi_rvalid !== 1'b0 || axi_rdata !== 32'h0 || axi_rresp !== OKAY)
+      fail($sformatf("reset_axi: AXI outputs during reset %b %b %b %b %b %b %h %b, expected 0 0 0 00 0 0 00000000 00",
+                     axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata,
+                     axi_rresp));
+    #1.9 rst_axi_n = 1'b1;
+    repeat (6) @(posedge clk_axi);
+
     command(1);
     wait_mbist_done(60000, data);
     command(2);
