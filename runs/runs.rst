@@ -701,3 +701,16 @@ r43 has 892,799 um2 of standard cells, 56.6% of the core less the macros; the co
      - 0 (router); DRC clean, LVS clean
      - 875,227
      - r65_route.rst, r65_release.rst
+   * - r66
+     - 794cf53 (r65's RTL and flow; bench run reset_axi checks every AXI output during rst_axi_n,
+       and the planted fault of axi_bresp without reset) from an empty build folder; make signoff
+     - GDS; SIGNOFF PASS with 31 checks passed, record 19 of 19 (r65's figures again), faults 2 of
+       2, reset_axi passing on the RTL and on the synthesized and final netlists; every project
+       check passed
+     - +0.027 (sign-off)
+     - 0 (sign-off)
+     - +0.033 (sign-off)
+     - 0
+     - 0 (router); DRC clean, LVS clean
+     - 875,227
+     - r66_signoff.rst
